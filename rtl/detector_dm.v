@@ -113,6 +113,7 @@ module detector_dm (
         end
     endfunction
 
+    // the constants that complete the inverted bits of two, four and two products, modulo 2^24
     localparam [23:0] SQUARES_CONSTANT = 24'hffc100;
     localparam [23:0] GRADIENT_CONSTANT = 24'hff8200;
     localparam [23:0] ERROR_CONSTANT = 24'h801800;
@@ -195,6 +196,7 @@ module detector_dm (
     reg signed [11:0] gradient_x_sum_q;
     reg signed [11:0] gradient_y_sum_q;
 
+    // the carry row has a free low bit, which takes the 1 that completes the negated radius
     /* verilator lint_off UNUSEDSIGNAL */
     function [14:0] power;
         input [29:0] squares;
@@ -216,7 +218,6 @@ module detector_dm (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // the carry row has a free low bit, which takes the 1 that completes the negated radius
     wire [14:0] power_x = power(square_x_q, radius_q);
     wire [14:0] power_y = power(square_y_q, radius_q);
     wire [15:0] gradient_x = gradient_sum(gradient_x_q);

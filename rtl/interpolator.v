@@ -150,13 +150,14 @@ module interpolator (
     end
 
     // selected windows and coefficients R2, the table read after PS to keep it off the nco path;
-    // the coefficients are held once per polarization, and synthesis must keep the copies apart
+    // the coefficients are held once per polarization, the second copy inverted so that synthesis
+    // cannot merge it
     reg         selected_valid_q;
     reg         selected_tag_q;
     reg [111:0] selected_ontime_q;
     reg [111:0] selected_mid_q;
-    (* keep *) reg [37:0] coefficient_ontime_q;
-    (* keep *) reg [37:0] coefficient_mid_q;
+    reg [37:0] coefficient_ontime_q;
+    reg [37:0] coefficient_mid_q;
 
     always @(posedge clk) begin
         if (reset_q || in_start)
@@ -173,8 +174,8 @@ module interpolator (
     end
 
     always @(posedge clk) begin
-        coefficient_ontime_q <= {2{narrow(COEFFICIENTS[32 * select_phase0_q +: 32])}};
-        coefficient_mid_q <= {2{narrow(COEFFICIENTS[32 * select_phase1_q +: 32])}};
+        coefficient_ontime_q <= {~narrow(COEFFICIENTS[32 * select_phase0_q +: 32]), narrow(COEFFICIENTS[32 * select_phase0_q +: 32])};
+        coefficient_mid_q <= {~narrow(COEFFICIENTS[32 * select_phase1_q +: 32]), narrow(COEFFICIENTS[32 * select_phase1_q +: 32])};
     end
 
     generate
@@ -244,8 +245,9 @@ module interpolator (
     // 32, modulo 2^17
     localparam [16:0] ROUNDING_CONSTANT = 17'h1bd28;
 
-    // sum of four products plus the rounding constant, as a carry-save pair
-    function [33:0] filter_sum;
+    // sum of four products plus the rounding constant, as three rows; the last carry-save step
+    // is left to the output stage, which has the time for it
+    function [50:0] filter_sum;
         input [27:0] samples;
         input [18:0] coefficients;
         reg   [543:0] rows;
@@ -260,22 +262,23 @@ module interpolator (
             rows[288:170] = unsigned_rows(samples[20:14], {1'b0, coefficients[15:10]});
             rows[339:289] = signed_rows(samples[27:21], coefficients[18:16]);
             rows[356:340] = ROUNDING_CONSTANT;
-            for (width = 32; width > 2; width = width / 2) begin
+            for (width = 32; width > 4; width = width / 2) begin
                 for (g = 0; g < width / 4; g = g + 1) begin
                     first = carry_save(rows[68 * g +: 17], rows[68 * g + 17 +: 17], rows[68 * g + 34 +: 17]);
                     second = carry_save(first[16:0], first[33:17], rows[68 * g + 51 +: 17]);
                     rows[34 * g +: 34] = second;
                 end
             end
-            filter_sum = rows[33:0];
+            first = carry_save(rows[16:0], rows[33:17], rows[50:34]);
+            filter_sum = {rows[67:51], first};
         end
     endfunction
 
-    // carry-save sums R3
+    // sums R3, three rows each
     reg         product_valid_q;
     reg         product_tag_q;
-    reg [135:0] sum_ontime_q;
-    reg [135:0] sum_mid_q;
+    reg [203:0] sum_ontime_q;
+    reg [203:0] sum_mid_q;
 
     always @(posedge clk) begin
         if (reset_q || in_start)
@@ -294,8 +297,8 @@ module interpolator (
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_product
             always @(posedge clk) begin
-                sum_ontime_q[34 * c +: 34] <= filter_sum(selected_ontime_q[28 * c +: 28], coefficient_ontime_q[19 * (c / 2) +: 19]);
-                sum_mid_q[34 * c +: 34] <= filter_sum(selected_mid_q[28 * c +: 28], coefficient_mid_q[19 * (c / 2) +: 19]);
+                sum_ontime_q[51 * c +: 51] <= filter_sum(selected_ontime_q[28 * c +: 28], c < 2 ? coefficient_ontime_q[18:0] : ~coefficient_ontime_q[37:19]);
+                sum_mid_q[51 * c +: 51] <= filter_sum(selected_mid_q[28 * c +: 28], c < 2 ? coefficient_mid_q[18:0] : ~coefficient_mid_q[37:19]);
             end
         end
     endgenerate
@@ -317,8 +320,10 @@ module interpolator (
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_sum
-            wire [16:0] ontime_sum = sum_ontime_q[34 * c +: 17] + sum_ontime_q[34 * c + 17 +: 17];
-            wire [16:0] mid_sum = sum_mid_q[34 * c +: 17] + sum_mid_q[34 * c + 17 +: 17];
+            wire [33:0] ontime_terms = carry_save(sum_ontime_q[51 * c +: 17], sum_ontime_q[51 * c + 17 +: 17], sum_ontime_q[51 * c + 34 +: 17]);
+            wire [33:0] mid_terms = carry_save(sum_mid_q[51 * c +: 17], sum_mid_q[51 * c + 17 +: 17], sum_mid_q[51 * c + 34 +: 17]);
+            wire [16:0] ontime_sum = ontime_terms[16:0] + ontime_terms[33:17];
+            wire [16:0] mid_sum = mid_terms[16:0] + mid_terms[33:17];
             wire [11:0] unused_fraction = {ontime_sum[5:0], mid_sum[5:0]};
             always @(posedge clk) begin
                 out_ontime[7 * c +: 7] <= round_saturate(ontime_sum[16:6]);

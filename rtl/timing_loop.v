@@ -51,13 +51,15 @@ module timing_loop #(
         end
     endfunction
 
-    // shift amount as a one-hot choice of 0 to 3 and one of 0, 4 .. 28, the first in four
-    // copies and the second in two, so that no select steers more than nine bits
-    function [31:0] shift_code;
+    // shift amount as a one-hot choice of 0 to 3 and one of 0, 4 .. 28, each in two copies that
+    // steer half of the bits; the second copy is held inverted, so that synthesis cannot merge it
+    function [23:0] shift_code;
         input [4:0] amount;
         begin
-            shift_code[15:0] = {4{4'd1 << amount[1:0]}};
-            shift_code[31:16] = {2{8'd1 << amount[4:2]}};
+            shift_code[3:0] = 4'd1 << amount[1:0];
+            shift_code[7:4] = ~(4'd1 << amount[1:0]);
+            shift_code[15:8] = 8'd1 << amount[4:2];
+            shift_code[23:16] = ~(8'd1 << amount[4:2]);
         end
     endfunction
 
@@ -75,19 +77,24 @@ module timing_loop #(
     // input bit to four
     function [17:0] shift_select;
         input [31:0] value;
-        input [31:0] code;
+        input [23:0] code;
         reg   [31:0] partial;
+        reg          select;
         integer i;
         integer k;
         begin
             partial = 32'd0;
             for (i = 0; i < 32; i = i + 1)
-                for (k = 0; k < 4; k = k + 1)
-                    partial[i] = partial[i] | (code[4 * (i / 8) + k] & value[(i + k > 31) ? 31 : i + k]);
+                for (k = 0; k < 4; k = k + 1) begin
+                    select = i < 16 ? code[k] : !code[4 + k];
+                    partial[i] = partial[i] | (select & value[(i + k > 31) ? 31 : i + k]);
+                end
             shift_select = 18'd0;
             for (i = 0; i < 18; i = i + 1)
-                for (k = 0; k < 8; k = k + 1)
-                    shift_select[i] = shift_select[i] | (code[16 + 8 * (i / 9) + k] & partial[(i + 4 * k > 31) ? 31 : i + 4 * k]);
+                for (k = 0; k < 8; k = k + 1) begin
+                    select = i < 9 ? code[8 + k] : !code[16 + k];
+                    shift_select[i] = shift_select[i] | (select & partial[(i + 4 * k > 31) ? 31 : i + 4 * k]);
+                end
         end
     endfunction
 
@@ -99,17 +106,17 @@ module timing_loop #(
     reg               integ_low_q;
     reg signed [16:0] kick_q;
     reg signed [15:0] bias_q;
-    reg        [23:0] step_sum_q;
+    reg        [23:0] symbol_step_q;
 
     assign tracking = mode_q;
     assign bias = bias_q;
 
     // local copies of the configuration, the gains decoded for the loop filter; a new
-    // value takes effect one cycle later, and synthesis must keep the select copies apart
-    (* keep *) reg [31:0] acq_kp_select_q;
-    (* keep *) reg [31:0] acq_ki_select_q;
-    (* keep *) reg [31:0] trk_kp_select_q;
-    (* keep *) reg [31:0] trk_ki_select_q;
+    // value takes effect one cycle later
+    reg [23:0] acq_kp_select_q;
+    reg [23:0] acq_ki_select_q;
+    reg [23:0] trk_kp_select_q;
+    reg [23:0] trk_ki_select_q;
     reg [14:0] acq_kp_mask_q;
     reg [13:0] acq_ki_mask_q;
     reg [6:0]  trk_kp_mask_q;
@@ -121,8 +128,6 @@ module timing_loop #(
     reg [16:0] bias_bound_q;
     reg [16:0] bias_bound_inverse_q;
     reg [15:0] bias_floor_q;
-    reg [23:0] step_at_high_q;
-    reg [23:0] step_at_low_q;
 
     wire [14:0] acq_ki_mask = overflow_mask(acq_ki);
     wire [14:0] trk_ki_mask = overflow_mask(trk_ki);
@@ -147,33 +152,14 @@ module timing_loop #(
         bias_bound_q <= centroid_bound;
         bias_bound_inverse_q <= ~centroid_bound;
         bias_floor_q <= -centroid_bound[15:0];
-        step_at_high_q <= {4'd0, nco_step} - 24'h007fff;
-        step_at_low_q <= {4'd0, nco_step} + 24'h008000;
     end
 
     // the restart state is loaded in every cycle without alignment, and an
     // alignment always follows such a cycle, so align_start needs no logic here
     wire unused_start = align_start;
 
-    // symbol step S = S0 - integ, held beside integ as the difference with the unsaturated integ
-    // and the two saturation flags, in three copies that each steer eight bits
-    (* keep *) reg [2:0] step_high_q;
-    (* keep *) reg [2:0] step_low_q;
-
-    function [23:0] step_choice;
-        input [23:0] sum;
-        input [23:0] at_high;
-        input [23:0] at_low;
-        input [2:0]  high;
-        input [2:0]  low;
-        integer i;
-        begin
-            for (i = 0; i < 24; i = i + 1)
-                step_choice[i] = high[i / 8] ? at_high[i] : low[i / 8] ? at_low[i] : sum[i];
-        end
-    endfunction
-
-    wire [23:0] step_extended = step_choice(step_sum_q, step_at_high_q, step_at_low_q, step_high_q, step_low_q);
+    // symbol step S = S0 - integ, kept in its own register beside integ
+    wire [23:0] step_extended = symbol_step_q;
     wire [23:0] kick_extended = {{7{kick_q[16]}}, kick_q};
 
     // mid-sample position p + h, with h = S >>> 1, held doubled
@@ -293,7 +279,7 @@ module timing_loop #(
     // late flags need not steer its sixteen bits at the end of the cycle
     wire [15:0] integ_value = integ_high_q ? 16'h7fff : integ_low_q ? 16'h8000 : integ_sum_q;
 
-    // integ plus the term, saturated to 16 bits
+    // integ plus the term, and the flags that saturate it to 16 bits
     wire [18:0] hist_integ_sum = {{3{integ_value[15]}}, integ_value} + {hist_integ_term[17], hist_integ_term};
     wire [18:0] dm_integ_sum = {{3{integ_value[15]}}, integ_value} + {dm_integ_term[17], dm_integ_term};
     wire hist_integ_limit = hist_integ_over || (hist_integ_sum[18:15] != 4'b0000 && hist_integ_sum[18:15] != 4'b1111);
@@ -320,8 +306,12 @@ module timing_loop #(
     wire [23:0] step_wide = {4'd0, nco_step};
     wire [23:0] integ_wide = {{8{integ_value[15]}}, integ_value};
     wire [23:0] step_held = step_wide - integ_wide;
+    wire [23:0] step_at_high = step_wide - 24'h007fff;
+    wire [23:0] step_at_low = step_wide + 24'h008000;
     wire [23:0] hist_step_sum = step_less(step_wide, integ_wide, hist_integ_term);
     wire [23:0] dm_step_sum = step_less(step_wide, integ_wide, dm_integ_term);
+    wire [23:0] hist_step_next = !hist_integ_limit ? hist_step_sum : hist_integ_high ? step_at_high : step_at_low;
+    wire [23:0] dm_step_next = !dm_integ_limit ? dm_step_sum : dm_integ_high ? step_at_high : step_at_low;
 
     function [16:0] kick_limit;
         input [16:0] term;
@@ -341,7 +331,7 @@ module timing_loop #(
     // an and-or choice of the source, because a multiplexer here lets synthesis share one
     // shifter between both sources and put the source choice in front of it
     wire        hold_integ = !take_hist && !take_dm;
-    wire [23:0] step_next = ({24{take_hist}} & hist_step_sum) | ({24{take_dm}} & dm_step_sum) | ({24{hold_integ}} & step_held);
+    wire [23:0] step_next = ({24{take_hist}} & hist_step_next) | ({24{take_dm}} & dm_step_next) | ({24{hold_integ}} & step_held);
     wire [16:0] kick_next = ({17{take_hist}} & hist_kick_next) | ({17{take_dm}} & dm_kick_next);
 
     always @(posedge clk) begin
@@ -360,17 +350,11 @@ module timing_loop #(
         end
     end
 
-    // a held integ is already saturated, so the step formed from it needs no flag
     always @(posedge clk) begin
-        if (reset_q) begin
-            step_sum_q <= step_wide;
-            step_high_q <= 3'b000;
-            step_low_q <= 3'b000;
-        end else begin
-            step_sum_q <= step_next;
-            step_high_q <= {3{(take_hist && hist_integ_limit && hist_integ_high) || (take_dm && dm_integ_limit && dm_integ_high)}};
-            step_low_q <= {3{(take_hist && hist_integ_limit && !hist_integ_high) || (take_dm && dm_integ_limit && !dm_integ_high)}};
-        end
+        if (reset_q)
+            symbol_step_q <= step_wide;
+        else
+            symbol_step_q <= step_next;
     end
 
     // kick is zero one cycle after any cycle without alignment, and the position ignores it until
