@@ -116,6 +116,13 @@ module butterfly #(
         end
     endfunction
 
+    function [23:0] booth_pair;
+        input [15:0] tap;
+        begin
+            booth_pair = {booth_recode(tap[15:8]), booth_recode(tap[7:0])};
+        end
+    endfunction
+
     function [TAP_COUNT*24-1:0] booth_set;
         input [TAP_COUNT*16-1:0] taps;
         integer index;
@@ -266,32 +273,59 @@ module butterfly #(
             line <= line_next;
     end
 
-    // cross-filter inputs, one T/2 sample older in acquisition
-    reg [TAPS*14-1:0] cross_xy;
-    reg [TAPS*14-1:0] cross_yx;
+    // digits of the set that the loading symbol takes, recoded ahead of the write select
+    reg [TAP_COUNT*24-1:0] load_digits;
+
+    always @(*) begin : load_recode
+        integer tap;
+
+        for (tap = 0; tap < TAP_COUNT; tap = tap + 1) begin
+            if (ahb_tap_write && ahb_tap_index == tap)
+                load_digits[24*tap +: 24] = booth_pair(ahb_tap_value);
+            else if (engine_write)
+                load_digits[24*tap +: 24] = booth_pair(engine_taps[16*tap +: 16]);
+            else
+                load_digits[24*tap +: 24] = booth_pair(shadow_taps[16*tap +: 16]);
+        end
+    end
+
+    // filter inputs xx, xy, yx and yy, registered apart from the delay line to keep its fan-out off the products
+    reg [TAP_COUNT*14-1:0] samples_next;
+    reg [TAP_COUNT*14-1:0] samples;
+    reg [TAP_COUNT*14-1:0] samples_inverted;
     reg [TAP_COUNT*24-1:0] operand_digits;
+    reg [TAP_COUNT*24-1:0] operand_inverted;
+    wire [TAP_COUNT*24-1:0] operand_next;
     reg line_valid;
     reg line_tag;
     reg line_first;
 
-    always @(posedge clk) begin : operand_load
+    always @(*) begin : sample_select
         integer k;
 
         for (k = 0; k < TAPS; k = k + 1) begin
+            samples_next[14*k +: 14] = {line_next[(1*DEPTH+OFFSET+k)*7 +: 7], line_next[(0*DEPTH+OFFSET+k)*7 +: 7]};
+            samples_next[14*(3*TAPS+k) +: 14] = {line_next[(3*DEPTH+OFFSET+k)*7 +: 7], line_next[(2*DEPTH+OFFSET+k)*7 +: 7]};
+
+            // cross filters one T/2 sample older in acquisition
             if (in_tag) begin
-                cross_xy[14*k +: 14] <= {line_next[(3*DEPTH+OFFSET+k)*7 +: 7], line_next[(2*DEPTH+OFFSET+k)*7 +: 7]};
-                cross_yx[14*k +: 14] <= {line_next[(1*DEPTH+OFFSET+k)*7 +: 7], line_next[(0*DEPTH+OFFSET+k)*7 +: 7]};
+                samples_next[14*(TAPS+k) +: 14] = {line_next[(3*DEPTH+OFFSET+k)*7 +: 7], line_next[(2*DEPTH+OFFSET+k)*7 +: 7]};
+                samples_next[14*(2*TAPS+k) +: 14] = {line_next[(1*DEPTH+OFFSET+k)*7 +: 7], line_next[(0*DEPTH+OFFSET+k)*7 +: 7]};
             end else begin
-                cross_xy[14*k +: 14] <= {line_next[(1*DEPTH+OFFSET+k+1)*7 +: 7], line_next[(0*DEPTH+OFFSET+k+1)*7 +: 7]};
-                cross_yx[14*k +: 14] <= {line_next[(3*DEPTH+OFFSET+k+1)*7 +: 7], line_next[(2*DEPTH+OFFSET+k+1)*7 +: 7]};
+                samples_next[14*(TAPS+k) +: 14] = {line_next[(1*DEPTH+OFFSET+k+1)*7 +: 7], line_next[(0*DEPTH+OFFSET+k+1)*7 +: 7]};
+                samples_next[14*(2*TAPS+k) +: 14] = {line_next[(3*DEPTH+OFFSET+k+1)*7 +: 7], line_next[(2*DEPTH+OFFSET+k+1)*7 +: 7]};
             end
         end
-        if (!in_tag)
-            operand_digits <= PREFILTER_DIGITS;
-        else if (load_now)
-            operand_digits <= booth_set(shadow_next);
-        else
-            operand_digits <= booth_set(active_set);
+    end
+
+    assign operand_next = !in_tag ? PREFILTER_DIGITS : (load_now ? load_digits : booth_set(active_set));
+
+    // every operand also has a copy, held inverted so that synthesis keeps it apart, which takes half of its products
+    always @(posedge clk) begin
+        samples <= samples_next;
+        samples_inverted <= ~samples_next;
+        operand_digits <= operand_next;
+        operand_inverted <= ~operand_next;
     end
 
     always @(posedge clk) begin
@@ -312,26 +346,22 @@ module butterfly #(
     reg product_valid;
     reg product_tag;
     reg product_first;
-    wire [TAP_COUNT*14-1:0] operand_samples;
     genvar tap_index;
 
     generate
-        for (tap_index = 0; tap_index < TAPS; tap_index = tap_index + 1) begin : g_operand
-            assign operand_samples[14*tap_index +: 14] = {line[(1*DEPTH+OFFSET+tap_index)*7 +: 7], line[(0*DEPTH+OFFSET+tap_index)*7 +: 7]};
-            assign operand_samples[14*(TAPS+tap_index) +: 14] = cross_xy[14*tap_index +: 14];
-            assign operand_samples[14*(2*TAPS+tap_index) +: 14] = cross_yx[14*tap_index +: 14];
-            assign operand_samples[14*(3*TAPS+tap_index) +: 14] = {line[(3*DEPTH+OFFSET+tap_index)*7 +: 7], line[(2*DEPTH+OFFSET+tap_index)*7 +: 7]};
-        end
-
         for (tap_index = 0; tap_index < TAP_COUNT; tap_index = tap_index + 1) begin : g_product
             wire [11:0] tap_real = operand_digits[24*tap_index +: 12];
             wire [11:0] tap_imag = operand_digits[24*tap_index+12 +: 12];
-            wire [6:0] sample_real = operand_samples[14*tap_index +: 7];
-            wire [6:0] sample_imag = operand_samples[14*tap_index+7 +: 7];
+            wire [11:0] tap_real_copy = ~operand_inverted[24*tap_index +: 12];
+            wire [11:0] tap_imag_copy = ~operand_inverted[24*tap_index+12 +: 12];
+            wire [6:0] sample_real = samples[14*tap_index +: 7];
+            wire [6:0] sample_imag = samples[14*tap_index+7 +: 7];
+            wire [6:0] sample_real_copy = ~samples_inverted[14*tap_index +: 7];
+            wire [6:0] sample_imag_copy = ~samples_inverted[14*tap_index+7 +: 7];
             wire [14:0] real_real = booth_product(tap_real, sample_real);
-            wire [14:0] imag_imag = booth_product(tap_imag, sample_imag);
-            wire [14:0] real_imag = booth_product(tap_real, sample_imag);
-            wire [14:0] imag_real = booth_product(tap_imag, sample_real);
+            wire [14:0] imag_imag = booth_product(tap_imag_copy, sample_imag_copy);
+            wire [14:0] real_imag = booth_product(tap_real_copy, sample_imag);
+            wire [14:0] imag_real = booth_product(tap_imag, sample_real_copy);
 
             always @(posedge clk) begin
                 products[60*tap_index +: 60] <= {imag_real, real_imag, imag_imag, real_real};

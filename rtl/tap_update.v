@@ -34,6 +34,55 @@ module tap_update #(
     localparam PARK = 1038;
     localparam ENGINE_CYCLES = 1040;
 
+    // radix-4 Booth digits of an 8-bit value, {negative, double, single} per digit
+    function [11:0] booth_recode;
+        input [7:0] value;
+        integer digit;
+        reg high;
+        reg middle;
+        reg low;
+        begin
+            for (digit = 0; digit < 4; digit = digit + 1) begin
+                high = value[2*digit+1];
+                middle = value[2*digit];
+                low = (digit == 0) ? 1'b0 : value[2*digit-1];
+                booth_recode[3*digit] = middle ^ low;
+                booth_recode[3*digit+1] = (high & ~middle & ~low) | (~high & middle & low);
+                booth_recode[3*digit+2] = high & ~(middle & low);
+            end
+        end
+    endfunction
+
+    // signed product of a recoded multiplier and a 14-bit multiplicand: four selected rows and the negation carries
+    function [21:0] booth_multiply;
+        input [11:0] digits;
+        input [13:0] multiplicand;
+        integer digit;
+        reg [21:0] single;
+        reg [21:0] row;
+        reg [21:0] total;
+        reg [21:0] carries;
+        begin
+            single = {{8{multiplicand[13]}}, multiplicand};
+            total = 22'd0;
+            carries = 22'd0;
+            for (digit = 0; digit < 4; digit = digit + 1) begin
+                if (digits[3*digit])
+                    row = single;
+                else if (digits[3*digit+1])
+                    row = single << 1;
+                else
+                    row = 22'd0;
+                if (digits[3*digit+2]) begin
+                    row = ~row;
+                    carries[2*digit] = 1'b1;
+                end
+                total = total + (row << (2 * digit));
+            end
+            booth_multiply = total + carries;
+        end
+    endfunction
+
     // snapshot capture
     wire capture_write;
     wire capture_target;
@@ -222,20 +271,24 @@ module tap_update #(
     );
 
     // engine phases, registered ahead of the cycle they select
-    reg head_clear;
+    reg head_start;
     reg weight_quiet;
     reg head_convert;
-    reg [4:0] shift;
+    reg [31:0] shift_select;
+    reg [31:0] shift_keep;
     reg [15:0] radius;
-    reg [31:0] round_constant;
+    wire [39:0] keep_mask;
+
+    // the low 8 + mu_shift bits of a total are dropped or kept in its step, so only those above must agree with the sign
+    assign keep_mask = (40'd1 << (mu_shift + 6'd8)) - 40'd1;
 
     always @(posedge clk) begin
-        head_clear <= (engine_count >= FIRST_ACCUMULATE - 1) & (engine_count < FIRST_ACCUMULATE + 3);
+        head_start <= (engine_count >= FIRST_ACCUMULATE - 2) & (engine_count < FIRST_ACCUMULATE + 2);
         weight_quiet <= (engine_count >= CARRY_PASS - 4) & (engine_count < CONVERT_PASS - 4);
         head_convert <= (engine_count >= CONVERT_PASS - 1) & (engine_count < PARK - 1);
-        shift <= mu_shift;
+        shift_select <= 32'd1 << mu_shift;
+        shift_keep <= keep_mask[31:0];
         radius <= cma_r2;
-        round_constant <= (32'd1 << mu_shift) >> 1;
     end
 
     // engine datapath, clocked only while a run with adaptation computes
@@ -252,17 +305,40 @@ module tap_update #(
     );
 
     // read data, then the input samples of words n, n-1 and n-2 per converter
-    reg [87:0] word;
+    wire [87:0] read_word;
+    reg [55:0] word;
     reg [4*DEPTH*7-1:0] line;
     wire [4*DEPTH*7-1:0] line_next;
     wire line_shift;
     genvar converter;
     genvar position;
 
+    assign read_word = run_ram ? ram_rdata[215:128] : ram_rdata[87:0];
     assign line_shift = (engine_count[1:0] == 2'd2) | (engine_count == 11'd3);
 
     always @(posedge engine_clock) begin
-        word <= run_ram ? ram_rdata[215:128] : ram_rdata[87:0];
+        word <= read_word[55:0];
+    end
+
+    // output parts and their digits, loaded with the word and shifted out one per cycle in the order X_I, X_Q, Y_I, Y_Q
+    // words 0 and 1 are read two cycles apart, so their parts come out of step, but no term ahead of the first
+    // accumulation is kept
+    reg part_load;
+    reg [31:0] parts;
+    reg [47:0] part_digits;
+
+    always @(posedge clk) begin
+        part_load <= (engine_count[1:0] == 2'd1);
+    end
+
+    always @(posedge engine_clock) begin
+        if (part_load) begin
+            parts <= read_word[87:56];
+            part_digits <= {booth_recode(read_word[87:80]), booth_recode(read_word[79:72]), booth_recode(read_word[71:64]), booth_recode(read_word[63:56])};
+        end else begin
+            parts <= {parts[23:0], 8'd0};
+            part_digits <= {part_digits[35:0], 12'd0};
+        end
     end
 
     generate
@@ -285,28 +361,23 @@ module tap_update #(
     end
 
     // squares of the output parts, one per cycle in the order X_I, X_Q, Y_I, Y_Q
-    reg [7:0] output_part;
+    wire [7:0] output_part;
+    wire [21:0] part_square;
     reg [7:0] square_part;
     reg [7:0] error_part;
-    reg [7:0] weight_part;
+    reg [11:0] weight_digits;
     reg [14:0] square;
     reg [14:0] square_previous;
 
-    always @(*) begin
-        case (engine_count[1:0])
-            2'd3: output_part = word[87:80];
-            2'd0: output_part = word[79:72];
-            2'd1: output_part = word[71:64];
-            default: output_part = word[63:56];
-        endcase
-    end
+    assign output_part = parts[31:24];
+    assign part_square = booth_multiply(part_digits[47:36], {{6{output_part[7]}}, output_part});
 
     always @(posedge engine_clock) begin
-        square <= $signed(output_part) * $signed(output_part);
+        square <= part_square[14:0];
         square_previous <= square;
         square_part <= output_part;
         error_part <= square_part;
-        weight_part <= error_part;
+        weight_digits <= booth_recode(error_part);
     end
 
     // modulus error of a polarization, held for its two parts
@@ -321,39 +392,59 @@ module tap_update #(
     end
 
     // weighted output w = eps * y / 64, at most 6144 in magnitude since |eps * y| <= 3072 * 128
+    // each weight and each recoded sample also has a copy, held inverted so that synthesis keeps it apart, which
+    // halves the fan-out of the product operands
     reg signed [13:0] weight_first;
     reg signed [13:0] weight_real;
     reg signed [13:0] weight_imag;
-    wire signed [19:0] weight_product;
+    reg [13:0] weight_real_inverted;
+    reg [13:0] weight_imag_inverted;
+    wire [21:0] weight_full;
+    wire [13:0] weight_scaled;
 
-    assign weight_product = modulus_error * $signed(weight_part);
+    assign weight_full = booth_multiply(weight_digits, {modulus_error[12], modulus_error});
+    assign weight_scaled = weight_full[19:6];
 
     // zero weights give zero terms in the carry pass, which adds the pending carries
     always @(posedge engine_clock) begin
-        weight_first <= weight_product >>> 6;
+        weight_first <= weight_scaled;
         if (weight_quiet) begin
             weight_real <= 14'd0;
             weight_imag <= 14'd0;
+            weight_real_inverted <= 14'h3fff;
+            weight_imag_inverted <= 14'h3fff;
         end else if (engine_count[0]) begin
             weight_real <= weight_first;
-            weight_imag <= weight_product >>> 6;
+            weight_imag <= weight_scaled;
+            weight_real_inverted <= ~weight_first;
+            weight_imag_inverted <= ~weight_scaled;
         end
     end
 
-    // input samples z[a_n - k] of one polarization per cycle, X then Y
+    // recoded input samples z[a_n - k] of one polarization per cycle, X then Y
     wire source_y;
-    reg [14*TAPS-1:0] operands;
+    reg [24*TAPS-1:0] operands_next;
+    reg [24*TAPS-1:0] operands;
+    reg [24*TAPS-1:0] operands_inverted;
     integer k;
 
     assign source_y = ~engine_count[0];
 
-    always @(posedge engine_clock) begin
+    always @(*) begin
         for (k = 0; k < TAPS; k = k + 1) begin
-            if (source_y)
-                operands[14*k +: 14] <= {line[(3*DEPTH+OFFSET+k)*7 +: 7], line[(2*DEPTH+OFFSET+k)*7 +: 7]};
-            else
-                operands[14*k +: 14] <= {line[(1*DEPTH+OFFSET+k)*7 +: 7], line[(0*DEPTH+OFFSET+k)*7 +: 7]};
+            if (source_y) begin
+                operands_next[24*k +: 12] = booth_recode({line[(2*DEPTH+OFFSET+k)*7+6], line[(2*DEPTH+OFFSET+k)*7 +: 7]});
+                operands_next[24*k+12 +: 12] = booth_recode({line[(3*DEPTH+OFFSET+k)*7+6], line[(3*DEPTH+OFFSET+k)*7 +: 7]});
+            end else begin
+                operands_next[24*k +: 12] = booth_recode({line[(0*DEPTH+OFFSET+k)*7+6], line[(0*DEPTH+OFFSET+k)*7 +: 7]});
+                operands_next[24*k+12 +: 12] = booth_recode({line[(1*DEPTH+OFFSET+k)*7+6], line[(1*DEPTH+OFFSET+k)*7 +: 7]});
+            end
         end
+    end
+
+    always @(posedge engine_clock) begin
+        operands <= operands_next;
+        operands_inverted <= ~operands_next;
     end
 
     // w * conj(z) for the taps of one filter, products in 20 bits and terms in 21 from the bound on w
@@ -363,19 +454,21 @@ module tap_update #(
 
     generate
         for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_product
-            wire signed [6:0] sample_real = operands[14*tap +: 7];
-            wire signed [6:0] sample_imag = operands[14*tap+7 +: 7];
-            wire signed [19:0] real_real = weight_real * sample_real;
-            wire signed [19:0] imag_imag = weight_imag * sample_imag;
-            wire signed [19:0] imag_real = weight_imag * sample_real;
-            wire signed [19:0] real_imag = weight_real * sample_imag;
+            wire [11:0] sample_real = operands[24*tap +: 12];
+            wire [11:0] sample_imag = operands[24*tap+12 +: 12];
+            wire [11:0] sample_real_copy = ~operands_inverted[24*tap +: 12];
+            wire [11:0] sample_imag_copy = ~operands_inverted[24*tap+12 +: 12];
+            wire [21:0] real_real = booth_multiply(sample_real, weight_real);
+            wire [21:0] imag_imag = booth_multiply(sample_imag_copy, ~weight_imag_inverted);
+            wire [21:0] imag_real = booth_multiply(sample_real_copy, weight_imag);
+            wire [21:0] real_imag = booth_multiply(sample_imag, ~weight_real_inverted);
             wire signed [19:0] product_real_real = products[80*tap +: 20];
             wire signed [19:0] product_imag_imag = products[80*tap+20 +: 20];
             wire signed [19:0] product_imag_real = products[80*tap+40 +: 20];
             wire signed [19:0] product_real_imag = products[80*tap+60 +: 20];
 
             always @(posedge engine_clock) begin
-                products[80*tap +: 80] <= {real_imag, imag_real, imag_imag, real_real};
+                products[80*tap +: 80] <= {real_imag[19:0], imag_real[19:0], imag_imag[19:0], real_real[19:0]};
             end
 
             always @(posedge engine_clock) begin
@@ -402,21 +495,49 @@ module tap_update #(
             wire [15:0] low = head[33*value+1 +: 16];
             wire carry = head[33*value];
             wire [20:0] term = terms[21*value +: 21];
-            wire [15:0] base_high = head_clear ? round_constant[31:16] : high;
-            wire [15:0] base_low = head_clear ? round_constant[15:0] : low;
-            wire base_carry = carry & ~head_clear;
-            wire [16:0] sum_low = {1'b0, base_low} + {1'b0, term[15:0]};
-            wire [15:0] sum_high = base_high + {{11{term[20]}}, term[20:16]} + {15'd0, base_carry};
-            wire signed [31:0] shifted = $signed({high, low}) >>> shift;
-            wire fits = (shifted[31:8] == {24{shifted[31]}});
-            wire [8:0] step = fits ? shifted[8:0] : (shifted[31] ? 9'h100 : 9'h0ff);
+            wire [16:0] sum_low = {1'b0, low} + {1'b0, term[15:0]};
+            wire [15:0] sum_high = high + {{11{term[20]}}, term[20:16]} + {15'd0, carry};
+            wire [31:0] total = {high, low};
+            wire [31:0] agree = ~(total ^ {32{high[15]}});
+            wire fits = &(agree | shift_keep);
+            reg [8:0] window;
+            wire [8:0] step;
 
-            assign head_next[33*value +: 33] = head_convert ? {{23{step[8]}}, step, 1'b0} : {sum_high, sum_low[15:0], sum_low[16]};
+            // bits 8:0 of the total shifted right by mu_shift, sign filled
+            always @(*) begin : select_window
+                integer index;
+                integer amount;
+
+                window = 9'd0;
+                for (index = 0; index < 9; index = index + 1) begin
+                    for (amount = 0; amount < 32; amount = amount + 1)
+                        window[index] = window[index] | (shift_select[amount] & total[(index + amount > 31) ? 31 : index + amount]);
+                end
+            end
+
+            assign step = fits ? window : (high[15] ? 9'h100 : 9'h0ff);
+
+            // only the step bits of a converted value are read again
+            assign head_next[33*value +: 33] = {sum_high, sum_low[15:9], head_convert ? step : sum_low[8:0], sum_low[16]};
+        end
+    endgenerate
+
+    // a filter takes the rounding constant as it moves up to the head for its first symbol, so the add has no select
+    // in front; the constant comes from mu_shift directly, which gives the value that the head would have registered
+    wire [31:0] round_constant;
+    wire [SLOT-1:0] start_value;
+
+    assign round_constant = (32'd1 << mu_shift) >> 1;
+
+    generate
+        for (value = 0; value < VALUES; value = value + 1) begin : g_start
+            assign start_value[33*value +: 33] = {round_constant, 1'b0};
         end
     endgenerate
 
     always @(posedge engine_clock) begin
-        ring <= {head_next, ring[4*SLOT-1:SLOT]};
+        ring[4*SLOT-1:SLOT] <= {head_next, ring[4*SLOT-1:2*SLOT]};
+        ring[SLOT-1:0] <= head_start ? start_value : ring[2*SLOT-1:SLOT];
     end
 
     // new taps from the active set in the write cycle, with the ring parked and filter f in slot f
