@@ -55,16 +55,21 @@ module detector_hist (
             window_active <= 1'b0;
             window_bank <= 1'b0;
             next_bank <= 1'b0;
-            window_count <= 14'd0;
-            window_last <= 14'd0;
         end else if (window_begin) begin
             window_active <= 1'b1;
             window_bank <= next_bank;
-            window_count <= 14'd1;
-            window_last <= ~(14'h3fff << window_log2);
         end else if (window_end || window_abandon) begin
             window_active <= 1'b0;
             next_bank <= ~window_bank;
+        end
+    end
+
+    // the count and its limit are read only in an active window, which begins by loading them, so
+    // they need no reset
+    always @(posedge clk) begin
+        if (window_begin) begin
+            window_count <= 14'd1;
+            window_last <= ~(14'h3fff << window_log2);
         end else if (acquisition_symbol) begin
             window_count <= window_count + 14'd1;
         end
@@ -133,6 +138,7 @@ module detector_hist (
     assign hist_ready = ready_q;
 
     // odd and even powers
+    // the data registers load in every cycle, since the valid bits travel beside them
     reg square_valid;
     reg square_bank;
     reg [8*15-1:0] squares;
@@ -150,11 +156,8 @@ module detector_hist (
     always @(posedge clk) begin : square_load
         integer part;
 
-        if (acquisition_symbol) begin
-            for (part = 0; part < 8; part = part + 1) begin
-                squares[15*part +: 15] <= $signed(sums[8*part +: 8]) * $signed(sums[8*part +: 8]);
-            end
-        end
+        for (part = 0; part < 8; part = part + 1)
+            squares[15*part +: 15] <= $signed(sums[8*part +: 8]) * $signed(sums[8*part +: 8]);
     end
 
     reg power_valid;
@@ -174,10 +177,8 @@ module detector_hist (
 
     // sums bytes: xx at 0..1, xy at 2..3, yx at 4..5, yy at 6..7
     always @(posedge clk) begin
-        if (square_valid) begin
-            power_co <= squares[15*0 +: 15] + squares[15*1 +: 15] + squares[15*6 +: 15] + squares[15*7 +: 15];
-            power_cross <= squares[15*2 +: 15] + squares[15*3 +: 15] + squares[15*4 +: 15] + squares[15*5 +: 15];
-        end
+        power_co <= {2'd0, squares[15*0 +: 15]} + {2'd0, squares[15*1 +: 15]} + {2'd0, squares[15*6 +: 15]} + {2'd0, squares[15*7 +: 15]};
+        power_cross <= {2'd0, squares[15*2 +: 15]} + {2'd0, squares[15*3 +: 15]} + {2'd0, squares[15*4 +: 15]} + {2'd0, squares[15*5 +: 15]};
     end
 
     // bin address, registered at the macro read ports
@@ -363,8 +364,8 @@ module detector_hist (
     end
 
     // evaluation pipeline control
-    reg [4:0] eval_stage;
-    reg [4:0] eval_first;
+    reg [7:0] eval_stage;
+    reg [7:0] eval_first;
     reg eval_bank;
     reg [6:0] eval_word;
     wire eval_read;
@@ -376,13 +377,13 @@ module detector_hist (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            eval_stage <= 5'd0;
-            eval_first <= 5'd0;
+            eval_stage <= 8'd0;
+            eval_first <= 8'd0;
             eval_bank <= 1'b0;
             eval_word <= 7'd0;
         end else begin
-            eval_stage <= {eval_stage[3:0], eval_read};
-            eval_first <= {eval_first[3:0], eval_read & (sweep_word[7*sweep_eval[1] +: 7] == 7'd0)};
+            eval_stage <= {eval_stage[6:0], eval_read};
+            eval_first <= {eval_first[6:0], eval_read & (sweep_word[7*sweep_eval[1] +: 7] == 7'd0)};
             if (eval_read) begin
                 eval_bank <= sweep_eval[1];
                 eval_word <= sweep_word[7*sweep_eval[1] +: 7];
@@ -400,46 +401,111 @@ module detector_hist (
     // e_hist = sum of H(q1, q2) * (q1 - q2), both macros of the bank in parallel; per macro word
     // the four counts share q1 and the upper bits of q2, so the word adds (q1 - 4 q2[4:2]) * S - T
     // with S the sum of its counts and T = H1 + 2 H2 + 3 H3
+    // a bank holds the counts of one window, at most 16,384 in all, so S fits 15 bits, T 16 bits and
+    // every product and partial total 21 bits (|e_hist| <= 31 * 16,384)
+    // the stages load whenever the gated clock runs, and only the total is qualified by its stage
+
+    // three-to-two carry-save step, carry in the upper half
+    function [47:0] carry_save;
+        input [23:0] first;
+        input [23:0] second;
+        input [23:0] third;
+        reg   [22:0] majority;
+        begin
+            majority = (first[22:0] & second[22:0]) | (first[22:0] & third[22:0]) | (second[22:0] & third[22:0]);
+            carry_save = {majority, 1'b0, first ^ second ^ third};
+        end
+    endfunction
+
+    // signed 6-bit weight times S as six rows, with the sign bit's product negated by the inverted
+    // row and the 1 in the free low bit of the second row
+    function [125:0] product_rows;
+        input [14:0] sum;
+        input [5:0]  weight;
+        integer k;
+        begin
+            for (k = 0; k < 5; k = k + 1)
+                product_rows[21 * k +: 21] = {6'd0, sum & {15{weight[k]}}} << k;
+            product_rows[21 * 5 +: 21] = ~({6'd0, sum & {15{weight[5]}}} << 5);
+            product_rows[21] = 1'b1;
+        end
+    endfunction
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [41:0] product_terms;
+        input [125:0] rows;
+        reg   [47:0] first;
+        reg   [47:0] second;
+        reg   [47:0] third;
+        reg   [47:0] fourth;
+        begin
+            first = carry_save({3'd0, rows[20:0]}, {3'd0, rows[41:21]}, {3'd0, rows[62:42]});
+            second = carry_save({3'd0, rows[83:63]}, {3'd0, rows[104:84]}, {3'd0, rows[125:105]});
+            third = carry_save(first[23:0], first[47:24], second[23:0]);
+            fourth = carry_save(third[23:0], third[47:24], second[47:24]);
+            product_terms = {fourth[44:24], fourth[20:0]};
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
     reg [127:0] eval_data;
     reg [11:0] eval_weight;
+    reg [11:0] pair_weight;
     reg [11:0] sum_weight;
-    reg [2*18-1:0] eval_sums;
-    reg [2*19-1:0] eval_offsets;
-    reg [2*24-1:0] eval_products;
-    reg [2*19-1:0] product_offsets;
-    reg [24:0] eval_word_sum;
-    reg [31:0] eval_total;
+    reg [4*15-1:0] eval_pairs;
+    reg [4*16-1:0] offset_pairs;
+    reg [2*15-1:0] eval_sums;
+    reg [2*16-1:0] eval_offsets;
+    reg [2*16-1:0] term_offsets;
+    reg [2*16-1:0] product_offsets;
+    reg [4*21-1:0] eval_terms;
+    reg [2*21-1:0] eval_products;
+    reg [20:0] product_sum;
+    reg [16:0] offset_sum;
+    reg [20:0] eval_word_sum;
+    reg [20:0] eval_total;
 
     always @(posedge eval_clock) begin : evaluation
         integer half;
 
-        if (eval_stage[0]) begin
-            eval_data <= ram_rdata[128*eval_bank +: 128];
-            for (half = 0; half < 2; half = half + 1)
-                eval_weight[6*half +: 6] <= {1'b0, half[0], eval_word[6:3]} - {1'b0, eval_word[2:0], 2'b00};
+        eval_data <= ram_rdata[128*eval_bank +: 128];
+        for (half = 0; half < 2; half = half + 1)
+            eval_weight[6*half +: 6] <= {1'b0, half[0], eval_word[6:3]} - {1'b0, eval_word[2:0], 2'b00};
+
+        // pairs of counts, and H1 + 2 H2 and 3 H3
+        pair_weight <= eval_weight;
+        for (half = 0; half < 2; half = half + 1) begin
+            eval_pairs[30*half +: 15] <= eval_data[64*half +: 15] + eval_data[64*half+16 +: 15];
+            eval_pairs[30*half+15 +: 15] <= eval_data[64*half+32 +: 15] + eval_data[64*half+48 +: 15];
+            offset_pairs[32*half +: 16] <= eval_data[64*half+16 +: 16] + {eval_data[64*half+32 +: 15], 1'b0};
+            offset_pairs[32*half+16 +: 16] <= eval_data[64*half+48 +: 16] + {eval_data[64*half+48 +: 15], 1'b0};
         end
-        if (eval_stage[1]) begin
-            sum_weight <= eval_weight;
-            for (half = 0; half < 2; half = half + 1) begin
-                eval_sums[18*half +: 18] <= eval_data[64*half +: 16] + eval_data[64*half+16 +: 16]
-                                          + eval_data[64*half+32 +: 16] + eval_data[64*half+48 +: 16];
-                eval_offsets[19*half +: 19] <= eval_data[64*half+16 +: 16] + {eval_data[64*half+32 +: 16], 1'b0}
-                                             + {eval_data[64*half+48 +: 16], 1'b0} + eval_data[64*half+48 +: 16];
-            end
+
+        // S and T
+        sum_weight <= pair_weight;
+        for (half = 0; half < 2; half = half + 1) begin
+            eval_sums[15*half +: 15] <= eval_pairs[30*half +: 15] + eval_pairs[30*half+15 +: 15];
+            eval_offsets[16*half +: 16] <= offset_pairs[32*half +: 16] + offset_pairs[32*half+16 +: 16];
         end
-        if (eval_stage[2]) begin
-            product_offsets <= eval_offsets;
-            for (half = 0; half < 2; half = half + 1)
-                eval_products[24*half +: 24] <= $signed({1'b0, eval_sums[18*half +: 18]}) * $signed(sum_weight[6*half +: 6]);
-        end
-        if (eval_stage[3])
-            eval_word_sum <= $signed(eval_products[0 +: 24]) + $signed(eval_products[24 +: 24])
-                           - $signed({1'b0, product_offsets[0 +: 19]}) - $signed({1'b0, product_offsets[19 +: 19]});
-        if (eval_stage[4]) begin
-            if (eval_first[4])
-                eval_total <= {{7{eval_word_sum[24]}}, eval_word_sum};
+
+        // weight times S as a carry-save pair, then added
+        term_offsets <= eval_offsets;
+        for (half = 0; half < 2; half = half + 1)
+            eval_terms[42*half +: 42] <= product_terms(product_rows(eval_sums[15*half +: 15], sum_weight[6*half +: 6]));
+        product_offsets <= term_offsets;
+        for (half = 0; half < 2; half = half + 1)
+            eval_products[21*half +: 21] <= eval_terms[42*half +: 21] + eval_terms[42*half+21 +: 21];
+
+        // both halves, then the word
+        product_sum <= eval_products[0 +: 21] + eval_products[21 +: 21];
+        offset_sum <= {1'b0, product_offsets[0 +: 16]} + {1'b0, product_offsets[16 +: 16]};
+        eval_word_sum <= product_sum - {4'd0, offset_sum};
+
+        if (eval_stage[7]) begin
+            if (eval_first[7])
+                eval_total <= eval_word_sum;
             else
-                eval_total <= eval_total + {{7{eval_word_sum[24]}}, eval_word_sum};
+                eval_total <= eval_total + eval_word_sum;
         end
     end
 
@@ -469,7 +535,7 @@ module detector_hist (
         end else begin
             hist_error_valid <= report_pending & (report_count == REPORT_DELAY - 1) & align_valid & ~in_start;
             if (report_pending && report_count == REPORT_DELAY - 1 && align_valid && !in_start)
-                error_value <= eval_total;
+                error_value <= {{11{eval_total[20]}}, eval_total};
         end
     end
 

@@ -127,8 +127,8 @@ module interpolator (
     // phase select PS
     reg        select_valid_q;
     reg        select_tag_q;
-    reg [2:0]  select_int0_q;
-    reg [2:0]  select_int1_q;
+    reg [5:0]  select_int0_q;
+    reg [5:0]  select_int1_q;
     reg [5:0]  select_phase0_q;
     reg [5:0]  select_phase1_q;
 
@@ -142,11 +142,18 @@ module interpolator (
         end
     end
 
+    // each whole-sample index is held twice, one copy for two converters, the second inverted so
+    // that synthesis cannot merge it
     always @(posedge clk) begin
-        select_int0_q <= nco_int0;
-        select_int1_q <= nco_int1;
-        select_phase0_q <= nco_phase0;
-        select_phase1_q <= nco_phase1;
+        select_int0_q <= {~nco_int0, nco_int0};
+        select_int1_q <= {~nco_int1, nco_int1};
+    end
+
+    // the phases are held inverted, because synthesis merges a plain register into the table as a
+    // registered read port and so moves the table in front of it, onto the nco path
+    always @(posedge clk) begin
+        select_phase0_q <= ~nco_phase0;
+        select_phase1_q <= ~nco_phase1;
     end
 
     // selected windows and coefficients R2, the table read after PS to keep it off the nco path;
@@ -158,6 +165,8 @@ module interpolator (
     reg [111:0] selected_mid_q;
     reg [37:0] coefficient_ontime_q;
     reg [37:0] coefficient_mid_q;
+    wire [5:0] phase0 = ~select_phase0_q;
+    wire [5:0] phase1 = ~select_phase1_q;
 
     always @(posedge clk) begin
         if (reset_q || in_start)
@@ -174,15 +183,15 @@ module interpolator (
     end
 
     always @(posedge clk) begin
-        coefficient_ontime_q <= {~narrow(COEFFICIENTS[32 * select_phase0_q +: 32]), narrow(COEFFICIENTS[32 * select_phase0_q +: 32])};
-        coefficient_mid_q <= {~narrow(COEFFICIENTS[32 * select_phase1_q +: 32]), narrow(COEFFICIENTS[32 * select_phase1_q +: 32])};
+        coefficient_ontime_q <= {~narrow(COEFFICIENTS[32 * phase0 +: 32]), narrow(COEFFICIENTS[32 * phase0 +: 32])};
+        coefficient_mid_q <= {~narrow(COEFFICIENTS[32 * phase1 +: 32]), narrow(COEFFICIENTS[32 * phase1 +: 32])};
     end
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_select
             always @(posedge clk) begin
-                selected_ontime_q[28 * c +: 28] <= select_window(window_q[56 * c +: 56], select_int0_q);
-                selected_mid_q[28 * c +: 28] <= select_window(window_q[56 * c +: 56], select_int1_q);
+                selected_ontime_q[28 * c +: 28] <= select_window(window_q[56 * c +: 56], c < 2 ? select_int0_q[2:0] : ~select_int0_q[5:3]);
+                selected_mid_q[28 * c +: 28] <= select_window(window_q[56 * c +: 56], c < 2 ? select_int1_q[2:0] : ~select_int1_q[5:3]);
             end
         end
     endgenerate

@@ -127,8 +127,9 @@ module lane_align (
   wire [3:0] keep_data;
   wire [3:0] keep_control;
   wire [3:0] keep_marker;
-  wire [31:0] pop_sequence;
-  wire [31:0] keep_sequence;
+  wire [95:0] sequence_options;
+  wire [11:0] pop_choice;
+  wire [11:0] keep_choice;
   wire [55:0] pair;
   wire [223:0] store_next;
 
@@ -285,8 +286,10 @@ module lane_align (
       wire [9:0] pop_fields = next_valid ? following_fields : read_return ? read_fields : current_fields;
       wire [9:0] keep_fields = (!head_valid && read_return) ? read_fields : current_fields;
 
-      assign pop_sequence[lane*8 +: 8] = pop_fields[7:0];
-      assign keep_sequence[lane*8 +: 8] = keep_fields[7:0];
+      // the sequences a head can take, and one-hot choices among them
+      assign sequence_options[lane*24 +: 24] = {read_fields[7:0], following_fields[7:0], current_fields[7:0]};
+      assign pop_choice[lane*3 +: 3] = {~next_valid & read_return, next_valid, ~next_valid & ~read_return};
+      assign keep_choice[lane*3 +: 3] = {~head_valid & read_return, 1'b0, head_valid | ~read_return};
 
       wire keep_next_valid = ~clear & (next_valid | (head_valid & read_return));
 
@@ -396,13 +399,32 @@ module lane_align (
   wire keep_all_marker = &keep_marker;
   wire keep_mismatch = (&keep_valid) & (|keep_control) & ~keep_all_marker;
 
+  // lane 0 is compared with each lane for every pair of head choices, so that the choices, which
+  // come late, only select among the results
+  function option_match;
+    input [23:0] first_options;
+    input [23:0] second_options;
+    input [2:0] first_choice;
+    input [2:0] second_choice;
+    integer i;
+    integer j;
+    begin
+      option_match = 1'b0;
+      for (i = 0; i < 3; i = i + 1) begin
+        for (j = 0; j < 3; j = j + 1) begin
+          option_match = option_match | (first_choice[i] & second_choice[j] & (first_options[8*i +: 8] == second_options[8*j +: 8]));
+        end
+      end
+    end
+  endfunction
+
   wire [2:0] pop_equal;
   wire [2:0] keep_equal;
 
   generate
     for (lane = 1; lane < 4; lane = lane + 1) begin : compare
-      assign pop_equal[lane-1] = pop_sequence[7:0] == pop_sequence[lane*8 +: 8];
-      assign keep_equal[lane-1] = keep_sequence[7:0] == keep_sequence[lane*8 +: 8];
+      assign pop_equal[lane-1] = option_match(sequence_options[23:0], sequence_options[lane*24 +: 24], pop_choice[2:0], pop_choice[lane*3 +: 3]);
+      assign keep_equal[lane-1] = option_match(sequence_options[23:0], sequence_options[lane*24 +: 24], keep_choice[2:0], keep_choice[lane*3 +: 3]);
     end
   endgenerate
 

@@ -387,20 +387,18 @@ module timing_loop #(
 
     wire [4*TAPS*16-1:0] unused_taps = active_taps;
 
-    // local copy of the outer tap parts, early side in the low half
-    reg [16*PARTS-1:0] outer_taps_q;
+    // outer tap parts, early side in the low half
+    wire [16*PARTS-1:0] outer_taps;
 
     genvar j;
     genvar r;
     generate
         for (j = 0; j < SIDE; j = j + 1) begin : g_side
             for (r = 0; r < 2; r = r + 1) begin : g_part
-                always @(posedge clk) begin
-                    outer_taps_q[8 * (2 * j + r) +: 8] <= active_taps[16 * j + 8 * r +: 8];
-                    outer_taps_q[8 * (2 * SIDE + 2 * j + r) +: 8] <= active_taps[16 * (YY * TAPS + j) + 8 * r +: 8];
-                    outer_taps_q[8 * (PARTS + 2 * j + r) +: 8] <= active_taps[16 * (CENTRE + 1 + j) + 8 * r +: 8];
-                    outer_taps_q[8 * (PARTS + 2 * SIDE + 2 * j + r) +: 8] <= active_taps[16 * (YY * TAPS + CENTRE + 1 + j) + 8 * r +: 8];
-                end
+                assign outer_taps[8 * (2 * j + r) +: 8] = active_taps[16 * j + 8 * r +: 8];
+                assign outer_taps[8 * (2 * SIDE + 2 * j + r) +: 8] = active_taps[16 * (YY * TAPS + j) + 8 * r +: 8];
+                assign outer_taps[8 * (PARTS + 2 * j + r) +: 8] = active_taps[16 * (CENTRE + 1 + j) + 8 * r +: 8];
+                assign outer_taps[8 * (PARTS + 2 * SIDE + 2 * j + r) +: 8] = active_taps[16 * (YY * TAPS + CENTRE + 1 + j) + 8 * r +: 8];
             end
         end
     endgenerate
@@ -426,65 +424,72 @@ module timing_loop #(
         end
     endfunction
 
-    // eight rows and an addend to two
+    // eight rows to two
     function [47:0] reduce_rows;
         input [191:0] rows;
-        input [23:0]  addend;
         reg   [47:0]  first;
         reg   [47:0]  second;
         reg   [47:0]  third;
         reg   [47:0]  fourth;
         reg   [47:0]  fifth;
-        reg   [47:0]  sixth;
         begin
             first = carry_save(rows[23:0], rows[47:24], rows[71:48]);
             second = carry_save(rows[95:72], rows[119:96], rows[143:120]);
-            third = carry_save(rows[167:144], rows[191:168], addend);
-            fourth = carry_save(first[23:0], first[47:24], second[23:0]);
-            fifth = carry_save(second[47:24], third[23:0], third[47:24]);
-            sixth = carry_save(fourth[23:0], fourth[47:24], fifth[23:0]);
-            reduce_rows = carry_save(sixth[23:0], sixth[47:24], fifth[47:24]);
+            third = carry_save(first[23:0], first[47:24], second[23:0]);
+            fourth = carry_save(second[47:24], rows[167:144], rows[191:168]);
+            fifth = carry_save(third[23:0], third[47:24], fourth[23:0]);
+            reduce_rows = carry_save(fifth[23:0], fifth[47:24], fourth[47:24]);
         end
     endfunction
 
-    // late energy less early energy as four rows; each square is reduced to two rows, the early
-    // pairs are inverted, and the addend 2 * PARTS completes their negation
-    localparam integer NEGATION_ADDEND = 2 * PARTS;
-
-    reg [96*PARTS-1:0] energy_rows;
-    reg [47:0] square_terms;
-    reg [47:0] first_terms;
-    reg [47:0] second_terms;
-    integer n;
-    integer g;
-    integer width;
-
-    always @* begin
-        for (n = 0; n < PARTS; n = n + 1) begin
-            square_terms = reduce_rows(square_rows(outer_taps_q[8 * (PARTS + n) +: 8]), n == 0 ? NEGATION_ADDEND[23:0] : 24'd0);
-            energy_rows[48 * n +: 48] = square_terms;
-            square_terms = reduce_rows(square_rows(outer_taps_q[8 * n +: 8]), 24'd0);
-            energy_rows[48 * (PARTS + n) +: 48] = ~square_terms;
-        end
-        for (width = 4 * PARTS; width > 4; width = width / 2) begin
-            for (g = 0; g < width / 4; g = g + 1) begin
-                first_terms = carry_save(energy_rows[96 * g +: 24], energy_rows[96 * g + 24 +: 24], energy_rows[96 * g + 48 +: 24]);
-                second_terms = carry_save(first_terms[23:0], first_terms[47:24], energy_rows[96 * g + 72 +: 24]);
-                energy_rows[48 * g +: 48] = second_terms;
+    // energy of one side as a carry-save pair, each square reduced to two rows and then the parts
+    // together
+    function [47:0] side_energy;
+        input [8*PARTS-1:0] parts;
+        reg   [48*PARTS-1:0] rows;
+        reg   [47:0] first;
+        reg   [47:0] second;
+        integer n;
+        integer g;
+        integer width;
+        begin
+            for (n = 0; n < PARTS; n = n + 1)
+                rows[48 * n +: 48] = reduce_rows(square_rows(parts[8 * n +: 8]));
+            for (width = 2 * PARTS; width > 2; width = width / 2) begin
+                for (g = 0; g < width / 4; g = g + 1) begin
+                    first = carry_save(rows[96 * g +: 24], rows[96 * g + 24 +: 24], rows[96 * g + 48 +: 24]);
+                    second = carry_save(first[23:0], first[47:24], rows[96 * g + 72 +: 24]);
+                    rows[48 * g +: 48] = second;
+                end
             end
+            side_energy = rows[47:0];
         end
-    end
+    endfunction
 
-    reg [79:0] difference_rows_q;
+    // the squares are taken straight from the active set, and each side is held as two rows
+    reg [79:0] energy_rows_q;
+    wire [47:0] early_energy = side_energy(outer_taps[8 * PARTS - 1:0]);
+    wire [47:0] late_energy = side_energy(outer_taps[16 * PARTS - 1:8 * PARTS]);
 
     always @(posedge clk) begin
-        difference_rows_q <= {energy_rows[91:72], energy_rows[67:48], energy_rows[43:24], energy_rows[19:0]};
+        energy_rows_q <= {early_energy[43:24], early_energy[19:0], late_energy[43:24], late_energy[19:0]};
     end
 
-    wire [47:0] difference_first = carry_save({4'd0, difference_rows_q[19:0]}, {4'd0, difference_rows_q[39:20]}, {4'd0, difference_rows_q[59:40]});
-    wire [47:0] difference_terms = carry_save(difference_first[23:0], difference_first[47:24], {4'd0, difference_rows_q[79:60]});
-    wire [19:0] difference = difference_terms[19:0] + difference_terms[43:24];
+    // late energy less early energy as a carry-save pair, with the early rows inverted and the
+    // addend 2 completing their negation
+    wire [47:0] difference_first = carry_save({4'd0, energy_rows_q[19:0]}, {4'd0, energy_rows_q[39:20]}, {4'd0, ~energy_rows_q[59:40]});
+    wire [47:0] difference_second = carry_save(difference_first[23:0], difference_first[47:24], {4'd0, ~energy_rows_q[79:60]});
+    wire [47:0] difference_terms = carry_save(difference_second[23:0], difference_second[47:24], 24'd2);
     wire [7:0]  unused_difference = {difference_terms[47:44], difference_terms[23:20]};
+    wire [15:0] unused_energy = {early_energy[47:44], early_energy[23:20], late_energy[47:44], late_energy[23:20]};
+
+    reg [39:0] difference_rows_q;
+
+    always @(posedge clk) begin
+        difference_rows_q <= {difference_terms[43:24], difference_terms[19:0]};
+    end
+
+    wire [19:0] difference = difference_rows_q[19:0] + difference_rows_q[39:20];
 
     reg bias_up_q;
     reg bias_down_q;
@@ -505,24 +510,41 @@ module timing_loop #(
             centroid_valid_q <= {centroid_valid_q[1:0], tap_load};
     end
 
-    wire [16:0] bias_wide = {bias_q[15], bias_q};
-    wire [16:0] bias_delta = ({17{bias_up_q}} & bias_step_q) | ({17{bias_down_q}} & bias_step_negative_q);
-    wire [16:0] bias_moved = bias_wide + bias_delta;
-    wire [47:0] above_terms = carry_save({7'd0, bias_wide}, {7'd0, bias_delta}, {7'd0, bias_bound_inverse_q});
-    wire [47:0] below_terms = carry_save({7'd0, bias_wide}, {7'd0, bias_delta}, {7'd0, bias_bound_q});
-    wire [16:0] bias_above = above_terms[16:0] + above_terms[40:24];
-    wire [16:0] bias_below = below_terms[16:0] + below_terms[40:24];
-    wire [60:0] unused_bias = {bias_moved[16], bias_above[15:0], bias_below[15:0], above_terms[47:41], above_terms[23:17], below_terms[47:41], below_terms[23:17]};
+    // the bias moved by each delta and bounded, so that the comparison only selects, with the
+    // bounds tested as the signs of bias + delta - bound - 1 and bias + delta + bound
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [15:0] bias_limit;
+        input [16:0] current;
+        input [16:0] delta;
+        input [16:0] bound;
+        input [16:0] bound_inverse;
+        input [15:0] floor;
+        reg   [16:0] moved;
+        reg   [47:0] above_terms;
+        reg   [47:0] below_terms;
+        reg   [16:0] above;
+        reg   [16:0] below;
+        begin
+            moved = current + delta;
+            above_terms = carry_save({7'd0, current}, {7'd0, delta}, {7'd0, bound_inverse});
+            below_terms = carry_save({7'd0, current}, {7'd0, delta}, {7'd0, bound});
+            above = above_terms[16:0] + above_terms[40:24];
+            below = below_terms[16:0] + below_terms[40:24];
+            if (!above[16])
+                bias_limit = bound[15:0];
+            else if (below[16])
+                bias_limit = floor;
+            else
+                bias_limit = moved[15:0];
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    reg [15:0] bias_next;
-    always @* begin
-        if (!bias_above[16])
-            bias_next = bias_bound_q[15:0];
-        else if (bias_below[16])
-            bias_next = bias_floor_q;
-        else
-            bias_next = bias_moved[15:0];
-    end
+    wire [16:0] bias_wide = {bias_q[15], bias_q};
+    wire [15:0] bias_raised = bias_limit(bias_wide, bias_step_q, bias_bound_q, bias_bound_inverse_q, bias_floor_q);
+    wire [15:0] bias_lowered = bias_limit(bias_wide, bias_step_negative_q, bias_bound_q, bias_bound_inverse_q, bias_floor_q);
+    wire [15:0] bias_kept = bias_limit(bias_wide, 17'd0, bias_bound_q, bias_bound_inverse_q, bias_floor_q);
+    wire [15:0] bias_next = bias_up_q ? bias_raised : bias_down_q ? bias_lowered : bias_kept;
 
     always @(posedge clk) begin
         if (reset_q || !align_valid)
