@@ -17,7 +17,9 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/renfrew_eq_func.sdc
 
 # synthesis at the slow corner
 export CORNER = WC
-export ABC_CLOCK_PERIOD_IN_PS = 888.889
+# abc's delay model has no wires, flop overhead, uncertainty or derates, so it maps for a stage's
+# budget of logic and wire (about 700 ps of the 888.9 ps period) instead of the period
+export ABC_CLOCK_PERIOD_IN_PS = 700
 
 # the first threshold voltage gives the flops, ties and clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
