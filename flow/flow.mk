@@ -73,7 +73,7 @@ place: scan_stitch
 
 repair: place
 	@$(STAGE) $(STAMPS)/repair.stamp $(FLOW_BUILD)/3_4_placed.odb \
-	  $(STAMPS)/scan_stitch.stamp $(SDC_FUNC) $(COMMON) $(FLOW_DIR)/repair.tcl -- $(SUB) do-repair
+	  $(STAMPS)/scan_stitch.stamp $(SDC_FUNC) $(COMMON) $(FLOW_DIR)/unit_report.tcl $(FLOW_DIR)/repair.tcl -- $(SUB) do-repair
 
 placed: repair
 
@@ -86,3 +86,60 @@ do-floorplan do-pdn do-scan_swap do-place do-scan_stitch do-repair: do-%:
 .PHONY: check_floorplan
 check_floorplan: placed
 	cd $(ROOT) && CHECK_ODB=$(FLOW_BUILD)/3_4_placed.odb openroad -no_init -exit $(FLOW_DIR)/check_floorplan.tcl
+
+# clock trees, routing and finishing, timed at the slow and fast corners
+ROUTED_COMMON = $(COMMON) $(FLOW_DIR)/corners.tcl
+
+.PHONY: cts global_route detail_route finish routed gds
+cts: repair
+	@$(STAGE) $(STAMPS)/cts.stamp $(FLOW_BUILD)/4_1_cts.odb \
+	  $(STAMPS)/repair.stamp $(SDC_FUNC) $(ROUTED_COMMON) $(FLOW_DIR)/cts.tcl -- $(SUB) do-cts
+
+global_route: cts
+	@$(STAGE) $(STAMPS)/global_route.stamp $(FLOW_BUILD)/5_1_global_route.odb \
+	  $(STAMPS)/cts.stamp $(SDC_FUNC) $(ROUTED_COMMON) $(FLOW_DIR)/global_route.tcl -- $(SUB) do-global_route
+
+detail_route: global_route
+	@$(STAGE) $(STAMPS)/detail_route.stamp $(FLOW_BUILD)/5_2_route.odb \
+	  $(STAMPS)/global_route.stamp $(ROUTED_COMMON) $(FLOW_DIR)/detail_route.tcl -- $(SUB) do-detail_route
+
+finish: detail_route
+	@$(STAGE) $(STAMPS)/finish.stamp $(FLOW_BUILD)/6_final.odb \
+	  $(STAMPS)/detail_route.stamp $(ROUTED_COMMON) $(FLOW_DIR)/finish.tcl -- $(SUB) do-finish
+
+routed: finish
+
+.PHONY: do-cts do-global_route do-detail_route do-finish
+do-cts do-global_route do-detail_route do-finish: do-%:
+	mkdir -p $(LOGS)
+	$(OPENROAD_STAGE) || { tail -30 $(LOGS)/$*.log; exit 1; }
+	cat $(LOGS)/$*.time
+
+# GDS streamed by KLayout with the layer map of the platform's technology file; the technology file is generated
+# at run time so that its LEF paths point at the platform and at the DEF's folder
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_WORK = $(FLOW_BUILD)/gds
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+PYTHON_EXE ?= python3
+
+gds: finish
+	@$(STAGE) $(STAMPS)/gds.stamp $(FLOW_BUILD)/6_final.gds \
+	  $(STAMPS)/finish.stamp -- $(SUB) do-gds
+
+# the macros have no layout in the kit, so their cells stay empty in the GDS
+.PHONY: do-gds
+do-gds:
+	mkdir -p $(GDS_WORK) $(LOGS)
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(GDS_WORK)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(GDS_WORK)/klayout.lyt --lef-files $(GDS_WORK)/klayout_tech.lef $(CELL_LEFS) \
+	  --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' $(TIME) -o $(LOGS)/6_gds.time klayout -zz -rd design_name=renfrew_eq \
+	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(FLOW_BUILD)/6_final.gds -rd tech_file=$(GDS_WORK)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -30 $(LOGS)/6_gds.log; exit 1; }
+	cat $(LOGS)/6_gds.time

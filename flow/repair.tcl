@@ -1,13 +1,38 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/unit_report.tcl
 
 load_stage 3_3_scan_stitch.odb
 set_routing_layers -signal M2-M7 -clock M2-M7
 estimate_parasitics -placement
 
 # electrical rules, then setup at the slow corner with ideal clocks
+# Case analysis holds scan_en and test_mode constant in every mode, so buffer_ports and repair_design
+# would pass them by; without it they buffer the ports and the 10,000 scan enables too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs
+estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 stage_report 3_4_repair_design
+
+# scan flops
+# repair_timing may not size them (SDF* stays in the dont-use list, and sizing them there made each
+# repair step about thirty times slower), so a failing flop with more than six loads takes SDFHx3 here
+set block [ord::get_db_block]
+set db [ord::get_db]
+set flops_sized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFHx1_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} continue
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] <= 7} continue
+  if {[get_property [get_pins [$inst getName]/QN] slack_max] < 0} {
+    $inst swapMaster [$db findMaster SDFHx3_ASAP7_75t_$vt]
+    incr flops_sized
+  }
+}
+puts "scan flops sized up: $flops_sized"
+estimate_parasitics -placement
 
 # bounded repair: ten passes over the worst tenth of the endpoints took about five minutes at 88,000
 # cells, as long as one pass on the worst path, and gained 11 ps of worst slack and 15 ns of TNS
@@ -23,3 +48,4 @@ estimate_parasitics -placement
 write_db $flow_build/3_4_placed.odb
 stage_report 3_4_placed
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/3_4_placed.electrical.rpt
+unit_report 3_4_placed

@@ -1,0 +1,33 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/report.tcl
+
+load_routed_stage 4_1_cts.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# the same adjustment on every layer as the platform's; the router reads the congestion report
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+stage_report 5_1_global_route_unrepaired
+
+# repair with global-route parasitics; only the nets that detailed placement moves are routed again
+global_route -start_incremental
+repair_design
+set max_passes [expr {[info exists ::env(REPAIR_PASSES)] ? $::env(REPAIR_PASSES) : 10}]
+repair_timing -setup -repair_tns 10 -max_passes $max_passes
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+write_db $flow_build/5_1_global_route.odb
+stage_report 5_1_global_route
+report_checks -path_delay min -group_path_count 1 -format end > $reports_dir/5_1_global_route.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/5_1_global_route.electrical.rpt
