@@ -1,0 +1,45 @@
+VIEWS_ODB ?= $(FLOW_BUILD)/6_final.odb
+VIEWS_GDS ?= $(FLOW_BUILD)/6_final.gds
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+VIEWS_WORK ?= $(FLOW_BUILD)/views_work
+VIEWS_THREADS = 2
+VIEWS_CORNERS = SS TT FF
+
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/renfrew_eq,.gds .lef _pins.csv .v .spef $(VIEWS_CORNERS:%=_%.lib) _func.sdc _shift.sdc)
+
+# one openroad session a view, each timed; a failed session leaves no view behind
+define run_view
+mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+cd $(VIEWS_WORK) && VIEW=$(1) VIEW_CORNER=$(2) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+  VIEWS_SPEF=$(3) SDC_FUNC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) $(TIME) -o $(VIEWS_WORK)/$(1)$(2).time \
+  openroad -no_init -exit -threads $(VIEWS_THREADS) $(FLOW_DIR)/views.tcl > $(VIEWS_WORK)/$(1)$(2).log 2>&1 \
+  || { tail -30 $(VIEWS_WORK)/$(1)$(2).log; rm -f $(or $(4),$@); exit 1; }
+cat $(VIEWS_WORK)/$(1)$(2).time
+endef
+
+.PHONY: views view_files
+views: gds
+	@$(SUB) view_files
+
+view_files: $(VIEW_FILES)
+
+$(VIEWS_DIR)/renfrew_eq.gds: $(VIEWS_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/renfrew_eq.lef $(VIEWS_DIR)/renfrew_eq_pins.csv &: $(VIEWS_ODB) $(FLOW_DIR)/views.tcl
+	$(call run_view,abstract,,,$(VIEWS_DIR)/renfrew_eq.lef $(VIEWS_DIR)/renfrew_eq_pins.csv)
+
+$(VIEWS_DIR)/renfrew_eq.v: $(VIEWS_ODB) $(FLOW_DIR)/views.tcl
+	$(call run_view,netlist)
+
+$(VIEWS_DIR)/renfrew_eq.spef: $(VIEWS_ODB) $(FLOW_DIR)/views.tcl
+	$(call run_view,parasitics)
+
+# one corner a session: with several corners loaded, write_timing_model gives the fast model the slow clock-to-output
+$(VIEWS_DIR)/renfrew_eq_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/renfrew_eq.spef $(SDC_FUNC) $(FLOW_DIR)/views.tcl
+	$(call run_view,timing,$*,$(VIEWS_DIR)/renfrew_eq.spef)
+
+$(VIEWS_DIR)/renfrew_eq_%.sdc: $(ROOT)/constraints/renfrew_eq_%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
