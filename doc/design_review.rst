@@ -34,8 +34,14 @@ missing.
        read checks occupancy, and an empty read drops the alignment.
      - ``deskew_ahead`` and ``deskew_behind``, with skews of (0, 1, 24, 0) and (24, 23, 0, 24)
        blocks, two idle slots after every marker and the lane clock phase chosen per run, match the
-       model bit for bit. The assertion in ``lane_align`` that no word is read before its write
-       pointer has been seen is active in the Verilator runs and never fires.
+       model bit for bit. In ``deskew_ahead`` lane 1 leaves reset after its first marker, so the
+       lanes release on the second. The assertion in ``lane_align`` that no word is read before its
+       write pointer has been seen never fires. The testbench's probes (``renfrew_eq_tb_probes``, a
+       second top level built for RTL runs only, because the sign-off bench also runs on netlists)
+       check at the ports of every ``elastic_ram`` that words are written and read in order, that a
+       word is read only when the synchronized write pointer covers it, and that a word is written
+       only when the synchronized read pointer shows the word it replaces read. They pass in all
+       twelve runs.
      - passed
    * - R2
      - A reset of one domain alone broke a buffer's pointer pair. With ``rx_rst_n2`` asserted at
@@ -48,9 +54,11 @@ missing.
        marker mismatch, overflow or empty read drops the alignment, with ``eq_valid`` low.
      - ``resets``: each reset alone (core, each lane, AHB) in mid-traffic, with a block or an access
        in the first cycle after the release, followed through realignment and lock. ``lane_errors``
-       for a lost marker, a corrupted marker and a loss of lock. Missing: an RTL assertion that
-       every pointer bus changes at most one bit per edge.
-     - open
+       for a lost marker, a corrupted marker, a loss of lock and a marker with a wrong sequence
+       number. The probes check in all twelve runs that each of the eight Gray pointer buses changes
+       one bit per edge of its launching clock, always one step forward, and returns to zero only in
+       a reset that also holds its receiving side.
+     - passed
    * - R3
      - Updates issued in the two cycles before a histogram bank swap wrote the old bank while its
        evaluation already cleared it, so a write port had two writers and a count was lost or carried
@@ -61,8 +69,12 @@ missing.
        Counts saturate at 65,535.
      - ``histogram``, whose tone puts updates into one bin in consecutive cycles and across every
        swap, with 12 values of e\ :sub:`hist` equal to the model's. ``resets`` with a core reset in
-       mid-window. Missing: an RTL assertion of at most one writer per write port per cycle.
-     - open
+       mid-window, with 311 updates in the open window. The probes check in all twelve runs, at the
+       ports of the four ``hist_ram`` macros, that every update writes one 16-bit count back to the
+       word it read within four cycles, that every sweep writes zeros to words 0 to 127 in
+       consecutive cycles without losing its port, that every acquisition symbol at the detector
+       gives exactly one update, and that all four macros are clear at every release.
+     - passed
    * - R4
      - Switching taps, detector and ``eq_valid`` in one cycle ignored the butterfly's pipeline. Two
        prefilter outputs were marked valid and two false gradients fed the loop, and a snapshot that
@@ -72,11 +84,14 @@ missing.
        tag. A snapshot starts with the first output of the newly loaded set.
      - ``modes``, with tap loads against snapshots in tracking and each mode switch in both
        directions. ``centroid`` for the load at the entry to tracking. Every run that reaches
-       tracking matches the model across its tap loads, 20 in ``workload``. Missing: an RTL
-       assertion that every snapshot belongs to one tap set. The load at a re-entry after
+       tracking matches the model across its tap loads, 20 in ``workload``. The probes check in all
+       twelve runs every snapshot word against the output that it holds. A snapshot is a run of
+       consecutive outputs of one tap set, where an output belongs to the set of the last
+       ``tap_load`` at least four cycles before it, and it starts with the first output of its set
+       or right after a complete snapshot of the same set. The load at a re-entry after
        ``CTRL.force_acq`` is checked against the sent symbols only, because the model loads there
        differently.
-     - open
+     - passed
    * - R5
      - An AHB transfer in the first cycle after ``hresetn`` rose completed with OKAY while the slave
        was still held by its reset synchronizer, so the write was lost.
@@ -128,11 +143,13 @@ missing.
        ends. A position out at the old end loses one symbol, produces the next one in the same cycle
        so that the position recovers at once, and counts the loss in ``DROPS``.
      - ``workload`` at 1.125 GBd, no skip or drop, ``DROPS`` at 0, at one timing offset.
+       ``scripts/sweep_offsets.sh`` runs the same workload at each of the 128 timing positions of a
+       symbol. Every position locks after 2 to 10 windows, delivers 1,125.000 MBd over the 8,100
+       symbols after lock with ``DROPS`` at 0, matches the model bit for bit and passes the probes.
        ``ppm_plus`` and ``ppm_minus`` at 1.10 GBd with 200 ppm each way, where the phase passes
        every one of the 128 positions, deliver the input rate within one symbol. ``selftest``
-       ``lock`` over 64 offsets and ``rate``. Missing: the 128 positions at exactly 1.125 GBd on the
-       RTL.
-     - open
+       ``lock`` over 64 offsets and ``rate``.
+     - passed
    * - R10
      - "Alternating-sign taps" read as (+1, -1, +1) centre the prefilter at the symbol rate instead
        of half of it.
@@ -150,7 +167,11 @@ missing.
        uses all 11 registers and a loop stage that misses timing is fixed within its stage.
      - Pending the placement run of the current RTL: placed timing at the slow corner with scan
        flops, each loop stage with its slack listed, and ``TAPS`` = 5 beside the chosen 3. The loop
-       latency is not visible at the ports, and the bit-exact model comparison of every run pins it.
+       latency is not visible at the ports. The probes compare the decision on the ``nco_*`` wires
+       (produce, tag, whole sample and phase of both samples) with the model's in every DSP cycle
+       that the model times, 3,200 to 29,500 cycles per run, so an error reaches phase select after
+       the model's 11 registers and no later. In ``phase_step`` they hold for 12,933 cycles through
+       the step of 16/64 sample and its recovery.
      - open
    * - R12
      - The throughput figure was measured in time, so a perfect design gave 1,124.9999 and failed.
@@ -305,30 +326,77 @@ an existing run, and each check was seen to fail with its mutant injected by han
      - S4
      - registers (no wait state on a write to an idle link)
 
-The run at commit 17d73df caught 28 of 30 and 18 of 20 (one proved equivalent). Four survivors of
-that draw are still open.
+The run at commit 17d73df caught 28 of 30 and 18 of 20 (one proved equivalent). A second run on the
+same text of ``timing_loop`` and ``lane_align`` drew the same four survivors. Two of them are now
+caught by directed checks in existing runs, each seen to fail on the mutation run's own netlist with
+its mutant switched on. The two in ``lane_align`` are still open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 56 20
+   :widths: 8 16 40 36
+
+   * - mutant
+     - place
+     - change
+     - caught by, or why no run catches it
+   * - 20
+     - ``timing_loop``
+     - bit 2 of the imaginary part of hyy tap 0 inverted in one partial product of its square in the
+       centroid energies
+     - ``phase_step``, whose preset outer taps have equal early and late energy and a negative part,
+       with ``CENTROID.step`` at 255, so the bias must stay 0 (model mismatch from symbol 20)
+   * - 24
+     - ``timing_loop``
+     - bit 11 of the mid-sample position after a drop
+     - ``centroid``, whose symbols come 1,000 ppm faster than 1.125 GBd and give 21 drops, each
+       compared with the model (mismatch from symbol 2,443)
+   * - 90
+     - ``lane_align``
+     - the equal-sequence flag of the marker check in a cycle without a take
+     - open. Markers reach the heads with a take, so this flag acts only on a marker that arrives
+       late in a lane's queue, which the release lead prevents while the PHY keeps to its shortfall
+       of 3 blocks. ``deskew_behind`` and ``lane_errors`` send a wrong sequence number while aligned
+       and count the drops that follow.
+   * - 107
+     - ``lane_align``
+     - the sequence compare of lanes 0 and 1 during the search
+     - open. A lane whose sequence is behind discards its marker at the first decision, which comes
+       when the last marker reaches its head with a lead of one word, and after a drop the
+       histogram clear holds the release. A release can only see unequal sequences when lane 1
+       reaches the hold limit during that clear and finds its next marker just after it.
+       ``deskew_ahead`` brings lane 1 out of reset after the first marker.
+
+The run after the timing changes to ``timing_loop``, ``interpolator`` and ``butterfly``, with the
+checks above, caught 28 of 30 (one proved equivalent, one set aside) and 17 of 20. Its draw has five
+survivors, all open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 40 36
 
    * - mutant
      - place
      - change
      - why no run catches it yet
-   * - 20
+   * - 26
      - ``timing_loop``
-     - a square of a tap part in the centroid energies
-     - the early and late energies must be nearly equal to flip the comparison
-   * - 24
+     - one select bit of the shift that forms the tracking integral's term inverted
+     - no run changes the term with it, although the tracking errors in ``histogram`` reach
+       -867,328. Which bit of the term it feeds was not traced.
+   * - 31
      - ``timing_loop``
-     - bit 11 of the mid-sample position after a drop
-     - every run has at most one drop
+     - a bound in the overflow mask of the acquisition kick
+     - it differs only for ``acq_kp`` = 3 and \|e\ :sub:`hist`\| of at least 2\ :sup:`18`, which only
+       windows of 16,384 symbols with nearly all counts at q1 - q2 = 31 reach
    * - 90
      - ``lane_align``
-     - the equal-sequence flag of the periodic marker check
-     - needs a wrong sequence while aligned and a model run across the drop
+     - as above
+     - as above
+   * - 106
+     - ``lane_align``
+     - ``need_q`` stuck at 1 while aligned
+     - proved equivalent in the run before, not proved within the time limit in this one
    * - 107
      - ``lane_align``
-     - the sequence compare of lanes 0 and 1 during the search
-     - needs unequal held markers, which only a short marker interval and a lane reset give
+     - as above
+     - as above

@@ -199,6 +199,11 @@ module renfrew_eq_tb;
   integer symbol_count;
   integer preamble_blocks;
   integer stream_start;
+  integer lock_timeout;
+  integer track_cycles;
+  integer release_marker;
+  integer late_lane;
+  integer sequence_fault_lane;
 
   reg [31:0] cfg_ctrl;
   reg [31:0] cfg_nco_step;
@@ -1269,7 +1274,7 @@ module renfrew_eq_tb;
       sample_count = 2 * run_cycles + 4000;
       if (sample_count > MAX_SAMPLES)
         sample_count = MAX_SAMPLES;
-      stream_start = 9 * preamble_blocks;
+      stream_start = 9 * (preamble_blocks + release_marker * cfg_marker[15:0]);
       generate_stream;
       run_model;
       if (shape_tracking)
@@ -1284,8 +1289,23 @@ module renfrew_eq_tb;
       #0.1;
       core_rst_n = 1'b1;
       for (which = 0; which < 4; which = which + 1)
-        release_lane(which);
+        if (which != late_lane)
+          release_lane(which);
       u_ahb.idle(4);
+    end
+  endtask
+
+  // a lane that leaves reset after its first marker has passed
+  task release_late_lane;
+    begin
+      case (late_lane)
+        0: wait (u_lane0.markers_sent >= 1);
+        1: wait (u_lane1.markers_sent >= 1);
+        2: wait (u_lane2.markers_sent >= 1);
+        default: wait (u_lane3.markers_sent >= 1);
+      endcase
+      release_lane(late_lane);
+      $display("lane %0d leaves reset at cycle %0d, after its first marker", late_lane, core_cycle);
     end
   endtask
 
@@ -1500,15 +1520,15 @@ module renfrew_eq_tb;
           lowest_lead = 1000000;
           highest_fill = 0;
           count = 0;
-          for (item = 0; preamble_blocks + item < MAX_BLOCKS; item = item + 1) begin
+          for (item = 0; stream_start / 9 + item < MAX_BLOCKS; item = item + 1) begin
             case (which)
-              0: arrival = u_lane0.block_cycle[preamble_blocks + item];
-              1: arrival = u_lane1.block_cycle[preamble_blocks + item];
-              2: arrival = u_lane2.block_cycle[preamble_blocks + item];
-              default: arrival = u_lane3.block_cycle[preamble_blocks + item];
+              0: arrival = u_lane0.block_cycle[stream_start / 9 + item];
+              1: arrival = u_lane1.block_cycle[stream_start / 9 + item];
+              2: arrival = u_lane2.block_cycle[stream_start / 9 + item];
+              default: arrival = u_lane3.block_cycle[stream_start / 9 + item];
             endcase
             needed = release_offset + (9 * item) / 2;
-            if (arrival >= 0 && needed < core_cycle) begin
+            if (arrival >= 0 && needed < core_cycle && needed < compare_until) begin
               lead = needed - arrival;
               if (lead < lowest_lead)
                 lowest_lead = lead;
@@ -1544,6 +1564,11 @@ module renfrew_eq_tb;
       for (index = 0; index < 8; index = index + 1)
         random_state = next_random(random_state ^ test_name[32 * index +: 32]);
       run_cycles = 20000;
+      lock_timeout = 16000;
+      track_cycles = 0;
+      release_marker = 0;
+      late_lane = -1;
+      sequence_fault_lane = -1;
       baud_gbd = 1.125;
       ppm = 0.0;
       // an offset at which the reference model locks after two histogram windows
@@ -1600,14 +1625,20 @@ module renfrew_eq_tb;
 
   task test_workload;
     integer which;
+    reg [31:0] drops;
     begin
       start_run;
       start_traffic;
       loss_expected = 0;
-      begin_tracking(16000);
-      poll_until(run_cycles);
+      begin_tracking(lock_timeout);
+      if (track_cycles > 0)
+        poll_until(core_cycle + track_cycles);
+      else
+        poll_until(run_cycles);
       for (which = 0; which < 4; which = which + 1)
         expect_lane_counters(which, 0, 0);
+      read_register(ADDR_DROPS, drops);
+      $display("status: DROPS %0d", drops[15:0]);
       expect_register(ADDR_DROPS, 32'd0, 32'h0000FFFF);
       check_hist_errors(2);
       expect_episodes(1);
@@ -1621,15 +1652,36 @@ module renfrew_eq_tb;
     begin
       start_run;
       start_traffic;
+      if (late_lane >= 0)
+        release_late_lane;
       loss_expected = 0;
       begin_tracking(16000);
-      poll_until(run_cycles);
+      if (sequence_fault_lane < 0) begin
+        poll_until(run_cycles);
+        report_rate(0);
+      end else begin
+        // a marker with the next sequence number on a lane that the others catch up with inside the hold
+        // limit: they release against it one interval apart, and the next markers drop that alignment
+        poll_until(core_cycle + 3000);
+        report_rate(0);
+        close_comparison("marker sequence");
+        case (sequence_fault_lane)
+          0: u_lane0.marker_fault[u_lane0.markers_sent + 1] = 2'd3;
+          1: u_lane1.marker_fault[u_lane1.markers_sent + 1] = 2'd3;
+          2: u_lane2.marker_fault[u_lane2.markers_sent + 1] = 2'd3;
+          default: u_lane3.marker_fault[u_lane3.markers_sent + 1] = 2'd3;
+        endcase
+        steady = 1'b0;
+        wait_losses(1, 3000);
+        wait_losses(2, 3000);
+        recover(12000, 600);
+        poll_until(run_cycles);
+      end
       for (which = 0; which < 4; which = which + 1)
-        expect_lane_counters(which, 0, 0);
+        expect_lane_counters(which, 0, which == sequence_fault_lane ? 2 : 0);
       expect_register(ADDR_DROPS, 32'd0, 32'h0000FFFF);
       check_hist_errors(2);
-      expect_episodes(1);
-      report_rate(0);
+      expect_episodes(sequence_fault_lane < 0 ? 1 : 2);
       check_fill_level;
     end
   endtask
@@ -1753,8 +1805,16 @@ module renfrew_eq_tb;
       wait_losses(3, 3000);
       recover(12000, 600);
       expect_lane_counters(3, 16, 0);
-      expect_lane_counters(1, BURST_COUNT, 0);
-      expect_episodes(4);
+
+      // a marker on lane 1 with the next sequence number: the other lanes move on to their next markers,
+      // and lane 1 gives up its marker at the hold limit before they arrive, since the interval is longer
+      number = u_lane1.markers_sent + 1;
+      u_lane1.marker_fault[number] = 2'd3;
+      steady = 1'b0;
+      wait_losses(4, 3000);
+      recover(12000, 600);
+      expect_lane_counters(1, BURST_COUNT, 2);
+      expect_episodes(5);
     end
   endtask
 
@@ -2547,7 +2607,8 @@ module renfrew_eq_tb;
         $display("BENCH FAIL tap centroid did not return towards the centre: %0d from %0d", centroid_balance, initial_balance);
       end
       check_hist_errors(2);
-      expect_episodes(1);
+      if (decisions_on)
+        expect_episodes(1);
     end
   endtask
 
@@ -2669,6 +2730,15 @@ module renfrew_eq_tb;
       cfg_marker = 32;
       use_quick_lock;
       run_cycles = 12000;
+      // in deskew_ahead lane 1 leaves reset after the first marker, so the lanes release on the second;
+      // in deskew_behind the latest lane sends a marker with a wrong sequence number
+      if (test_name == "deskew_ahead") begin
+        late_lane = 1;
+        release_marker = 1;
+      end else begin
+        sequence_fault_lane = 0;
+        run_cycles = 16000;
+      end
     end else if (test_name == "lane_errors") begin
       cfg_marker = 64;
       use_quick_lock;
@@ -2700,11 +2770,24 @@ module renfrew_eq_tb;
       // with the taps held the equalizer cannot absorb the step, so the output shows the timing error
       cfg_ctrl = 32'h00000001;
       use_quick_lock;
+      // outer taps of equal early and late energy keep the centroid bias at 0 however large its step:
+      // 5 and 4 + 3j in hxx, -3j and 3 in hyy, whose negative part sets the high bits of its square
+      cfg_centroid = 32'd255;
+      preset_taps = 1'b1;
+      tap_written[0] = 16'h0005;
+      tap_written[TAPS - 1] = 16'h0304;
+      tap_written[3 * TAPS] = 16'hFD00;
+      tap_written[4 * TAPS - 1] = 16'h0003;
       phase_step = 0.125;
       phase_step_sample = 9 * preamble_blocks + 2 * 6500;
       run_cycles = 13500;
     end else if (test_name == "centroid") begin
       use_quick_lock;
+      // symbols 1,000 ppm faster than the output's maximum rate, so that the position runs out at its
+      // early end and drops a symbol about every 1,000; a drop shifts the sent sequence, so the outputs
+      // are checked against the model alone
+      ppm = 1000.0;
+      decisions_on = 1'b0;
       cfg_centroid = 32'd32;
       preset_taps = 1'b1;
       tap_written[0] = 16'h0008;
@@ -2716,6 +2799,13 @@ module renfrew_eq_tb;
       $display("BENCH FAIL unknown test %0s", test_name);
       $finish;
     end
+    // a longer workload for sweeps: stimulus for the given cycles, and a run that ends a set time after lock
+    if ($value$plusargs("cycles=%d", run_cycles))
+      $display("stimulus for %0d cycles", run_cycles);
+    if ($value$plusargs("lock_cycles=%d", lock_timeout))
+      $display("lock expected within %0d cycles of alignment", lock_timeout);
+    if ($value$plusargs("track_cycles=%d", track_cycles))
+      $display("run ends %0d cycles after lock", track_cycles);
     samples_per_symbol = 2.25 / (baud_gbd * (1.0 + ppm * 1.0e-6));
     $display("test %0s, seed %0d, %0.6f samples per symbol, timing offset %0.3f symbol, core period %0.6f ns",
              test_name, seed, samples_per_symbol, timing_offset, period_ns);

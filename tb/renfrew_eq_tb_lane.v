@@ -29,7 +29,8 @@ module renfrew_eq_tb_lane #(
   reg     halt;
 
   reg [6:0]  samples [0:MAX_SAMPLES-1];
-  // header_override 1 sends header 00 and 2 sends 11, marker_fault 1 leaves the marker out and 2 corrupts its pattern
+  // header_override 1 sends header 00 and 2 sends 11, marker_fault 1 leaves the marker out, 2 corrupts its pattern
+  // and 3 sends the next sequence number
   reg [1:0]  header_override [0:MAX_BLOCKS-1];
   reg [1:0]  marker_fault [0:MAX_MARKERS-1];
   integer    block_cycle [0:MAX_BLOCKS-1];
@@ -146,6 +147,8 @@ module renfrew_eq_tb_lane #(
       payload[47:40] = number % 256;
       if (marker_fault[number] == 2'd2)
         payload[31:0] = MARKER_PATTERN ^ 32'h00010000;
+      if (marker_fault[number] == 2'd3)
+        payload[47:40] = (number + 1) % 256;
       marker_block = {payload, 2'b10};
     end
   endfunction
