@@ -6,8 +6,6 @@ load_routed_stage 5_1_global_route.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # the guides come from the global route saved in the database
-detailed_route -output_drc $reports_dir/5_2_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 write_db $flow_build/5_2_route.odb
