@@ -364,6 +364,26 @@ starts at its pin in the notch and the ``hclk`` tree at the north edge, each wit
 insertion. Clock gates, used through ``clock_gate`` around ``ICGx1_ASAP7_75t_R`` with the test enable
 on ``scan_en``, gate the tap-update engine, the histogram evaluation and the shadow taps.
 
+The trees are built by ``clock_tree_synthesis`` from SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` cells,
+with the root at the port and the wire estimated as M5 (19 ohm/um against the platform's default of
+51). Clock nets route on M4 to M7. The tree builder would give the SRAMs a macro tree of their own,
+clocked well before the registers, so each macro clock pin is taken off before the tree is built.
+Afterwards it gets a buffer of its own beside the pin, driven from the same net as the leaf buffer
+of the nearest register on its clock, so the macro sees the insertion delay of the register tree
+without loading a leaf net. The insertion delay of every tree and the skew of the ``clk_core`` tree
+are measured over all register and macro clock pins, without the OCV derates, by
+``checks/clock_trees.tcl``.
+
+Routing and finishing
+---------------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only the cells' pins and rails, and M8
+and M9 carry the grid. Global routing must leave no overflow before detailed routing starts, and
+timing is repaired once more on global-route parasitics with incremental routing of the nets that
+move. After detailed routing every free site is filled with ``FILLER`` and ``DECAP`` cells, which
+carry only the rails, and the GDS is streamed by KLayout with the layer map of the platform's
+technology file. The register files have no layout in the kit, so their cells are empty in the GDS.
+
 Crossings
 ---------
 

@@ -56,6 +56,35 @@ name = ["core_rst_n", "rx_rst_n*", "hresetn"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_core_cfg_link.ack_q", "u_ahb_regs.u_core_cfg_link.req_q",
+  "u_ahb_regs.u_core_status_link.ack_q", "u_ahb_regs.u_core_status_link.req_q",
+  "u_ahb_regs.u_lane_cfg_link*.ack_q", "u_ahb_regs.u_lane_cfg_link*.req_q",
+  "u_ahb_regs.u_lane_status_link*.ack_q", "u_ahb_regs.u_lane_status_link*.req_q",
+  "u_ahb_regs.u_tap_link.ack_q", "u_ahb_regs.u_tap_link.req_q",
+  "u_lane_align.rd_gray_q", "u_lane_rx*.wr_gray_q"]
+reason = "toggle requests and acknowledges of the register links, and the elastic buffers' 7-bit Gray pointers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_*_link*.held_q"]
+to = ["u_ahb_regs.u_*_link*.data_q"]
+reason = "a link's held word is stable from its request toggle until the acknowledge returns, and the receiving side loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn", "rx_rst_n*"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in every domain that it reaches"
+
+# the slave treats SEQ and NONSEQ alike, and IDLE and BUSY alike, so only htrans[1] is decoded
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite transfer type: the slave completes SEQ exactly as NONSEQ and answers BUSY exactly as IDLE, so bit 0 carries no information for it"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sram/fakeregfile_64x64.v"]
