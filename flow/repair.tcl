@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^SDFHx1_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} continue
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] <= 7} continue
-  if {[get_property [get_pins [$inst getName]/QN] slack_max] < 0} {
+  if {[get_property [sta::find_pin [$inst getName]/QN] slack_max] < 0} {
     $inst swapMaster [$db findMaster SDFHx3_ASAP7_75t_$vt]
     incr flops_sized
   }
