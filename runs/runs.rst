@@ -12,6 +12,11 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 03    ebd795f  placement   87,999           -162.5    -53.7        not run     not run   no     30,897     r03_serialized_engine_placement.rst
 04    ebd795f  placement   88,187           -151.7    -39.1        not run     not run   no     30,897     r04_repair_passes.rst
 05    6bd55b4  placement   86,669           -191.7    -33.0        not run     not run   no     30,685     r05_loop_and_bus_fixes.rst
+06    1440362  placement   86,687           -206.6    -99.0        not run     not run   no     30,474     r06_loop_rework_placement.rst
+07    1440362  global rt   91,400           -193.4    -64.1        met         0         \-     30,474     r07_first_tree_and_route.rst
+08    5272085  placement   87,176           -79.2     -0.74        not run     not run   no     31,012     r08_first_full_pass.rst
+08    5272085  clock tree  91,025           -17.6     -0.06        met         not run   no     31,012     r08_first_full_pass.rst
+08    5272085  global rt   91,258           -30.4     -0.33        met         0         no     31,012     r08_first_full_pass.rst
 ====  =======  ==========  ===============  ========  ===========  ==========  ========  =====  =========  ==========================
 
 Cells placed include the tap cells. Area is the L-shaped core area; synthesis rows give the cell and

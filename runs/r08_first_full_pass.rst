@@ -1,0 +1,53 @@
+Run 08: first full pass to GDS
+==============================
+
+Commit 5272085 (the RTL of 39a1f80 and 117267c, synthesis mapped for the 700 ps stage budget, the
+flow stages of 1be88da and 5272085), ``make gds`` in a clean build folder with 8 threads.
+
+Placement and clock trees
+-------------------------
+
+.. code-block:: text
+
+   Number of cells:              89987
+   Chip area for module '\renfrew_eq': 16281.875180
+   synthesized area 16380.8 um2, die 241.380 x 160.920 um, notch 84.456 x 72.360 um
+   stage 3_4_placed
+   cells 87176 (taps 4598)
+   core area over the L 31012.4 um2, utilization 56.0%
+   slvt cells 9953 of 87176, 11.4%
+   worst slack -79.2 ps, tns -739.9 ps
+   stage 4_1_cts
+   worst slack -17.6 ps, tns -59.8 ps
+   [INFO RSZ-0032] Inserted 1190 hold buffers.
+   Total          4146101        763163           18.41%             0 /  0 /  0
+   stage 5_1_global_route
+   cells 91258 (taps 4598)
+   core area over the L 31012.4 um2, utilization 57.8%
+   slvt cells 13826 of 91258, 15.2%
+   worst slack -30.4 ps, tns -329.4 ps
+
+Worst setup slack of each unit at placement (SS, func, ideal clocks, placement parasitics), against
+run 06:
+
+==============  ==============  ==============
+unit            run 06 (ps)     run 08 (ps)
+==============  ==============  ==============
+lane_align      -125            0.0
+interpolator    -174            -4.0
+detector_dm     -138            -2.3
+timing_loop     -179            -79.2
+butterfly       -178            -4.8
+detector_hist   -179            -7.4
+tap_update      -207            -4.5
+output_stage    +237            +270.9
+ahb_regs        +39             +192.6
+==============  ==============  ==============
+
+The RTL changes and the synthesis target took the placed worst slack from -206.6 to -79.2 ps and
+TNS from -99 ns to -0.74 ns. Only the loop filter's step register still misses by more than 8 ps: 23
+endpoints of ``u_timing_loop.symbol_step_q``, whose worst path runs from the histogram error through
+the acquisition gain select and the step add to a select with a fanout of 28 (arrival 917.7 ps,
+required 838.5 ps). Placed timing therefore misses the -44 ps target by 35 ps. With the trees built
+and repaired the worst slack was -17.6 ps, and -30.4 ps at global route (``detector_dm``'s error
+register, fed by the loop's bias).
