@@ -165,9 +165,10 @@ missing.
      - The budget uses 110 to 150 ps of overhead. The butterfly is outside the loop, and its sums take
        as many registers as ``TAPS`` = 5 needs. The detector takes four stages since S1, so the loop
        uses all 11 registers and a loop stage that misses timing is fixed within its stage.
-     - Pending the placement run of the current RTL: placed timing at the slow corner with scan
-       flops, each loop stage with its slack listed, and ``TAPS`` = 5 beside the chosen 3. The loop
-       latency is not visible at the ports. The probes compare the decision on the ``nco_*`` wires
+     - Run 08 placed the frozen RTL at ``TAPS`` = 3 and lists each unit's worst slack at the slow
+       corner with scan flops: every loop stage is within 8 ps but the loop filter's step register,
+       which misses by 79 ps at placement (-17.6 ps once the trees are built and repaired). Run 04
+       synthesized ``TAPS`` = 5. The loop latency is not visible at the ports. The probes compare the decision on the ``nco_*`` wires
        (produce, tag, whole sample and phase of both samples) with the model's in every DSP cycle
        that the model times, 3,200 to 29,500 cycles per run, so an error reaches phase select after
        the model's 11 registers and no later. In ``phase_step`` they hold for 12,933 cycles through
@@ -366,9 +367,11 @@ its mutant switched on. The two in ``lane_align`` are still open.
        reaches the hold limit during that clear and finds its next marker just after it.
        ``deskew_ahead`` brings lane 1 out of reset after the first marker.
 
-The run after the timing changes to ``timing_loop``, ``interpolator`` and ``butterfly``, with the
-checks above, caught 28 of 30 (one proved equivalent, one set aside) and 17 of 20. Its draw has five
-survivors, all open.
+A run during the timing changes to ``timing_loop``, ``interpolator`` and ``butterfly``, with the
+checks above, caught 28 of 30 (one proved equivalent, one set aside) and 17 of 20, with the five
+survivors below. The run on the RTL of commit 117267c, which run 08 placed and routed, caught 28 of
+30 (one proved equivalent, one set aside) and 18 of 20 (one proved equivalent). Its survivors are
+26, 31, 90 and 107, all open; 106 was proved equivalent again.
 
 .. list-table::
    :header-rows: 1

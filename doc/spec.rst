@@ -380,7 +380,9 @@ Routing and finishing
 Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only the cells' pins and rails, and M8
 and M9 carry the grid. Global routing must leave no overflow before detailed routing starts, and
 timing is repaired once more on global-route parasitics with incremental routing of the nets that
-move. After detailed routing every free site is filled with ``FILLER`` and ``DECAP`` cells, which
+move. Before detailed routing every pin is moved along its edge onto the nearest track of its layer,
+because the router cannot reach a pin between tracks on the die's edge. After detailed routing every
+free site is filled with ``FILLER`` and ``DECAP`` cells, which
 carry only the rails, and the GDS is streamed by KLayout with the layer map of the platform's
 technology file. The register files have no layout in the kit, so their cells are empty in the GDS.
 

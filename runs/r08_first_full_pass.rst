@@ -51,3 +51,22 @@ the acquisition gain select and the step add to a select with a fanout of 28 (ar
 required 838.5 ps). Placed timing therefore misses the -44 ps target by 35 ps. With the trees built
 and repaired the worst slack was -17.6 ps, and -30.4 ps at global route (``detector_dm``'s error
 register, fed by the loop's bias).
+
+Detailed route
+--------------
+
+The first detailed route ran its first iteration (31 minutes, 27,508 violations left, 27 GB) and then
+stopped in post-processing:
+
+.. code-block:: text
+
+   Error: hsel 1 pin not visited #guides = 19
+   Error: checkConnectivity break, net hwdata[9]
+   [ERROR DRT-0206] checkConnectivity error.
+
+138 of the 157 pins on the north and east edges of the die were unconnected, and none of the 276 lane pins
+on the notch's edges. The floorplan spreads each pin group evenly and ``place_pin`` keeps the
+location that it is given, so ``hsel`` lay at x = 89.499 to 89.523 um, between the M5 tracks at
+89.484 and 89.532 um. Inside the die the router reaches such a pin with a jog, on the die's edge it
+cannot. ``detail_route.tcl`` now moves each pin along its edge onto the nearest track of its layer
+(412 pins, 24 nm at most) and routes again from the same global route (commit 77309fb).
