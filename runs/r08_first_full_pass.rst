@@ -70,3 +70,50 @@ location that it is given, so ``hsel`` lay at x = 89.499 to 89.523 um, between t
 89.484 and 89.532 um. Inside the die the router reaches such a pin with a jog, on the die's edge it
 cannot. ``detail_route.tcl`` now moves each pin along its edge onto the nearest track of its layer
 (412 pins, 24 nm at most) and routes again from the same global route (commit 77309fb).
+
+Checks on the globally routed database
+--------------------------------------
+
+The router changes no cell, so the checks that read only the netlist were run on
+``5_1_global_route.odb`` while the detailed route went on (``signoff run`` with ``files.odb`` pointed
+at it, ``--only``):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 60 s
+   PASS  equiv        6 of 6 items passed, 154 s
+   PASS  crossings    5 of 5 items passed, 201 s
+   PASS  rtl          7 of 7 items passed, 882 s
+   FAIL  gatesim      0 of 24 items passed, 465 s
+         fail synth/test=workload: fails from ones: BENCH FAIL model mismatch at symbol 0, cycle 1:
+         eq_data ffffffff beyond the model's -1 symbols
+         fail final/test=resets fails from seed1, seed2, seed3: BENCH FAIL decision mismatch at
+         symbol 1301 of episode 6, cycle 24282
+
+The project's own checks on the same database, with parasitics estimated from placement:
+
+=============================  ====================================================  ======
+check                          figures                                               result
+=============================  ====================================================  ======
+scan shift                     16 chains of 311 to 829 flops, 256 bits each, none    pass
+                               wrong or unknown
+clock trees                    clk_core 399.5 ps insertion, 94.0 ps skew; lanes      fail
+                               133.1 to 195.5 ps; hclk 222.9 ps
+Gray buses                     longest 151.7 ps (read pointer of lane 1), widest     pass
+                               spread 67.7 ps
+utilization over the L         57.76% (cells 12,910.7, taps 134.1 and macros         pass
+                               4,868.9 um2 over 31,012.4 um2)
+SLVT share                     13,826 of 91,258 cells, 15.15%                        pass
+=============================  ====================================================  ======
+
+The clock-tree figures use the platform's clock-wire estimate of 51 ohm/um, while the tree was built
+with the M5 estimate of 19 ohm/um and is routed on M4 to M7, so they are pessimistic; the check is
+run again on the extracted parasitics of the routed database.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 117267c, the RTL of this run. Later RTL changes need a reason from a
+report, a review finding or a failing test, written in the commit and in a run record. The change of
+run 09 was not taken.
