@@ -621,13 +621,20 @@ module renfrew_eq_tb;
   always @(negedge core_rst_n)
     core_reset_cycle = core_cycle;
 
+  // outputs before the first core reset has acted are not judged
+  integer core_reset_edges = 0;
+
+  always @(posedge clk_core)
+    if (core_rst_n === 1'b0 && core_reset_edges < 3)
+      core_reset_edges <= core_reset_edges + 1;
+
   // eq_valid is low in a core reset once the reset has reached the output register
   always @(negedge clk_core) begin
     if (core_rst_n === 1'b0 && eq_valid !== 1'b0 && core_cycle > core_reset_cycle + 3) begin
       errors = errors + 1;
       $display("BENCH FAIL eq_valid high in the core reset at cycle %0d", core_cycle);
     end
-    if (monitor_on && eq_valid === 1'b1) begin
+    if (monitor_on && core_reset_edges == 3 && eq_valid === 1'b1) begin
       if (output_count < MAX_OUTPUTS) begin
         output_data[output_count] = eq_data;
         output_cycle[output_count] = core_cycle;
