@@ -901,7 +901,10 @@ If a snapshot's last word is in the polarization-sum register in cycle s and the
 first read is in r = s + 1. A snapshot that completes in cycle w counts as one that finds the engine
 idle, so it is read from w + 1 and capture goes on. A snapshot that waits is also read from w + 1.
 With ``CTRL.adapt`` clear the engine keeps the same schedule without reading or computing, the
-shadow set keeps what the bus wrote, and cycle w only marks the engine's slot.
+shadow set keeps what the bus wrote, and cycle w only marks the engine's slot. A run computes only
+if ``adapt`` is set from its first read on, so a run that is in progress when ``adapt`` is set counts
+as one with ``adapt`` clear. The accumulators have no reset and take their start values early in a
+run, so a run joined later would write a tap set that rests on their power-up values.
 
 The shadow set loads into the active set with the first tracking symbol in the delay-line stage
 (t+4) in a cycle d for which both of these hold since the previous load:

@@ -156,6 +156,22 @@ module tap_update #(
         end
     end
 
+    // a run computes only if adapt was set from its first cycle on, because the ring takes its start
+    // values at counts 12 to 15 and holds stale or power-up values in a run joined later
+    reg run_adapt;
+    wire computing;
+
+    always @(posedge clk) begin
+        if (!rst_n || in_start)
+            run_adapt <= 1'b0;
+        else if ((engine_ending && waiting) || complete_idle)
+            run_adapt <= adapt;
+        else if (!adapt)
+            run_adapt <= 1'b0;
+    end
+
+    assign computing = run_adapt & adapt;
+
     // the shadow set takes the engine's taps at the end of the slot, one cycle before the engine is free
     reg engine_slot;
 
@@ -166,7 +182,7 @@ module tap_update #(
             engine_ending <= 1'b0;
         end else begin
             engine_slot <= engine_busy & (engine_count == ENGINE_CYCLES - 2);
-            engine_write <= engine_busy & adapt & (engine_count == ENGINE_CYCLES - 2);
+            engine_write <= engine_busy & computing & (engine_count == ENGINE_CYCLES - 2);
             engine_ending <= engine_busy & (engine_count == ENGINE_CYCLES - 1);
         end
     end
@@ -223,7 +239,7 @@ module tap_update #(
 
     // word 0 is read at count 0, word 1 at 2 and word n at 4n - 4
     assign read_due = (engine_count == 11'd2) | ((engine_count[1:0] == 2'd0) & (engine_count <= LAST_READ));
-    assign read_request = engine_busy & adapt & read_due;
+    assign read_request = engine_busy & computing & read_due;
     assign read_address = engine_count[9:2] + {7'd0, |engine_count};
 
     always @(posedge clk) begin
@@ -295,7 +311,7 @@ module tap_update #(
     wire engine_clock;
     wire engine_enable;
 
-    assign engine_enable = engine_busy & adapt & (engine_count < PARK);
+    assign engine_enable = engine_busy & computing & (engine_count < PARK);
 
     clock_gate u_engine_gate (
         .clk         (clk),
