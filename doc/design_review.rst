@@ -193,8 +193,10 @@ missing.
        stay out of the limits, because the sign-off figures count one level's registers and neither
        each tree nor the macros' clock pins, so a project script measures every tree against 350 ps
        and 80 ps.
-     - Pending the full sign-off pass: IR drop at SS, and a project script that measures every clock
-       tree against 350 ps and 80 ps, which is not yet written.
+     - ``checks/clock_trees.tcl`` measures every tree over all register and macro clock pins against
+       350 ps and 80 ps. On run 08's trees, with the placement estimate, ``clk_core`` reads 399.5 ps
+       and 94.0 ps, which miss, and the other trees 133 to 223 ps. Pending the routed database: the
+       same check on extracted parasitics, and IR drop at SS in the full sign-off run.
      - open
    * - R14
      - The 84 um snapshot RAMs do not fit in the 55 um south arm. Flush with the south edge they rise
@@ -371,7 +373,10 @@ A run during the timing changes to ``timing_loop``, ``interpolator`` and ``butte
 checks above, caught 28 of 30 (one proved equivalent, one set aside) and 17 of 20, with the five
 survivors below. The run on the RTL of commit 117267c, which run 08 placed and routed, caught 28 of
 30 (one proved equivalent, one set aside) and 18 of 20 (one proved equivalent). Its survivors are
-26, 31, 90 and 107, all open; 106 was proved equivalent again.
+26, 31, 90 and 107, all open; 106 was proved equivalent again. The run after the ``tap_update`` fix
+and the bench's reset gate caught 28 of 30 and 17 of 20, with one more survivor, 95 in
+``ahb_regs`` (``hready`` stuck at 0 in the address-phase capture of the marker flag), which is open
+and has not been analysed.
 
 .. list-table::
    :header-rows: 1

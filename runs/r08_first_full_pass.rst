@@ -71,6 +71,10 @@ location that it is given, so ``hsel`` lay at x = 89.499 to 89.523 um, between t
 cannot. ``detail_route.tcl`` now moves each pin along its edge onto the nearest track of its layer
 (412 pins, 24 nm at most) and routes again from the same global route (commit 77309fb).
 
+The second detailed route, with the pins on their tracks, left 24,873 violations after its first
+iteration and 16,962 at 90% of its second, 73 minutes after it started. It was stopped there, short
+of a routed database, when this work was landed. The violations were not read by area or rule yet.
+
 Checks on the globally routed database
 --------------------------------------
 
@@ -111,9 +115,34 @@ The clock-tree figures use the platform's clock-wire estimate of 51 ohm/um, whil
 with the M5 estimate of 19 ohm/um and is routed on M4 to M7, so they are pessimistic; the check is
 run again on the extracted parasitics of the routed database.
 
+Gate-level simulation
+---------------------
+
+Two causes were found behind the 24 failing items.
+
+- The bench judged ``eq_valid`` and ``eq_data`` from the first cycle, before ``core_rst_n`` had
+  fallen, so a netlist started from all ones or at random delivered a false symbol in cycle 1 and
+  every comparison after it was shifted. The bench now judges the outputs only after three rising
+  ``clk_core`` edges with the core reset low. With it, every run but ``resets`` passed on both
+  netlists of this run (44 of 48 on the synthesized one, 45 of 48 on the placed one).
+- ``resets`` fails from random starts on both netlists, and on the RTL too when Verilator starts it
+  with random values (``+verilator+rand+reset+2``, seeds 1 to 4). The reset configuration, which the
+  register link resends after the AHB reset, sets ``CTRL.adapt`` while a tap-update run is at engine
+  count 384. The accumulator ring has no reset and takes its start values at counts 12 to 15, so the
+  rest of that run added a partial gradient to power-up values and wrote taps such as 0x807f into the
+  shadow set. From zeros the ring starts at 0, which is why the bench had not shown it.
+
+The second is a design fault: the specification allows no tap set that rests on power-up state. It is
+the reason for the one RTL change after the freeze (``tap_update``): a run computes only if
+``adapt`` was set from its start, and a run joined later counts as one with ``adapt`` clear. With it
+the bench passes 20 of 20, the probes 12 of 12, and ``resets`` passes on the RTL from random starts
+(seeds 1 to 4). No netlist of the changed RTL has been simulated yet. The bench from zeros cannot
+tell the two designs apart, so a mutant that removed the new register would survive.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 117267c, the RTL of this run. Later RTL changes need a reason from a
+The RTL was frozen at commit 117267c, the RTL of this run. Later RTL changes need a reason from a
 report, a review finding or a failing test, written in the commit and in a run record. The change of
-run 09 was not taken.
+run 09 was not taken. The ``tap_update`` change above is the first such change, for the failing
+gate-level ``resets`` run.

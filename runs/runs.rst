@@ -17,8 +17,11 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 08    5272085  placement   87,176           -79.2     -0.74        not run     not run   no     31,012     r08_first_full_pass.rst
 08    5272085  clock tree  91,025           -17.6     -0.06        met         not run   no     31,012     r08_first_full_pass.rst
 08    5272085  global rt   91,258           -30.4     -0.33        met         0         no     31,012     r08_first_full_pass.rst
+08    77309fb  detail rt   91,258           \-        \-           \-          0         16962  31,012     r08_first_full_pass.rst
 09    5272085  placement   86,239           -112.3    -1.49        not run     not run   no     30,800     r09_step_path_trial.rst
 ====  =======  ==========  ===============  ========  ===========  ==========  ========  =====  =========  ==========================
 
 Cells placed include the tap cells. Area is the L-shaped core area; synthesis rows give the cell and
-macro area. Hold, global-route overflow and DRC wait for the clock tree and routing.
+macro area. Hold is the worst of the slow and fast corners once the trees are built. DRC on the
+detailed-route row is the router's count of violations when that route was stopped, in its second
+iteration.
