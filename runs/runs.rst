@@ -19,6 +19,7 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 08    5272085  global rt   91,258           -30.4     -0.33        met         0         no     31,012     r08_first_full_pass.rst
 08    77309fb  detail rt   91,258           \-        \-           \-          0         16962  31,012     r08_first_full_pass.rst
 09    5272085  placement   86,239           -112.3    -1.49        not run     not run   no     30,800     r09_step_path_trial.rst
+10    c5635da  placement   86,910           -112.5    -1.88        not run     not run   no     30,897     r10_tap_update_fix_placement.rst
 ====  =======  ==========  ===============  ========  ===========  ==========  ========  =====  =========  ==========================
 
 Cells placed include the tap cells. Area is the L-shaped core area; synthesis rows give the cell and
