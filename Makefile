@@ -11,7 +11,7 @@ include flow/views.mk
 include checks/checks.mk
 EARLY_ODB = build/flow/3_4_placed.odb
 
-.PHONY: ci bench probes sweep mutants coverage early check exceptions signoff full_signoff clean
+.PHONY: ci bench probes sweep mutants coverage early check check-bad exceptions signoff full_signoff clean
 
 # checks on sources
 bench:
@@ -38,11 +38,17 @@ early: placed
 check: placed
 	CHECK_ODB=$(EARLY_ODB) openroad -no_init -exit flow/check_floorplan.tcl
 
+# the floorplan check on a placement whose snapshot RAM 0 has left the south edge
+check-bad: placed
+	mkdir -p build/checks/bad
+	ODB=$(EARLY_ODB) OUT=build/checks/bad/snapshot_ram_lifted.odb $(CHECK_OPENROAD) tests/cases/snapshot_ram_lifted.tcl
+	@$(call check_fails,CHECK_ODB=build/checks/bad/snapshot_ram_lifted.odb openroad -no_init -exit flow/check_floorplan.tcl,build/checks/bad/check_floorplan.log,'^snapshot macros flush south .*MISS$$')
+
 # the shift constraints' exception on the placed database, and on its two bad inputs
 exceptions: placed
 	$(MAKE) --no-print-directory check-shift-exceptions check-shift-exceptions-bad CHECK_ODB=$(EARLY_ODB)
 
-ci: bench probes mutants coverage early check exceptions
+ci: bench probes mutants coverage early check check-bad exceptions
 
 # the whole sign-off on the routed database and GDS, then the project's own checks; both run
 # whatever the other gives, and the target fails if either does

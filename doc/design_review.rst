@@ -172,8 +172,10 @@ missing.
        (produce, tag, whole sample and phase of both samples) with the model's in every DSP cycle
        that the model times, 3,200 to 29,500 cycles per run, so an error reaches phase select after
        the model's 11 registers and no later. In ``phase_step`` they hold for 12,933 cycles through
-       the step of 16/64 sample and its recovery.
-     - open
+       the step of 16/64 sample and its recovery. Run 16 (commit b338003) placed every loop stage
+       within 6.1 ps at the slow corner (interpolator -6.1, ``detector_dm`` -2.4, ``timing_loop``
+       -3.7 ps) and met setup at every corner after routing (+13.1 ps at SS); sign-off passed.
+     - passed
    * - R12
      - The throughput figure was measured in time, so a perfect design gave 1,124.9999 and failed.
        Rounded to 1 ps, the core period (888 ps) and the lane period (3,556 ps) are not 4:1, so a
@@ -194,10 +196,12 @@ missing.
        each tree nor the macros' clock pins, so a project script measures every tree against 350 ps
        and 80 ps.
      - ``checks/clock_trees.tcl`` measures every tree over all register and macro clock pins against
-       350 ps and 80 ps. On run 08's trees, with the placement estimate, ``clk_core`` reads 399.5 ps
-       and 94.0 ps, which miss, and the other trees 133 to 223 ps. Pending the routed database: the
-       same check on extracted parasitics, and IR drop at SS in the full sign-off run.
-     - open
+       350 ps and 80 ps. On run 08's trees, with the placement estimate, ``clk_core`` read 399.5 ps
+       and 94.0 ps, which missed. On run 16's final database with sign-off's extracted SS
+       parasitics, ``clk_core`` reads 292.9 ps and 42.6 ps over its 18 macro clock pins and its
+       registers, the lane trees 126.1 to 148.2 ps and ``hclk`` 161.9 ps. The full sign-off run of
+       run 16 read IR drop at SS of 1.92% on VDD and 2.16% on VSS, and passed.
+     - passed
    * - R14
      - The 84 um snapshot RAMs do not fit in the 55 um south arm. Flush with the south edge they rise
        29 um into the main body and take about a fifth of its area beside the butterfly.
@@ -205,9 +209,11 @@ missing.
      - A snapshot column of its own at the east edge, about 60 um wide and 88 um tall, with
        ``output_stage`` above it. The free area of each region is measured at the first floorplan.
      - The floorplan check of CI (``make check``) finds every macro in its region and orientation on
-       the first placement. Missing: the free area of each region, which the check does not report
-       yet.
-     - open
+       the first placement, and reports each region's free area (its core less the macros and their
+       2.16 um keep-outs) with the placed cells over it. On run 16's placed database: west arm 4,656
+       um2 at 52.9%, south arm 5,760 um2 at 49.2%, snapshot column 1,914 um2 at 41.6%, main body
+       11,802 um2 at 53.9%.
+     - passed
    * - S1
      - The tracking detector multiplied the dispersion term by the bare difference of the T/2
        neighbours. QPSK symbols are equally likely with either sign, and negating them negates that

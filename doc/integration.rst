@@ -43,10 +43,10 @@ and ``eq_data`` and ``eq_valid`` on the east edge on M4. Every input is driven a
 equivalent of ``BUFx2_ASAP7_75t_R`` and every output sees 10 fF, as the constraints state.
 
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um, and the macro grids' M9
-straps, 0.4 um wide at a pitch of 2 um over each macro (0.8 um at 4 um in run 15). The top's grid
-joins them from above. With every one of these pins an ideal source, sign-off read a static drop of
-15.9 mV (2.53%) on VDD and 16.7 mV (2.65%) on VSS in run 15, above the 2.5% limit at two places (see
-the README's open items), so the block leaves the top no share of the limit yet.
+straps, 0.4 um wide at a pitch of 2 um over each macro. The top's grid joins them from above. With
+every one of these pins an ideal source, sign-off read a static drop of 12.1 mV (1.92%) on VDD and
+13.6 mV (2.16%) on VSS in run 16, so the top's grid and bumps may take 3.7 mV on VDD and 2.2 mV on VSS
+at the block's pins before the block's 2.5% at SS is spent.
 
 Clocks and crossings
 --------------------
@@ -63,8 +63,8 @@ Gray-bus and deskew figures
 Each elastic buffer's write and read pointers cross as 7-bit Gray counts through two-flop
 synchronizers that sit beside the buffer, so no Gray bus crosses the bend of the L. The specification
 holds each bus to 700 ps of delay and 100 ps of spread across its bits. ``checks/gray_buses.tcl``
-measures them at the slow corner. On the final database of run 15, with sign-off's extracted SS
-parasitics, the longest bus delay is 128.4 ps and the widest spread 47.6 ps, both on lane 2's write
+measures them at the slow corner. On the final database of run 16, with sign-off's extracted SS
+parasitics, the longest bus delay is 128.5 ps and the widest spread 47.5 ps, both on lane 2's write
 pointer.
 
 The bench's ``deskew_ahead`` and ``deskew_behind`` runs apply 24 blocks of lane-to-lane skew each way

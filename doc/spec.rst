@@ -446,10 +446,10 @@ bears this out in the cell regions: 2 to 5 mV for the worst cell of each 20 um s
 places over the limit. A register file's pins read 13.5 to 15.9 mV, its current entering through two
 stacks of each net, so the macro straps are now 0.4 um wide at 2 um, which doubles the stacks. A row
 beside a snapshot RAM read 16.7 mV where the side halo had cut the block's strap 2.9 um from the
-macro, so the macro grid's halo is now 0.5 um on every side. Drawn over run 15's routed database,
-this grid read 12.1 mV (1.92%) on VDD and 13.6 mV (2.16%) on VSS in the sign-off analysis, the worst
-at cells below the histogram RAMs. That figure is an estimate until the grid has been through
-placement and routing.
+macro, so the macro grid's halo is now 0.5 um on every side. Run 16 took this grid through
+placement, routing and the whole sign-off: 12.1 mV (1.92%) on VDD and 13.6 mV (2.16%) on VSS, the
+worst at cells below the histogram RAMs, with the macros' pins at 3.9 to 7.4 mV. The remainder to
+the limit is 3.7 mV on VDD and 2.2 mV on VSS.
 
 Word and block formats
 ======================

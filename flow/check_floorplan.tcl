@@ -143,6 +143,65 @@ foreach inst [$block getInsts] {
 }
 figure "cells inside a macro keep-out ($halo um)" $intruders "0" [expr {$intruders == 0}]
 
+# free area of each region of the plan: the region's core less its macros and their keep-outs, and the
+# placed cells (by their centres) over that free area; measured, with no limit of its own
+set column_x [expr {min($wx0, $ex0) - $halo}]
+set column_y [expr {max($wy1, $ey1) + $halo}]
+set regions [list \
+  "west arm"        [list [list $x0 $notch_y $notch_x $y1]] \
+  "south arm"       [list [list $notch_x $y0 $column_x $notch_y]] \
+  "snapshot column" [list [list $column_x $y0 $x1 $column_y]] \
+  "main body"       [list [list $notch_x $notch_y $column_x $y1] [list $column_x $column_y $x1 $y1]]]
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  return [expr {$dx > 0 && $dy > 0 ? $dx * $dy : 0.0}]
+}
+set region_cells [dict create]
+set cell_area 0.0
+foreach {region rects} $regions {
+  dict set region_cells $region 0.0
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set cx [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  set cy [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set cell_area [expr {$cell_area + [instance_area_um2 $inst]}]
+  foreach {region rects} $regions {
+    set found 0
+    foreach rect $rects {
+      lassign $rect rx0 ry0 rx1 ry1
+      if {$cx >= $rx0 && $cx < $rx1 && $cy >= $ry0 && $cy < $ry1} {
+        set found 1
+        break
+      }
+    }
+    if {$found} {
+      dict set region_cells $region [expr {[dict get $region_cells $region] + [instance_area_um2 $inst]}]
+      break
+    }
+  }
+}
+set regions_total 0.0
+foreach {region rects} $regions {
+  set free 0.0
+  foreach rect $rects {
+    set free [expr {$free + [overlap $rect $rect]}]
+    dict for {name entry} $macros {
+      lassign $entry orient mx0 my0 mx1 my1
+      set free [expr {$free - [overlap $rect [list [expr {$mx0 - $halo}] [expr {$my0 - $halo}] [expr {$mx1 + $halo}] [expr {$my1 + $halo}]]]}]
+    }
+  }
+  set regions_total [expr {$regions_total + [dict get $region_cells $region]}]
+  figure "$region: free um2, cells %" \
+    [format "%.0f %.1f" $free [expr {$free > 0 ? 100.0 * [dict get $region_cells $region] / $free : 0.0}]] "measured" [expr {$free > 0}]
+}
+figure "cell area placed in the four regions (%)" [format %.2f [expr {100.0 * $regions_total / $cell_area}]] "100" \
+  [expr {abs(100.0 * $regions_total / $cell_area - 100.0) < 0.01}]
+
 # pins: side, layer and order
 proc pin_box {name} {
   set bterm [[ord::get_db_block] findBTerm $name]

@@ -1,11 +1,12 @@
-Run 16: the macro grids' doubled stacks, to global route
-========================================================
+Run 16: the macro grids' doubled stacks, signed off
+===================================================
 
 Commit b338003: run 15's flow with the macro grids' halo at 0.5 um on every side and their M9 straps
 0.4 um wide at 2 um (``flow/pdn.tcl``), ``make gds`` with 8 threads from a copy of run 15's build
-folder, so that synthesis and floorplan were reused and every stage from ``pdn`` on ran again. This
-record stops at global route: the detailed route was still running when the figures below were
-committed, and no sign-off has run on this grid.
+folder, so that synthesis and floorplan were reused and every stage from ``pdn`` on ran again, then
+``make views`` and ``signoff run signoff/renfrew_eq.toml -j 8 --record`` with an empty pending list.
+The first detailed route was stopped with its session; ``make gds`` from the same build folder ran
+it again from the saved global route.
 
 .. code-block:: text
 
@@ -25,5 +26,63 @@ The macro stacks took another 0.5% of the global router's capacity (3,976,458 re
 ps at FF. ``.ci/run`` from a clean clone of this commit with an empty HOME passed in 23 minutes
 beside this run, with the same placed figures.
 
-Next: the detailed route, extraction, GDS and the whole sign-off of this run, with the IR figures
-read against the trial of the run 15 record (1.92% on VDD, 2.16% on VSS).
+Detailed route, extraction, GDS
+-------------------------------
+
+=========  ============
+pass       violations
+=========  ============
+0          20,381
+1          1,924
+2          1,212
+3          37
+4          0
+=========  ============
+
+Detailed route took 48 minutes (2,876 s, peak 29.0 GB): 429,290 um of wire, 881,578 vias, no
+violation left. The extraction stage reads setup at SS +13.1 ps with no failing endpoint and hold at
+FF +7.8 ps at the read enable of histogram RAM 0. The GDS streamed in 15 s, and ``make views`` wrote
+the abstract (241.002 x 160.650 um), the netlist, the SPEF, the pin table and the three timing
+models, one session a view.
+
+Sign-off
+--------
+
+``signoff run signoff/renfrew_eq.toml -j 8 --record``, 1,736 s, with an empty pending list:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 451 s
+   PASS  power        8 of 8 items passed, 924 s
+   PASS  ir           2 of 2 items passed, 1076 s
+         note: static, with ideal supplies: VDD over its 76 pin shapes on M9; VSS over its 72 pin shapes on M9
+   PASS  gatesim      24 of 24 items passed, 1109 s
+   PASS  routing      6 of 6 items passed, 1333 s
+   PASS  drc          3 of 3 items passed, 1447 s
+   PASS  mutants      2 of 2 items passed, 1616 s
+   PASS  rtl          7 of 7 items passed, 1736 s
+   SIGNOFF PASS renfrew_eq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ir items: drop/VDD 1.917% (12.1 mV at ``clkload183``, (28.053, 105.03)), drop/VSS 2.156% (13.6
+mV at ``clkbuf_leaf_93_clk_core_regs``, (31.05, 104.76)), the figures that the trial in the run 15
+record read. From ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, the macros' supply pins now read
+3.9 to 4.6 mV at the histogram RAMs (15.9 mV in run 15), 7.4 mV at the elastic RAMs and 5.8 mV or
+less at the snapshot RAMs; the worst cells are those below the histogram RAMs.
+
+Worst slack per mode and corner with extracted parasitics (ps); no endpoint fails, so every total
+negative slack is 0:
+
+======  ========  ========  ========  ========  ========  ========
+mode    SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
+======  ========  ========  ========  ========  ========  ========
+func    +13.1     +18.4     +228.3    +14.4     +337.1    +7.8
+shift   +4,770.8  +4.1      +5,047.2  +4.6      +5,201.2  +1.8
+======  ========  ========  ========  ========  ========  ========
+
+The worst setup path at SS runs from the butterfly's active tap set into ``timing_loop``'s energy
+rows (+13.1 ps); at TT and FF it starts at ``lane_align``'s ``align_start`` (the open item of its
+buffer chain). The func hold figure at SS and TT is ``scan_in[15]`` into the AHB status link's first
+scan flop, and at FF the read enable of histogram RAM 0. The shift hold figure at FF is the removal
+check of lane 3's read-side reset synchronizer (+1.8 ps); its worst hold proper is +5.2 ps, at
+``scan_in[6]``'s first flop. Power is 131.1 mW (90.8 mW in the macros, 13.2 mW in the clock trees).
+

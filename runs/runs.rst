@@ -40,8 +40,11 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 15    2a26f4f  global rt   92,310           -0.5      -0.001       met         0         no     30,897     r15_grid_pitch.rst
 15    2a26f4f  detail rt   92,310           +11.8     0            +4.0        0         0      30,897     r15_grid_pitch.rst
 15    2a26f4f  sign-off    92,310           +11.8     0            +1.7        0         0      30,897     r15_grid_pitch.rst
+16    b338003  placement   86,932           -6.6      -0.08        not run     not run   no     30,897     r16_macro_grid_stacks.rst
 16    b338003  clock tree  90,807           -16.4     -0.03        met         not run   no     30,897     r16_macro_grid_stacks.rst
 16    b338003  global rt   92,287           -1.1      -0.002       met         0         no     30,897     r16_macro_grid_stacks.rst
+16    b338003  detail rt   92,287           +13.1     0            +7.8        0         0      30,897     r16_macro_grid_stacks.rst
+16    b338003  sign-off    92,287           +13.1     0            +1.8        0         0      30,897     r16_macro_grid_stacks.rst
 ====  =======  ==========  ===============  ========  ===========  ==========  ========  =====  =========  ==========================
 
 Cells placed include the tap cells and leave out fill. Area is the L-shaped core area; synthesis rows give the cell and
@@ -52,7 +55,7 @@ iteration.
 Run 11's placement is run 10's database, and its detailed-route row has extracted parasitics (SS setup,
 FF hold). Its sign-off row gives the worst of every mode and corner: setup in ``func`` at SS, hold in
 ``shift`` at SS, and the deck's DRC markers (the router's own count was 0). ``signoff.csv`` holds the
-figures of the last whole sign-off run (now run 15's), written by ``signoff run --record``.
+figures of the last whole sign-off run (now run 16's), written by ``signoff run --record``.
 
 Run 13's sign-off was cut off by a machine stop before its verdict; its row gives the hold miss in
 ``shift`` at TT (-1.37 ps; -1.26 at SS) that the slack check had reported, at a scan input's first flop.
@@ -62,5 +65,7 @@ in both modes) and the deck's two M8.L.1 markers; its global-route row is the ro
 setup repair, the first one (-30.0 ps) having been stopped.
 
 Run 15's sign-off row gives hold as the worst of every mode and corner, which is the removal check of
-a reset synchronizer in ``shift`` at FF; its trees repeat run 14's. ``signoff.csv`` holds run 15's
-figures.
+a reset synchronizer in ``shift`` at FF; its trees repeat run 14's.
+
+Run 16's sign-off row is the first SIGNOFF PASS; as in run 15, its hold figure is the removal check of
+lane 3's read-side reset synchronizer in ``shift`` at FF. ``signoff.csv`` holds run 16's figures.
