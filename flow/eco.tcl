@@ -77,16 +77,37 @@ dict for {name master} $masters {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $resized resized or removed, $changed nets to route"
 global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_congestion.rpt
 
+# Routing only the changed nets stopped twice on DRT-1231, a pin without an access point on a net
+# that the ECO had not touched: in run 11 at a scan enable after 96 violations, and in a trial on
+# run 16's routed database (17 hold buffers) at another scan enable in the router's third pass, after
+# 818 nets (those of the new cells and every net within 1 um of them) had been routed again. So once anything has changed, every
+# signal wire is removed and the router runs again on the global route's guides, which the
+# incremental global route has brought up to date for the changed nets.
 if {$changed > 0} {
-  detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "eco: every signal wire removed ($rerouted nets) for the detailed route"
+  detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 }
 
 write_db $flow_build/5_3_eco.odb
 
-# extracted figures after the repair; the database is written already
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_build/5_3_eco.spef
+# extracted figures after the repair; the database is written already. A round that changed nothing
+# keeps the detailed route's parasitics.
+if {$changed > 0} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_build/5_3_eco.spef
+} else {
+  file copy -force $flow_build/5_2_route.spef $flow_build/5_3_eco.spef
+}
 read_spef -corner slow $flow_build/5_3_eco.spef
 read_spef -corner fast $flow_build/5_3_eco.spef
 stage_report 5_3_eco

@@ -2,7 +2,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report.tcl
 
-load_routed_stage 5_2_route.odb
+load_routed_stage 5_3_eco.odb
 
 # fill every free site; the cells carry only the rails
 # the placer fills a gap with the threshold flavour of its neighbours' implant, so all three are given
@@ -18,7 +18,7 @@ global_connect
 
 write_db $flow_build/6_final.odb
 write_def $flow_build/6_final.def
-# the stage report with the routed database's parasitics; fill adds no wire
-read_spef -corner slow $flow_build/5_2_route.spef
-read_spef -corner fast $flow_build/5_2_route.spef
+# the stage report with the ECO's parasitics; fill adds no wire
+read_spef -corner slow $flow_build/5_3_eco.spef
+read_spef -corner fast $flow_build/5_3_eco.spef
 stage_report 6_final

@@ -113,16 +113,14 @@ extract: detail_route
 	@$(STAGE) $(STAMPS)/extract.stamp $(FLOW_BUILD)/5_2_route.spef \
 	  $(STAMPS)/detail_route.stamp $(SDC_FUNC) $(ROUTED_COMMON) $(FLOW_DIR)/extract.tcl -- $(SUB) do-extract
 
-# repair on extracted parasitics, then only the changed nets are routed again
-# Not yet ahead of finish: its detailed route stopped on DRT-1231 (a flop's scan enable without an
-# access point, on a net that the ECO did not touch), so the GDS comes from the detailed route.
+# repair on extracted parasitics, then the changed nets and those beside new cells are routed again
 eco: extract
 	@$(STAGE) $(STAMPS)/eco.stamp $(FLOW_BUILD)/5_3_eco.odb \
 	  $(STAMPS)/extract.stamp $(SDC_FUNC) $(ROUTED_COMMON) $(FLOW_DIR)/eco.tcl -- $(SUB) do-eco
 
-finish: extract
+finish: eco
 	@$(STAGE) $(STAMPS)/finish.stamp $(FLOW_BUILD)/6_final.odb \
-	  $(STAMPS)/extract.stamp $(ROUTED_COMMON) $(FLOW_DIR)/finish.tcl -- $(SUB) do-finish
+	  $(STAMPS)/eco.stamp $(ROUTED_COMMON) $(FLOW_DIR)/finish.tcl -- $(SUB) do-finish
 
 routed: finish
 
