@@ -76,3 +76,21 @@ wire, 882,395 vias, no violation left. Setup at SS with the stage's own extracti
 to +9.7 ps, and hold at FF rose from +7.8 to +11.4 ps (``clk_core``, the scan input of a shadow-tap
 flop), the other clocks' worst hold being 12.0 to 13.9 ps. The trial's database went through neither
 fill nor sign-off.
+
+Sign-off
+--------
+
+``signoff run signoff/renfrew_eq.toml -j 8 --record`` on run 17's final database and GDS, with an
+empty pending list, 1,463 s (beside a CI run):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 506 s
+   PASS  ir           2 of 2 items passed, 1018 s
+   PASS  drc          3 of 3 items passed, 1335 s
+   PASS  rtl          7 of 7 items passed, 1460 s
+   PASS  mutants      2 of 2 items passed, 1463 s
+   SIGNOFF PASS renfrew_eq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every recorded figure equals run 16's (``signoff.csv`` is unchanged), so the per-mode and per-corner
+table of the run 16 record stands for run 17.

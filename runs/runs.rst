@@ -45,6 +45,7 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 16    b338003  global rt   92,287           -1.1      -0.002       met         0         no     30,897     r16_macro_grid_stacks.rst
 16    b338003  detail rt   92,287           +13.1     0            +7.8        0         0      30,897     r16_macro_grid_stacks.rst
 16    b338003  sign-off    92,287           +13.1     0            +1.8        0         0      30,897     r16_macro_grid_stacks.rst
+17    58338bc  sign-off    92,287           +13.1     0            +1.8        0         0      30,897     r17_eco_stage.rst
 ====  =======  ==========  ===============  ========  ===========  ==========  ========  =====  =========  ==========================
 
 Cells placed include the tap cells and leave out fill. Area is the L-shaped core area; synthesis rows give the cell and
@@ -55,7 +56,7 @@ iteration.
 Run 11's placement is run 10's database, and its detailed-route row has extracted parasitics (SS setup,
 FF hold). Its sign-off row gives the worst of every mode and corner: setup in ``func`` at SS, hold in
 ``shift`` at SS, and the deck's DRC markers (the router's own count was 0). ``signoff.csv`` holds the
-figures of the last whole sign-off run (now run 16's), written by ``signoff run --record``.
+figures of the last whole sign-off run (now run 17's), written by ``signoff run --record``.
 
 Run 13's sign-off was cut off by a machine stop before its verdict; its row gives the hold miss in
 ``shift`` at TT (-1.37 ps; -1.26 at SS) that the slack check had reported, at a scan input's first flop.
@@ -68,4 +69,6 @@ Run 15's sign-off row gives hold as the worst of every mode and corner, which is
 a reset synchronizer in ``shift`` at FF; its trees repeat run 14's.
 
 Run 16's sign-off row is the first SIGNOFF PASS; as in run 15, its hold figure is the removal check of
-lane 3's read-side reset synchronizer in ``shift`` at FF. ``signoff.csv`` holds run 16's figures.
+lane 3's read-side reset synchronizer in ``shift`` at FF. Run 17 adds the ECO stage, which changed
+nothing, so its sign-off row repeats run 16's; ``signoff.csv`` holds run 17's figures, which equal run
+16's.
