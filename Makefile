@@ -38,11 +38,14 @@ early: placed
 check: placed
 	CHECK_ODB=$(EARLY_ODB) openroad -no_init -exit flow/check_floorplan.tcl
 
-# the floorplan check on a placement whose snapshot RAM 0 has left the south edge
+# the floorplan check on a placement whose snapshot RAM 0 has left the south edge, and on one whose die
+# is a site wider than the frozen outline
 check-bad: placed
 	mkdir -p build/checks/bad
 	ODB=$(EARLY_ODB) OUT=build/checks/bad/snapshot_ram_lifted.odb $(CHECK_OPENROAD) tests/cases/snapshot_ram_lifted.tcl
 	@$(call check_fails,CHECK_ODB=build/checks/bad/snapshot_ram_lifted.odb openroad -no_init -exit flow/check_floorplan.tcl,build/checks/bad/check_floorplan.log,'^snapshot macros flush south .*MISS$$')
+	ODB=$(EARLY_ODB) OUT=build/checks/bad/die_widened.odb $(CHECK_OPENROAD) tests/cases/die_widened.tcl
+	@$(call check_fails,CHECK_ODB=build/checks/bad/die_widened.odb openroad -no_init -exit flow/check_floorplan.tcl,build/checks/bad/check_floorplan_die.log,'^die area, bounding box .*MISS$$')
 
 # the shift constraints' exception on the placed database, and on its two bad inputs
 exceptions: placed

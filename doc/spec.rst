@@ -176,53 +176,50 @@ Outline
 
 The die is L-shaped around the PHY. The bounding box is W by H with W:H = 1.5, and the PHY's notch
 takes 0.35 W by 0.45 H at the southwest corner. Utilization is the standard-cell and macro area over
-the area of the L, 53% at the first floorplan. The L keeps 1 - 0.35 x 0.45 = 0.8425 of the box, so
-the outline follows from the cell area A\ :sub:`cells` and the macro area of 4,869 um2:
+the area of the L-shaped core, which is inset by 2.16 um (eight rows, 45 M4 tracks) on every side of
+the die. The L keeps 1 - 0.35 x 0.45 = 0.8425 of the box.
+
+The outline was derived once, from the netlist of the frozen RTL (commit c5635da, run 16), at 53%
+starting utilization, and is fixed from then on. The core area follows from the synthesized cell and
+macro area A\ :sub:`synth`, and W and H from the core area with the margin:
 
 .. math::
 
-   A_L = \frac{A_{cells} + 4869}{0.53}, \qquad
-   H = \sqrt{\frac{A_L}{1.5 \times 0.8425}}, \qquad
+   A_{core} = \frac{A_{synth}}{0.53}, \qquad
+   1.2638\,H^2 - 10.8\,H + 18.66 = A_{core}, \qquad
    W = 1.5\,H
 
-The first sizing assumed 5,300 um2 of synthesized cells. The L is then 19,190 um2, the box about
-185 x 123 um and the notch about 65 x 55 um. These figures only size the first floorplan, and the
-outline measured at the first placement replaces them.
+H is then rounded up to a whole row (0.27 um), W to a whole site (0.054 um), and the notch to whole
+sites and rows.
 
-.. list-table:: Outline
+.. list-table:: Frozen outline
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
    * - figure
-     - first sizing
-     - measured (run 05)
-   * - ``TAPS``
-     - 3
-     - 3
-   * - synthesized cell and macro area (um2)
-     - 10,169
-     - 16,214
-   * - area of the L-shaped core (um2)
-     - 19,190
-     - 30,685
-   * - die W x H (um)
-     - 185 x 123
-     - 240.2 x 160.1
-   * - notch (um)
-     - 65 x 55
-     - 84.1 x 72.1
-   * - utilization over the L
-     - 53%
-     - 53.3% at the floorplan, 55.6% placed
-   * - placed instances
-     - about 50,000
-     - 82,177 (86,669 with taps)
+     - value
+   * - synthesized cell and macro area, frozen RTL (run 16)
+     - 16,346.9 um2
+   * - die W x H
+     - 241.002 x 160.650 um
+   * - bounding box area
+     - 38,717.0 um2 (limit 38,720)
+   * - notch W x H
+     - 84.348 x 72.360 um
+   * - core margin
+     - 2.16 um
+   * - area of the L-shaped core
+     - 30,897.1 um2
 
-The utilization applies to the core, which is inset by 2.16 um (eight rows, 45 M4 tracks) on every
-side of the die, while W:H = 1.5 and the notch proportions apply to the die. The flow solves the
-relation with that margin, so the die comes out about 4.3 um wider and taller than the formula's box.
-The die is the six-point L polygon itself. Floorplan, power grid, detailed router and stream-out all
-accept it, so the notch needs no blockage.
+The floorplan takes these figures as they stand and reports the starting utilization over the L
+against 53%. The floorplan check holds the die, the notch and the margin to this table and the
+starting utilization to 53% +- 0.5%, so a netlist that has grown out of the outline stops the flow
+before placement. The die is the six-point L polygon itself. Floorplan, power grid, detailed router
+and stream-out all accept it, so the notch needs no blockage.
+
+The first sizing, before any RTL, assumed 5,300 um2 of cells and gave a box of about 185 x 123 um.
+At ``TAPS`` = 3, the smallest value allowed, the design has 82,340 placed cells (run 16) against the
+50,000 planned.
 
 Regions
 -------
@@ -1441,7 +1438,7 @@ Estimates
 
 The following figures rest on assumptions and are replaced by measurement as the flow runs:
 
-- the outline and the instance count of the first sizing, which the first placement replaces
+- the instance count of the first sizing, which run 16 replaced by 82,340 placed cells
 - every timing figure through an SRAM, since the macros' Liberty is typical only
 - IR drop of the macros, taken at 4 mW per register file and 6 mW per 256x128 RAM
 - the SLVT share that the loop units need, from a trial placement of those units alone

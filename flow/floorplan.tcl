@@ -23,25 +23,13 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the L-shaped core (the die less its margin) holds the synthesized area at the starting utilization
-set utilization 0.53
-set aspect 1.5
-set notch_width_fraction 0.35
-set notch_height_fraction 0.45
+# the frozen outline of the specification, derived once from the frozen netlist at 53% starting utilization
+set width 241.002
+set height 160.650
+set notch_width 84.348
+set notch_height 72.360
 set margin 2.16
-set row_height 0.27
 set site_width 0.054
-
-set fill [expr {1.0 - $notch_width_fraction * $notch_height_fraction}]
-set core_target [expr {$synth_area / $utilization}]
-set a [expr {$aspect * $fill}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width [expr {round($aspect * $height / $site_width) * $site_width}]
-set notch_width [expr {round($notch_width_fraction * $width / $site_width) * $site_width}]
-set notch_height [expr {round($notch_height_fraction * $height / $row_height) * $row_height}]
 
 set die [list $notch_width 0 $width 0 $width $height 0 $height 0 $notch_height $notch_width $notch_height]
 set x0 $margin
@@ -56,6 +44,7 @@ initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
 odb::dbDoubleProperty_create $block synth_area_um2 $synth_area
+puts [format "starting utilization over the L %.2f%% against 53%%" [expr {100.0 * $synth_area / [core_area_um2]}]]
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 puts [format "synthesized area %.1f um2, die %.3f x %.3f um, notch %.3f x %.3f um" \
