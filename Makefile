@@ -55,8 +55,9 @@ ci: bench probes mutants coverage early check check-bad exceptions
 
 # the whole sign-off on the routed database and GDS, then the project's own checks; both run
 # whatever the other gives, and the target fails if either does
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 full_signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(FULL_SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(FULL_SIGNOFF_OUT)
 
 signoff: gds views
 	status=0; \
