@@ -1,15 +1,17 @@
 `timescale 1ns/1ps
 module model_selftest_tb #(
-  parameter TAPS = 3
+  parameter TAPS = 3,
+  parameter MAX_CYCLES = 100000,
+  parameter ENGINE_SLOT = 1040
 ) ();
 
   localparam PULSE_SPAN = 10;
   localparam PULSE_STEPS = 256;
   localparam PULSE_POINTS = 2 * PULSE_SPAN * PULSE_STEPS + 1;
-  localparam MAX_SYMBOLS = 100100;
+  localparam MAX_SYMBOLS = MAX_CYCLES + 100;
   localparam TWO_PI = 6.283185307179586;
 
-  renfrew_eq_model #(.TAPS(TAPS)) u_model ();
+  renfrew_eq_model #(.TAPS(TAPS), .MAX_CYCLES(MAX_CYCLES), .ENGINE_SLOT(ENGINE_SLOT)) u_model ();
 
   // configuration words
   reg [31:0] cfg_ctrl;
@@ -704,6 +706,7 @@ module model_selftest_tb #(
   // constant-modulus convergence on a mildly dispersive channel
   task test_cma;
     integer count;
+    integer cycles;
     begin
       $display("-- cma on a dispersive channel");
       default_config;
@@ -711,15 +714,19 @@ module model_selftest_tb #(
       set_channel(1);
       if (bad)
         cfg_ctrl = 32'h1;
-      closed_loop(2.0, 0.3, 90000);
+      cycles = 90000;
+      if ($value$plusargs("cma_cycles=%d", cycles)) ;
+      closed_loop(2.0, 0.3, cycles);
       count = u_model.symbol_count();
       if (first_output >= 0 && count > 9000) begin
         measure_quality(0, 256, cost_start, evm_start);
         measure_quality(count - 8192, 8192, cost_end, evm_end);
+        // the same figure as the check's, over the 8,192 outputs up to each cycle
         if ($test$plusargs("trace"))
-          for (k = 0; k + 2048 <= count; k = k + 2048) begin
-            measure_quality(k, 2048, cost_start, evm_start);
-            $display("outputs %0d: cost %f evm %f", k, cost_start, evm_start);
+          for (k = 8192; k <= count; k = k + 2048) begin
+            measure_quality(k - 8192, 8192, cost_start, evm_start);
+            $display("cycle %0d, outputs %0d, loads %0d: cost %f evm %f", u_model.symbol_cycle(k - 1), k,
+                     u_model.load_count_at(u_model.symbol_cycle(k - 1)), cost_start, evm_start);
           end
         measure_quality(0, 256, cost_start, evm_start);
       end else begin

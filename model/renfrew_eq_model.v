@@ -1,8 +1,10 @@
 module renfrew_eq_model #(
-  parameter TAPS = 3
+  parameter TAPS = 3,
+  parameter MAX_CYCLES = 100000,
+  // 272 gives the update rate of the engine before it was serialized by filter
+  parameter ENGINE_SLOT = 1040
 ) ();
 
-  localparam MAX_CYCLES = 100000;
   localparam MAX_SAMPLES = 2 * MAX_CYCLES + 64;
   localparam CYCLE_SLOTS = MAX_CYCLES + 64;
   localparam MAX_WINDOWS = 1024;
@@ -10,7 +12,6 @@ module renfrew_eq_model #(
   localparam ONE = 65536;
   localparam P_RESET = 3 * ONE;
   localparam P_MAX = 8 * ONE - 1;
-  localparam ENGINE_SLOT = 1040;
   localparam HIST_EVAL_DELAY = 143;
   localparam INIT_KEY = 32'h5eed_0b1e;
 
@@ -130,6 +131,7 @@ module renfrew_eq_model #(
   integer dm_error_count;
   integer position_trace [0:CYCLE_SLOTS-1];
   integer integ_trace [0:CYCLE_SLOTS-1];
+  integer load_trace [0:CYCLE_SLOTS-1];
 
   // scratch
   integer i;
@@ -857,6 +859,7 @@ module renfrew_eq_model #(
         if (cycle >= 0) begin
           position_trace[cycle] = p;
           integ_trace[cycle] = integ;
+          load_trace[cycle] = loads;
           engine_stage(cycle);
           if (cycle >= 4 && ps_symbol[cycle - 4] >= 0)
             butterfly_stage(ps_symbol[cycle - 4], cycle);
@@ -944,6 +947,16 @@ module renfrew_eq_model #(
     end
   endfunction
 
+  // tap loads made before cycle when
+  function integer load_count_at(input integer when);
+    begin
+      if (when >= 0 && when < limit)
+        load_count_at = load_trace[when];
+      else
+        load_count_at = loads;
+    end
+  endfunction
+
   function integer drop_count();
     begin
       drop_count = drops;
@@ -957,10 +970,11 @@ module renfrew_eq_model #(
     end
   endfunction
 
-  // the key guards against a bench that calls in before this initial block, and against random fill
+  // the key guards against a bench that calls in before this initial block, and against random fill;
+  // it is compared with !== so that a four-state simulator's unknown start value also initializes
   task ensure_init;
     begin
-      if (init_key != INIT_KEY) begin
+      if (init_key !== INIT_KEY) begin
         apply_config(RESET_CTRL, RESET_NCO_STEP, RESET_LOOP_GAIN, RESET_DM_R, RESET_CMA, RESET_HIST, RESET_CENTROID);
         open_loop = 1'b0;
         open_loop_mode = 1'b0;
