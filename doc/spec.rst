@@ -1126,6 +1126,163 @@ on a new set loads every 1,041 cycles (925 ns), about 1.08 million times a secon
 the active set less a gradient measured on the set before it, so the gradient is one set old. At
 1.10 GBd a snapshot takes about 262 cycles, well within the engine's 1,041.
 
+Tap-update convergence
+----------------------
+
+With the reset values, the tap update must bring the EVM of the equalized output below 15%, and to
+at most half of its value over the first 256 tracking outputs, within 90,000 cycles (80 us) of
+``align_start``. It applies to the signal on which the reset values are tuned (QPSK at 1.125 GBd,
+roll-off 0.3, 22 LSB per part, 1 LSB rms of noise per converter) through a channel with T/2 echoes
+of 0.10 + 0.08j half a symbol early, 0.22 - 0.12j half a symbol late and 0.05 + 0.03j a symbol late,
+a polarization rotation of 0.3 rad and a carrier phase of 0.4 rad. The EVM is taken over the last
+8,192 outputs, after the phase is removed with the fourth power, against the mean magnitude of the
+parts. The model's self-test checks it (``test=cma``).
+
+*Joint Equalization and Timing Recovery for Coherent Fiber Optic Receivers* (section Joint
+Equalization and Timing Recovery) adapts the taps only after the timing phase and frequency are
+acquired, and takes the timing phase as steady on the time scale of that adaptation. It derives a
+timing error from the taps only once they have converged. Here the tap-centroid correction acts
+from the first load, so until the taps converge its bias follows the adaptation and not the timing,
+and the taps must settle well within the time over which the loop holds its phase. *Non-data Aided
+Timing Phase Recovery Scheme for Digital Equalization of Chromatic Dispersion and Polarization Mode
+Dispersion* shows that each timing phase gives the equalizer a different ISI channel (section
+Timing phase and ISI channel) and that the best phase moves with PMD (section Introduction), so
+the taps must converge again after the loop moves the phase, not only once. Neither document gives
+a figure. The 90,000 cycles leave at least 45,000 cycles (40 us) of tracking after the latest lock
+seen on the model (11 windows), and the model meets 15% at the update rate that the engine had
+before it was serialized by filter.
+
+The serialized engine misses the requirement. The self-test of commit ed176d5 (Verilator 5.046,
+seed 1) reads 15.5% at 90,000 cycles, and 14.1% to 15.5% over seeds 1 to 6, two of them above 15%.
+The model with ``ENGINE_SLOT`` = 272, the update rate before the serialization, reads 12.8%, and
+12.1% to 12.8% over the same seeds. The cause is the update rate. A set loads every 1,041 cycles
+instead of about every 273, so the run makes 75 loads instead of 284. The serialized engine
+reaches the 13.3% that the earlier rate gives at 90,000 cycles only after about 150,000 (132
+loads). The table follows the EVM of the last 8,192 outputs in one 250,000-cycle run of each
+setting (seed 1), read every 2,048 outputs, with the last reading at or before each cycle given.
+
+.. list-table:: EVM (%) against cycles after ``align_start``
+   :header-rows: 1
+   :widths: 22 10 10 10 10 10 10 10 12
+
+   * - engine slot, ``mu_shift``
+     - 30,000
+     - 45,000
+     - 60,000
+     - 90,000
+     - 120,000
+     - 180,000
+     - 240,000
+     - loads by 90,000
+   * - 1,040, 16 (reset)
+     - 19.4
+     - 17.9
+     - 16.0
+     - 15.2
+     - 13.7
+     - 13.3
+     - 12.9
+     - 73
+   * - 272, 16
+     - 16.4
+     - 14.7
+     - 13.7
+     - 13.3
+     - 12.1
+     - 11.8
+     - 11.5
+     - 277
+   * - 1,040, 17
+     - 21.3
+     - 20.5
+     - 19.9
+     - 20.1
+     - 19.8
+     - 20.0
+     - 19.7
+     - 73
+   * - 1,040, 15
+     - 29.5
+     - 37.1
+     - 34.5
+     - 31.8
+     - 27.8
+     - 31.9
+     - 28.0
+     - 73
+   * - 272, 15
+     - 31.8
+     - 29.2
+     - 28.6
+     - 29.0
+     - 29.0
+     - 28.1
+     - 28.3
+     - 277
+   * - 1,040, 14
+     - 86.4
+     - 35.1
+     - 35.4
+     - 35.3
+     - 35.2
+     - 34.8
+     - 34.8
+     - 73
+
+A larger step cannot make up for the rate. Each set applies a gradient summed over 254 symbols and
+measured on the set before it, so the step per load is bounded by the stability of the update,
+and not by the time between loads. At ``mu_shift`` = 15 the update settles at neither rate. At
+1,040 the EVM falls faster for about 10,000 outputs and then rises again, and the reference taps end
+at 111 and 98 (112 and 104 at 272) against 85 and 87 at the reset value. At 17 the EVM stays near
+20%. The gain of the update also grows with ``CMA.r2`` and with the square of the input level, so a
+finer increase through ``r2``, or ``mu_shift`` = 15 with half the ``r2``, passes the check at 22 LSB
+only by bringing the stability limit close to the nominal signal. The 90,000-cycle runs (seed 1)
+below show it.
+
+.. list-table:: EVM (%) at 90,000 cycles against input level
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - engine slot, ``mu_shift``, ``r2``
+     - 18 LSB
+     - 22 LSB
+     - 25 LSB
+     - 27 LSB
+   * - 1,040, 16, 2,048 (reset)
+     - 19.9
+     - 15.5
+     - 12.9
+     - 12.6
+   * - 272, 16, 2,048
+     - 16.5
+     - 12.8
+     - 11.4
+     - 9.2
+   * - 1,040, 16, 2,560
+     - 17.1
+     - 11.9
+     - 16.1
+     - 25.9
+   * - 1,040, 15, 1,448
+     - 15.9
+     - 9.6
+     - 23.3
+     - 64.2
+
+No reset value of ``CMA`` therefore restores the requirement without losing the input range that
+the reset values hold, and ``r2`` also sets the output ring. The update rate is set by the engine's
+logic (one filter per cycle over 256-symbol snapshots), so meeting the requirement needs a change
+to the engine's RTL, which has not been made. Until then the self-test's check fails with the
+figure above.
+
+The figures come from the model built with ``verilator --binary -Wno-fatal -Mdir build/selftest
+--top-module model_selftest_tb model/model_selftest_tb.v model/renfrew_eq_model.v`` and run as
+``build/selftest/Vmodel_selftest_tb +test=cma``.
+``-GENGINE_SLOT=272`` gives the earlier update rate, ``-GMAX_CYCLES=250000`` with
+``+cma_cycles=250000`` a longer run, ``+trace`` the EVM against cycles and loads, and ``+cma``,
+``+seed`` and ``+amplitude`` the register word, the seed and the input level. A longer run draws
+other noise than the 90,000-cycle run, so it reads 15.2% where the check reads 15.5%.
+
 Modes and mode switches
 =======================
 
