@@ -1272,8 +1272,10 @@ below show it.
 No reset value of ``CMA`` therefore restores the requirement without losing the input range that
 the reset values hold, and ``r2`` also sets the output ring. The update rate is set by the engine's
 logic (one filter per cycle over 256-symbol snapshots), so meeting the requirement needs a change
-to the engine's RTL, which has not been made. Until then the self-test's check fails with the
-figure above.
+to the engine's RTL, which has not been made. The model with ``ENGINE_SLOT`` = 528, about half of
+the present slot, reads 13.1% to 13.8% over seeds 1 to 6, and 18.1%, 11.2% and 10.6% at 18, 25 and
+27 LSB (seed 1), so an engine at twice the present rate would meet the requirement at the reset
+values. Until the engine changes, the self-test's check fails with the figure above.
 
 The figures come from the model built with ``verilator --binary -Wno-fatal -Mdir build/selftest
 --top-module model_selftest_tb model/model_selftest_tb.v model/renfrew_eq_model.v`` and run as
