@@ -11,7 +11,7 @@ include flow/views.mk
 include checks/checks.mk
 EARLY_ODB = build/flow/3_4_placed.odb
 
-.PHONY: ci bench probes sweep mutants coverage early check check-bad exceptions signoff full_signoff clean
+.PHONY: ci bench probes sweep mutants coverage model-selftest early check check-bad exceptions signoff full_signoff clean
 
 # checks on sources
 bench:
@@ -24,6 +24,13 @@ probes:
 # the workload at every one of the 128 timing positions
 sweep:
 	scripts/sweep_offsets.sh -j 8 build/sweep
+
+# the reference model's own checks; the constant-modulus EVM check fails (a listed miss of the specification)
+model-selftest:
+	mkdir -p build/selftest
+	verilator --binary -Wno-fatal -Mdir build/selftest --top-module model_selftest_tb \
+	  model/model_selftest_tb.v model/renfrew_eq_model.v > build/selftest/build.log 2>&1 || { tail -20 build/selftest/build.log; exit 1; }
+	build/selftest/Vmodel_selftest_tb | tee build/selftest/selftest.log; grep -q 'SELFTEST PASS' build/selftest/selftest.log
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants

@@ -1276,7 +1276,7 @@ values. Until the engine changes, the self-test's check fails with the figure ab
 
 The figures come from the model built with ``verilator --binary -Wno-fatal -Mdir build/selftest
 --top-module model_selftest_tb model/model_selftest_tb.v model/renfrew_eq_model.v`` and run as
-``build/selftest/Vmodel_selftest_tb +test=cma``.
+``build/selftest/Vmodel_selftest_tb +test=cma`` (``make model-selftest`` runs every check).
 ``-GENGINE_SLOT=272`` gives the earlier update rate, ``-GMAX_CYCLES=250000`` with
 ``+cma_cycles=250000`` a longer run, ``+trace`` the EVM against cycles and loads, and ``+cma``,
 ``+seed`` and ``+amplitude`` the register word, the seed and the input level. A longer run draws
