@@ -48,7 +48,7 @@ check-bad: placed
 exceptions: placed
 	$(MAKE) --no-print-directory check-shift-exceptions check-shift-exceptions-bad CHECK_ODB=$(EARLY_ODB)
 
-ci: bench probes mutants coverage early check check-bad exceptions
+ci: bench probes align-assert align-assert-bad mutants coverage early check check-bad exceptions
 
 # the whole sign-off on the routed database and GDS, then the project's own checks; both run
 # whatever the other gives, and the target fails if either does

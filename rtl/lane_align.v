@@ -345,8 +345,19 @@ module lane_align (
       end
 
       // no word is read before the write pointer that covers it has been seen
+      // the check waits for the read side's first reset, since until then the pointers, the occupancy and
+      // active_q hold whatever they powered up with and issue can be high in the very first cycle
+      reg reset_seen;
+
+      initial begin
+        reset_seen = 1'b0;
+      end
+
       always @(posedge clk) begin
-        if (!clear && issue) begin
+        if (!buffer_rst_n[lane]) begin
+          reset_seen <= 1'b1;
+        end
+        if (reset_seen && !clear && issue) begin
           assert ((wptr_seen - rptr) != 7'd0 && (wptr_seen - rptr) <= 7'd64);
         end
       end
