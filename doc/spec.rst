@@ -620,7 +620,10 @@ per two blocks. Stream sample x\ :sub:`c`\ [n] is sample n of the data blocks af
 marker, in order. A periodic marker that reaches the heads of all four lanes with equal sequences is
 consumed in a cycle in which no block is taken, so the sample stream has no gap.
 
-The DSP restarts at ``align_start``, as stated under `Restart at alignment`_.
+The DSP restarts at ``align_start``, as stated under `Restart at alignment`_. The signal is registered
+in eight copies that are equal in every cycle, one for each converter of the interpolator and one for
+each of ``detector_dm``, ``butterfly``, ``detector_hist`` and ``tap_update``, so that every load group
+has a flop of its own.
 
 Alignment drop
 --------------
@@ -639,7 +642,8 @@ at that stream position. No word is consumed in the drop cycle, the gearbox cont
 ``align_valid`` is low from the next cycle, and ``align_loss_count`` (8 bits, saturating) increments
 once. A faulty marker drops the alignment as soon as it reaches the heads, so up to eight samples
 before it are not delivered. The search then starts again on the next markers. The read side asserts
-that no word is read before the write pointer that covers it has been seen.
+that no word is read before the write pointer that covers it has been seen. The assertion holds from
+the lane's first read-side reset on, since before it the pointers keep their power-up values.
 
 The read side holds each lane for 16 core cycles after the lane's buffer reset is released, because
 a reset pulse shorter than a lane cycle can release the read side before the write side has cleared

@@ -2,7 +2,7 @@ module interpolator (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        in_valid,
-    input  wire        in_start,
+    input  wire [3:0]  in_start,
     input  wire [55:0] in_samples,
     input  wire        nco_produce,
     input  wire        nco_tag,
@@ -116,7 +116,7 @@ module interpolator (
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_window
             always @(posedge clk) begin
-                if (in_start)
+                if (in_start[c])
                     window_q[56 * c +: 56] <= {in_samples[14 * c +: 14], 42'd0};
                 else
                     window_q[56 * c +: 56] <= {in_samples[14 * c +: 14], window_q[56 * c + 14 +: 42]};
@@ -169,7 +169,7 @@ module interpolator (
     wire [5:0] phase1 = ~select_phase1_q;
 
     always @(posedge clk) begin
-        if (reset_q || in_start)
+        if (reset_q || in_start[0])
             selected_valid_q <= 1'b0;
         else
             selected_valid_q <= select_valid_q;
@@ -290,7 +290,7 @@ module interpolator (
     reg [203:0] sum_mid_q;
 
     always @(posedge clk) begin
-        if (reset_q || in_start)
+        if (reset_q || in_start[0])
             product_valid_q <= 1'b0;
         else
             product_valid_q <= selected_valid_q;
@@ -314,7 +314,7 @@ module interpolator (
 
     // interpolator output R4
     always @(posedge clk) begin
-        if (reset_q || in_start)
+        if (reset_q || in_start[0])
             out_valid <= 1'b0;
         else
             out_valid <= product_valid_q;

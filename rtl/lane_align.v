@@ -22,7 +22,7 @@ module lane_align (
   output [6:0] rd_gray2,
   output [6:0] rd_gray3,
   output reg align_valid,
-  output reg align_start,
+  output reg [7:0] align_start,
   output reg [55:0] align_samples,
   output reg aligned,
   output reg [7:0] align_loss_count
@@ -97,7 +97,7 @@ module lane_align (
   reg [31:0] head_sequence_q;
 
   // alignment state
-  reg first_q;
+  reg [7:0] first_q;
   reg need_q;
   reg [3:0] level_q;
   reg [3:0] gear_need_q;
@@ -382,21 +382,24 @@ module lane_align (
   always @(posedge clk) begin
     if (!rst_n) begin
       aligned <= 1'b0;
-      first_q <= 1'b0;
       need_q <= 1'b0;
       level_q <= 4'd0;
     end else if (start_alignment) begin
       aligned <= 1'b1;
-      first_q <= 1'b1;
       need_q <= 1'b1;
       level_q <= 4'd0;
     end else if (loss) begin
       aligned <= 1'b0;
     end else if (aligned) begin
-      first_q <= 1'b0;
       need_q <= ~take_data & level_one;
       level_q <= take_data ? level_q + 4'd7 : level_q - 4'd2;
     end
+  end
+
+  // first cycle of an alignment, one copy for each group of align_start's loads
+  // a copy holds through its own output, so synthesis cannot merge the copies
+  always @(posedge clk) begin
+    first_q <= {8{rst_n}} & ({8{start_alignment}} | ({8{loss | ~aligned}} & first_q));
   end
 
   // next aligned decisions
@@ -485,11 +488,11 @@ module lane_align (
   always @(posedge clk) begin
     if (!rst_n) begin
       align_valid <= 1'b0;
-      align_start <= 1'b0;
+      align_start <= 8'd0;
       align_loss_count <= 8'd0;
     end else begin
       align_valid <= running;
-      align_start <= running & first_q;
+      align_start <= {8{running}} & first_q;
       if (loss && align_loss_count != 8'hFF) begin
         align_loss_count <= align_loss_count + 8'd1;
       end

@@ -398,9 +398,13 @@ module renfrew_eq #(
 
     // deskew and gearbox
     wire        align_valid;
-    wire        align_start;
-    wire [55:0] align_samples;
     wire        hist_ready;
+
+    // align_start comes from its own flop in each unit, and in the interpolator in each converter:
+    // bits 3:0 the interpolator's converters, 4 detector_dm, 5 butterfly, 6 detector_hist, 7 tap_update
+    wire [7:0]  align_starts;
+    wire        align_start = align_starts[0];
+    wire [55:0] align_samples;
 
     lane_align u_lane_align (
         .clk              (clk_core),
@@ -426,7 +430,7 @@ module renfrew_eq #(
         .rd_gray2         (rd_gray[2]),
         .rd_gray3         (rd_gray[3]),
         .align_valid      (align_valid),
-        .align_start      (align_start),
+        .align_start      (align_starts),
         .align_samples    (align_samples),
         .aligned          (aligned),
         .align_loss_count (align_loss_count)
@@ -454,7 +458,7 @@ module renfrew_eq #(
         .clk         (clk_core),
         .rst_n       (core_rst_n_sync),
         .in_valid    (align_valid),
-        .in_start    (align_start),
+        .in_start    (align_starts[3:0]),
         .in_samples  (align_samples),
         .nco_produce (nco_produce),
         .nco_tag     (nco_tag),
@@ -471,7 +475,7 @@ module renfrew_eq #(
     detector_dm u_detector_dm (
         .clk         (clk_core),
         .rst_n       (core_rst_n_sync),
-        .in_start    (align_start),
+        .in_start    (align_starts[4]),
         .in_valid    (interp_valid),
         .in_tag      (interp_tag),
         .in_ontime   (interp_ontime),
@@ -533,7 +537,7 @@ module renfrew_eq #(
         .clk           (clk_core),
         .rst_n         (core_rst_n_sync),
         .test_enable   (scan_en),
-        .in_start      (align_start),
+        .in_start      (align_starts[5]),
         .in_valid      (interp_valid),
         .in_tag        (interp_tag),
         .in_ontime     (interp_ontime),
@@ -561,7 +565,7 @@ module renfrew_eq #(
         .rst_n            (core_rst_n_sync),
         .test_enable      (scan_en),
         .align_valid      (align_valid),
-        .in_start         (align_start),
+        .in_start         (align_starts[6]),
         .sums_valid       (sums_valid),
         .sums_tag         (sums_tag),
         .sums             (sums),
@@ -579,7 +583,7 @@ module renfrew_eq #(
         .clk          (clk_core),
         .rst_n        (core_rst_n_sync),
         .test_enable  (scan_en),
-        .in_start     (align_start),
+        .in_start     (align_starts[7]),
         .adapt        (adapt),
         .cma_r2       (cma_r2),
         .mu_shift     (mu_shift),
