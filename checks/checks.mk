@@ -123,10 +123,12 @@ check-shift-exceptions-bad:
 	@$(call check_fails,$(call SHIFT_EXCEPTIONS,$(CHECK_ODB),$(SHIFT_SDC),$(CHECKS_WORK)/bad/shift_exceptions/masters_leak.txt,$(SEQ_LIBERTY) tests/cases/scan_cell_d_leaks.lib),$(CHECKS_WORK)/bad/shift_exceptions/d_leaks.log,'depends on D with SE high')
 
 # the deskew run from three random power-up states and from all ones, with the rtl's assertions on
+ALIGN_JOBS ?= 4
+
 .PHONY: align-assert align-assert-bad
 align-assert:
-	@$(call check_passes,checks/align_assert.sh -j 4 $(CHECKS_WORK)/align_assert,$(CHECKS_WORK)/align_assert.log)
+	@$(call check_passes,checks/align_assert.sh -j $(ALIGN_JOBS) $(CHECKS_WORK)/align_assert,$(CHECKS_WORK)/align_assert.log)
 
 # lane_align reads a word while the synchronized write pointer still equals the read pointer
 align-assert-bad:
-	@$(call check_fails,checks/align_assert.sh -j 4 -p tests/cases/lane_align_early_read.sed $(CHECKS_WORK)/bad/align_assert,$(CHECKS_WORK)/bad/align_assert.log,'Assertion failed in .*u_lane_align\.reader')
+	@$(call check_fails,checks/align_assert.sh -j $(ALIGN_JOBS) -p tests/cases/lane_align_early_read.sed $(CHECKS_WORK)/bad/align_assert,$(CHECKS_WORK)/bad/align_assert.log,'Assertion failed in .*u_lane_align\.reader')
