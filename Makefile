@@ -11,7 +11,7 @@ include flow/views.mk
 include checks/checks.mk
 EARLY_ODB = build/flow/3_4_placed.odb
 
-.PHONY: ci bench probes sweep mutants coverage early check check-bad exceptions signoff full_signoff clean
+.PHONY: ci bench probes sweep mutants overflow-mask overflow-mask-bad coverage early check check-bad exceptions signoff full_signoff clean
 
 # checks on sources
 bench:
@@ -27,6 +27,33 @@ sweep:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants
+
+# mutant 31 of the mutation check (bit 3 of the acquisition kick's overflow mask set only for a shift of 2
+# or less) proved equal to timing_loop at every output while e_hist keeps the detector's bound; it must
+# fail with the bound relaxed to the 21-bit total that detector_hist holds, and on mask bit 2 changed alike
+OVERFLOW_MASK_WORK = build/checks/overflow_mask
+OVERFLOW_MASK_PROOF = sby -f -d $(OVERFLOW_MASK_WORK)/$(1) checks/overflow_mask.sby $(1)
+
+$(OVERFLOW_MASK_WORK)/timing_loop_%.v: rtl/timing_loop.v tests/cases/timing_loop_%.sed
+	mkdir -p $(dir $@)
+	sed -f tests/cases/timing_loop_$*.sed -e 's/^module timing_loop /module timing_loop_mutant /' $< > $@.new
+	@[ "$$(diff $< $@.new | grep -c '^> ')" -eq 2 ] || { echo "tests/cases/timing_loop_$*.sed no longer matches rtl/timing_loop.v"; exit 1; }
+	mv $@.new $@
+
+overflow-mask: $(OVERFLOW_MASK_WORK)/timing_loop_mutant31.v
+	@$(call OVERFLOW_MASK_PROOF,bounded) > $(OVERFLOW_MASK_WORK)/bounded.log 2>&1; \
+	status=$$?; grep 'summary:\|DONE' $(OVERFLOW_MASK_WORK)/bounded.log; \
+	[ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $(OVERFLOW_MASK_WORK)/bounded.log
+
+# a bad input must give a counterexample, not a time-out or an error
+OVERFLOW_MASK_FAILS = $(call OVERFLOW_MASK_PROOF,$(1)) > $(OVERFLOW_MASK_WORK)/$(1).log 2>&1; \
+  grep 'summary:\|DONE' $(OVERFLOW_MASK_WORK)/$(1).log; \
+  grep -q 'DONE (FAIL, rc=2)' $(OVERFLOW_MASK_WORK)/$(1).log && grep -q 'summary: *failed assertion overflow_mask_miter' $(OVERFLOW_MASK_WORK)/$(1).log \
+  || { echo "$(1): the proof gave no counterexample on a bad input"; exit 1; }; echo "failed as it should"
+
+overflow-mask-bad: $(OVERFLOW_MASK_WORK)/timing_loop_mutant31.v $(OVERFLOW_MASK_WORK)/timing_loop_mask_bit2.v
+	@$(call OVERFLOW_MASK_FAILS,port_range)
+	@$(call OVERFLOW_MASK_FAILS,mask_bit2)
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j 8 --out $(SIGNOFF_OUT)/coverage
@@ -48,7 +75,7 @@ check-bad: placed
 exceptions: placed
 	$(MAKE) --no-print-directory check-shift-exceptions check-shift-exceptions-bad CHECK_ODB=$(EARLY_ODB)
 
-ci: bench probes mutants coverage early check check-bad exceptions
+ci: bench probes mutants overflow-mask overflow-mask-bad coverage early check check-bad exceptions
 
 # the whole sign-off on the routed database and GDS, then the project's own checks; both run
 # whatever the other gives, and the target fails if either does

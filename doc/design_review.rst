@@ -436,10 +436,10 @@ that fails on the RTL of commit 117267c.
    * - 31
      - ``timing_loop``
      - as above
-     - not observable. The bound differs only for ``acq_kp`` = 3, where it drops the overflow test of
-       bit 19 of e\ :sub:`hist`. That bit differs from the sign only for \|e\ :sub:`hist`\| of
-       2\ :sup:`19` (524,288) or more, and a window can give at most 31 x 16,384 = 507,904, since
-       the banks are cleared before every window. The threshold given above, 2\ :sup:`18`, is wrong.
+     - proved equivalent at every output of ``timing_loop`` while \|e\ :sub:`hist`\| <= 507,904
+       (``make overflow-mask``, below). For ``acq_kp`` = 3 the mutant drops the overflow test of bit
+       19 of e\ :sub:`hist`, which differs from the sign only from 2\ :sup:`19` (524,288) on. The
+       threshold given above, 2\ :sup:`18`, is wrong.
    * - 90
      - ``lane_align``
      - as above
@@ -467,3 +467,29 @@ that fails on the RTL of commit 117267c.
 The run on the bench with the late-marker check in ``deskew_behind`` caught 29 of 30 mutants over all
 modules (31 survives, one proved equivalent, one set aside) and 20 of 20 in the control logic (one
 more proved equivalent).
+
+The mutation run at commit edf25e2 (``--only mutants -j 3``, 529 s) gave the same figures, with 31 the
+only survivor. Its own proof of mutant 31 covers the whole design and did not finish within the
+command's limit. In that mutant the constant 3 of bit 3 of the mask in ``acq_kp_mask_q`` becomes 2, so
+bit 3 is set only for ``acq_kp`` of 2 or less. With ``acq_kp`` = 3 and e\ :sub:`hist` from 2\ :sup:`19`
+to 2\ :sup:`20` - 1 in magnitude the kick would then take the 17 wrapped bits of
+e\ :sub:`hist` >>> 3 in place of the saturated value.
+
+``make overflow-mask`` proves the mutant equivalent on ``timing_loop`` alone. The mutation is applied
+by ``tests/cases/timing_loop_mutant31.sed`` to a copy of the RTL, and a miter of both copies asserts
+that every output is equal in every cycle. Both copies start from zeros, as in the command's own
+proofs, and every input is free in every cycle, with one assumption. Whenever ``hist_error_valid`` is
+high, \|e\ :sub:`hist`\| <= 31 x 16,384 = 507,904. This is the bound in *Renfrew-EQ specification*,
+section Histogram detector. It holds because a window is at most 16,384 acquisition symbols, each
+symbol gives exactly one update to the bank of its window, and a bank is cleared before its next
+window. The probes of R3 check in all twelve runs that every acquisition symbol gives exactly one
+update and that every sweep clears words 0 to 127. SymbiYosys with ABC's PDR
+after signal correspondence proves the property in 40 s. The proof does not cover
+``detector_hist`` itself, so the bound rests on that argument and on the R3 probes.
+
+``make overflow-mask-bad`` runs the same proof on two bad inputs and expects a counterexample from
+each (28 s and 36 s). The first relaxes the assumption to the range of the 21-bit total that
+``detector_hist`` holds. Its counterexample has ``acq_kp`` = 3 and an e\ :sub:`hist` of 704,912, for
+which the kick differs and the phase-select outputs follow. The second keeps the bound and changes bit
+2 of the same mask alike, from 2 to 1 (``tests/cases/timing_loop_mask_bit2.sed``). Both targets are in
+``make ci``.
