@@ -11,15 +11,24 @@ include flow/views.mk
 include checks/checks.mk
 EARLY_ODB = build/flow/3_4_placed.odb
 
-.PHONY: ci bench probes sweep mutants overflow-mask overflow-mask-bad coverage early check check-bad exceptions signoff full_signoff clean
+.PHONY: ci bench probes probes-bad sweep mutants overflow-mask overflow-mask-bad coverage early check check-bad exceptions signoff full_signoff clean
 
 # checks on sources
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/bench
 
 # the review's assertions on internal points, in the bench's own runs
+PROBE_JOBS ?= 4
+
 probes:
-	scripts/probe_bench.sh -j 4 build/probes
+	scripts/probe_bench.sh -j $(PROBE_JOBS) build/probes
+
+# the probes in the histogram run on a detector_hist that counts every update twice
+probes-bad:
+	mkdir -p build/probes_bad
+	sed -f tests/cases/detector_hist_double_count.sed rtl/detector_hist.v > build/probes_bad/detector_hist.v
+	@[ "$$(diff rtl/detector_hist.v build/probes_bad/detector_hist.v | grep -c '^> ')" -eq 1 ] || { echo "tests/cases/detector_hist_double_count.sed no longer matches rtl/detector_hist.v"; exit 1; }
+	@$(call check_fails,scripts/probe_bench.sh -j $(PROBE_JOBS) -r build/probes_bad/detector_hist.v -t histogram build/probes_bad/run,build/probes_bad/probes.log,'FAIL BENCH FAIL probe R3: histogram bank [01] is evaluated with')
 
 # the workload at every one of the 128 timing positions
 sweep:

@@ -73,7 +73,9 @@ missing.
        ports of the four ``hist_ram`` macros, that every update writes one 16-bit count back to the
        word it read within four cycles, that every sweep writes zeros to words 0 to 127 in
        consecutive cycles without losing its port, that every acquisition symbol at the detector
-       gives exactly one update, and that all four macros are clear at every release.
+       gives exactly one update, and that all four macros are clear at every release. They also
+       add up the counts that each evaluation sweep reads and expect exactly the updates written to
+       that bank since its last sweep, never more than the longest window set in the run.
      - passed
    * - R4
      - Switching taps, detector and ``eq_valid`` in one cycle ignored the butterfly's pipeline. Two
@@ -483,13 +485,19 @@ high, \|e\ :sub:`hist`\| <= 31 x 16,384 = 507,904. This is the bound in *Renfrew
 section Histogram detector. It holds because a window is at most 16,384 acquisition symbols, each
 symbol gives exactly one update to the bank of its window, and a bank is cleared before its next
 window. The probes of R3 check in all twelve runs that every acquisition symbol gives exactly one
-update and that every sweep clears words 0 to 127. SymbiYosys with ABC's PDR
-after signal correspondence proves the property in 40 s. The proof does not cover
-``detector_hist`` itself, so the bound rests on that argument and on the R3 probes.
+update, that every sweep clears words 0 to 127, and that every evaluated bank holds exactly the
+updates written to it since its last sweep. They also hold every e\ :sub:`hist` at the loop filter to
+31 counts of the longest window set in the run. The largest \|e\ :sub:`hist`\| in the twelve runs
+is 4,784, so no run comes near the mutant's range, and the proof is the answer to it. SymbiYosys with
+ABC's PDR after signal correspondence proves the property in 40 s. The proof does not cover
+``detector_hist`` itself, so the bound rests on that argument and on the R3 probes. ``make
+probes-bad`` runs the ``histogram`` run with the probes on a ``detector_hist`` that counts every
+update twice (``tests/cases/detector_hist_double_count.sed``), and the bank check fails at the first
+evaluation, with 512 counts after 256 updates.
 
 ``make overflow-mask-bad`` runs the same proof on two bad inputs and expects a counterexample from
 each (28 s and 36 s). The first relaxes the assumption to the range of the 21-bit total that
 ``detector_hist`` holds. Its counterexample has ``acq_kp`` = 3 and an e\ :sub:`hist` of 704,912, for
 which the kick differs and the phase-select outputs follow. The second keeps the bound and changes bit
 2 of the same mask alike, from 2 to 1 (``tests/cases/timing_loop_mask_bit2.sed``). Both targets are in
-``make ci``.
+``make ci``, and ``make probes-bad`` (about a minute) is not.

@@ -1,12 +1,17 @@
 #!/usr/bin/env bash
-# usage: scripts/probe_bench.sh [-j JOBS] [FOLDER]    (defaults: 4 jobs, build/probes)
+# usage: scripts/probe_bench.sh [-j JOBS] [-r RTL_FILE]... [-t TEST] [FOLDER]    (defaults: 4 jobs, build/probes)
+#   -r builds RTL_FILE in place of the design's file of the same name, -t runs only +test=TEST
 set -u
 
 jobs=4
-while getopts "j:" option; do
+replacements=()
+only=""
+while getopts "j:r:t:" option; do
   case "$option" in
     j) jobs="$OPTARG" ;;
-    *) echo "usage: $0 [-j JOBS] [FOLDER]" >&2; exit 2 ;;
+    r) replacements+=("$(realpath "$OPTARG")") || exit 2 ;;
+    t) only="$OPTARG" ;;
+    *) echo "usage: $0 [-j JOBS] [-r RTL_FILE]... [-t TEST] [FOLDER]" >&2; exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
@@ -23,6 +28,23 @@ read -r -a bench < <(python3 -c 'import json; print(" ".join(json.load(open("des
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') || exit 2
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || exit 2
 [ "${#runs[@]}" -gt 0 ] || { echo "probes: FAIL, design.json names no run"; exit 1; }
+
+# replaced files and the chosen run
+for replacement in "${replacements[@]}"; do
+  found=0
+  for index in "${!rtl[@]}"; do
+    if [ "$(basename "${rtl[$index]}")" = "$(basename "$replacement")" ]; then
+      rtl[$index]="$replacement"
+      found=1
+    fi
+  done
+  [ "$found" -eq 1 ] || { echo "probes: FAIL, design.json has no file named $(basename "$replacement")"; exit 1; }
+  echo "probes: $(basename "$replacement") from $replacement"
+done
+if [ -n "$only" ]; then
+  mapfile -t runs < <(printf '%s\n' "${runs[@]}" | grep -x -- "+test=$only")
+  [ "${#runs[@]}" -eq 1 ] || { echo "probes: FAIL, design.json has no run +test=$only"; exit 1; }
+fi
 
 echo "probes: building in $folder/obj"
 if ! verilator --binary --timing -Wno-fatal -j "$jobs" --Mdir "$folder/obj" -o probe_bench \

@@ -171,6 +171,8 @@ module renfrew_eq_tb_probes;
                            renfrew_eq_tb.dut.u_detector_hist.u_hist_ram1.ren, renfrew_eq_tb.dut.u_detector_hist.u_hist_ram0.ren};
   wire [27:0]  hist_raddr = {renfrew_eq_tb.dut.u_detector_hist.u_hist_ram3.raddr, renfrew_eq_tb.dut.u_detector_hist.u_hist_ram2.raddr,
                              renfrew_eq_tb.dut.u_detector_hist.u_hist_ram1.raddr, renfrew_eq_tb.dut.u_detector_hist.u_hist_ram0.raddr};
+  wire [255:0] hist_rdata = {renfrew_eq_tb.dut.u_detector_hist.u_hist_ram3.rdata, renfrew_eq_tb.dut.u_detector_hist.u_hist_ram2.rdata,
+                             renfrew_eq_tb.dut.u_detector_hist.u_hist_ram1.rdata, renfrew_eq_tb.dut.u_detector_hist.u_hist_ram0.rdata};
 
   wire         sums_valid = renfrew_eq_tb.dut.sums_valid;
   wire         sums_tag = renfrew_eq_tb.dut.sums_tag;
@@ -181,6 +183,10 @@ module renfrew_eq_tb_probes;
   wire [3:0]   hist_clear;
   wire [3:0]   hist_update;
   wire [3:0]   hist_dirty;
+
+  // counts read by each macro's evaluation sweep, complete once word 127 is in
+  integer      swept_total [0:3];
+  reg [3:0]    swept_done = 4'd0;
 
   integer hist_updates = 0;
   integer hist_sweeps = 0;
@@ -208,6 +214,9 @@ module renfrew_eq_tb_probes;
       integer     sweep_next = -1;
       reg [127:0] dirty = {128{1'b1}};
       integer     item;
+      reg         read_last = 1'b0;
+      reg [6:0]   read_word;
+      integer     swept = 0;
 
       assign hist_dirty[macro] = |dirty;
 
@@ -261,10 +270,25 @@ module renfrew_eq_tb_probes;
           end
         end
 
+        // the macro's read data one cycle after an evaluation sweep's read
+        if (read_last) begin
+          if (read_word == 7'd0)
+            swept = 0;
+          swept = swept + hist_rdata[64*macro +: 16] + hist_rdata[64*macro+16 +: 16] +
+                  hist_rdata[64*macro+32 +: 16] + hist_rdata[64*macro+48 +: 16];
+          if (read_word == 7'd127) begin
+            swept_total[macro] = swept;
+            swept_done[macro] = 1'b1;
+          end
+        end
+        read_last = sweep_read;
+        read_word = raddr;
+
         // a core reset ends the updates in flight and the sweep
         if (core_rst_n_sync === 1'b0) begin
           pending_count = 0;
           sweep_next = -1;
+          read_last = 1'b0;
         end
       end
     end
@@ -307,6 +331,66 @@ module renfrew_eq_tb_probes;
     if (core_rst_n_sync === 1'b0) begin
       acquisition_count = 0;
       update_count = 0;
+    end
+  end
+
+  // an evaluated bank holds exactly the updates written since its last sweep, and no more than the
+  // longest window, so that e_hist stays within 31 counts of that window; timing_loop's overflow-mask
+  // proof assumes this bound at 16,384 counts
+  wire [3:0]  log2_window = renfrew_eq_tb.dut.log2_window;
+  wire        hist_error_valid = renfrew_eq_tb.dut.hist_error_valid;
+  wire [31:0] hist_error = renfrew_eq_tb.dut.hist_error;
+
+  integer window_limit = 256;
+  integer window_now;
+  integer bank_updates [0:1];
+  integer bank_written [0:1];
+  integer bank_counts;
+  integer banks_evaluated = 0;
+  integer largest_bank = 0;
+  integer largest_error = 0;
+  integer error_size;
+  integer bank;
+
+  always @(posedge clk_core) begin
+    if (^log2_window !== 1'bx) begin
+      window_now = 1 << ((log2_window < 4'd8) ? 8 : (log2_window > 4'd14) ? 14 : log2_window);
+      if (window_now > window_limit)
+        window_limit = window_now;
+    end
+
+    for (bank = 0; bank < 2; bank = bank + 1) begin
+      if (hist_clear[2*bank] && hist_waddr[14*bank +: 7] == 7'd0) begin
+        bank_written[bank] = bank_updates[bank];
+        bank_updates[bank] = 0;
+      end
+      bank_updates[bank] = bank_updates[bank] + hist_update[2*bank] + hist_update[2*bank+1];
+
+      if (swept_done[2*bank] && swept_done[2*bank+1]) begin
+        bank_counts = swept_total[2*bank] + swept_total[2*bank+1];
+        swept_done[2*bank] = 1'b0;
+        swept_done[2*bank+1] = 1'b0;
+        banks_evaluated = banks_evaluated + 1;
+        if (bank_counts > largest_bank)
+          largest_bank = bank_counts;
+        if (bank_counts != bank_written[bank] || bank_counts > window_limit)
+          fail("R3", $sformatf("histogram bank %0d is evaluated with %0d counts after %0d updates, the longest window is %0d symbols",
+                               bank, bank_counts, bank_written[bank], window_limit));
+      end
+    end
+
+    if (hist_error_valid === 1'b1) begin
+      error_size = $signed(hist_error) < 0 ? -$signed(hist_error) : $signed(hist_error);
+      if (error_size > largest_error)
+        largest_error = error_size;
+      if (^hist_error === 1'bx || error_size > 31 * window_limit)
+        fail("R3", $sformatf("e_hist %0d at the loop filter, beyond 31 x %0d", $signed(hist_error), window_limit));
+    end
+
+    if (core_rst_n_sync === 1'b0) begin
+      swept_done = 4'd0;
+      bank_updates[0] = 0;
+      bank_updates[1] = 0;
     end
   end
 
@@ -516,6 +600,8 @@ module renfrew_eq_tb_probes;
              buffer_writes, buffer_reads, gray_edges, hist_updates, hist_sweeps, reset_windows);
     $display("probes: %0d tap loads, %0d snapshots each of one tap set (word lag %0d), %0d phase-select decisions equal to the model",
              tap_loads, snapshots, snapshot_lag, decisions_checked - decision_mismatches);
+    $display("probes: %0d histogram banks evaluated with at most %0d counts, largest |e_hist| %0d, longest window %0d",
+             banks_evaluated, largest_bank, largest_error, window_limit);
   end
 
 endmodule
