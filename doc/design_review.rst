@@ -474,8 +474,8 @@ The mutation run at commit edf25e2 (``--only mutants -j 3``, 529 s) gave the sam
 only survivor. Its own proof of mutant 31 covers the whole design and did not finish within the
 command's limit. In that mutant the constant 3 of bit 3 of the mask in ``acq_kp_mask_q`` becomes 2, so
 bit 3 is set only for ``acq_kp`` of 2 or less. With ``acq_kp`` = 3 and e\ :sub:`hist` from 2\ :sup:`19`
-to 2\ :sup:`20` - 1 in magnitude the kick would then take the 17 wrapped bits of
-e\ :sub:`hist` >>> 3 in place of the saturated value.
+to 2\ :sup:`20` - 1 in magnitude the kick would then take the 17 wrapped bits of e\ :sub:`hist` >>> 3 in
+place of the saturated value.
 
 ``make overflow-mask`` proves the mutant equivalent on ``timing_loop`` alone. The mutation is applied
 by ``tests/cases/timing_loop_mutant31.sed`` to a copy of the RTL, and a miter of both copies asserts
@@ -487,17 +487,19 @@ symbol gives exactly one update to the bank of its window, and a bank is cleared
 window. The probes of R3 check in all twelve runs that every acquisition symbol gives exactly one
 update, that every sweep clears words 0 to 127, and that every evaluated bank holds exactly the
 updates written to it since its last sweep. They also hold every e\ :sub:`hist` at the loop filter to
-31 counts of the longest window set in the run. The largest \|e\ :sub:`hist`\| in the twelve runs
-is 4,784, so no run comes near the mutant's range, and the proof is the answer to it. SymbiYosys with
-ABC's PDR after signal correspondence proves the property in 40 s. The proof does not cover
-``detector_hist`` itself, so the bound rests on that argument and on the R3 probes. ``make
-probes-bad`` runs the ``histogram`` run with the probes on a ``detector_hist`` that counts every
-update twice (``tests/cases/detector_hist_double_count.sed``), and the bank check fails at the first
-evaluation, with 512 counts after 256 updates.
+31 counts of the longest window set in the run. The largest \|e\ :sub:`hist`\| in the twelve runs is
+4,784, so no run reaches the range in which the mutant acts, and the proof answers the survivor
+instead. SymbiYosys with ABC's PDR after signal correspondence proves the property in 45 s, model
+building included. The proof does not cover ``detector_hist`` itself, so the bound rests on that
+argument and on the R3 probes. ``make probes-bad`` runs the ``histogram`` run with the probes on a
+``detector_hist`` that counts every update twice (``tests/cases/detector_hist_double_count.sed``), and
+the bank check fails at the first evaluation, with 512 counts after 256 updates.
 
 ``make overflow-mask-bad`` runs the same proof on two bad inputs and expects a counterexample from
-each (28 s and 36 s). The first relaxes the assumption to the range of the 21-bit total that
-``detector_hist`` holds. Its counterexample has ``acq_kp`` = 3 and an e\ :sub:`hist` of 704,912, for
-which the kick differs and the phase-select outputs follow. The second keeps the bound and changes bit
-2 of the same mask alike, from 2 to 1 (``tests/cases/timing_loop_mask_bit2.sed``). Both targets are in
-``make ci``, and ``make probes-bad`` (about a minute) is not.
+each (31 s and 40 s). The first relaxes the assumption to the range of the 21-bit total that
+``detector_hist`` holds. Its counterexample has ``acq_kp`` = 3 and an e\ :sub:`hist` of -817,783, for
+which the two kicks differ and the phase-select outputs two cycles later. The second keeps the bound
+and changes bit 2 of the same mask alike, from 2 to 1 (``tests/cases/timing_loop_mask_bit2.sed``), and
+its counterexample has ``acq_kp`` = 2 and an e\ :sub:`hist` of 436,224, inside the bound.
+Counterexamples differ from run to run, and these are from the run at commit ed0578e. Both targets are
+in ``make ci``, and ``make probes-bad`` (about a minute) is not.
