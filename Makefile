@@ -11,8 +11,8 @@ include flow/views.mk
 include checks/checks.mk
 EARLY_ODB = build/flow/3_4_placed.odb
 
-ci: bench probes align-assert align-assert-bad mutants overflow-mask overflow-mask-bad coverage early check check-bad \
-  exceptions
+.PHONY: ci bench probes probes-bad sweep mutants overflow-mask overflow-mask-bad coverage model-selftest early check \
+  check-bad exceptions signoff full_signoff clean
 
 # checks on sources
 bench:
@@ -95,11 +95,8 @@ check-bad: placed
 exceptions: placed
 	$(MAKE) --no-print-directory check-shift-exceptions check-shift-exceptions-bad CHECK_ODB=$(EARLY_ODB)
 
-<<<<<<< HEAD
-ci: bench probes align-assert align-assert-bad mutants coverage early check check-bad exceptions
-=======
-ci: bench probes mutants overflow-mask overflow-mask-bad coverage early check check-bad exceptions
->>>>>>> h-mutant
+ci: bench probes align-assert align-assert-bad mutants overflow-mask overflow-mask-bad coverage early check check-bad \
+  exceptions
 
 # the whole sign-off on the routed database and GDS, then the project's own checks; both run
 # whatever the other gives, and the target fails if either does
