@@ -9,6 +9,9 @@ proc read_corner_libraries {{corners {slow fast}}} {
       foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${tag}_nldm_*]] {
         # the releases that synthesis used; the kit also holds a later fast SIMPLE_RVT
         if {[string match *_250407.* $lib]} continue
+        if {[string match *_SEQ_* $lib]} {
+          set lib [clock_gate_view $lib]
+        }
         read_liberty -corner $corner $lib
       }
     }
@@ -17,6 +20,28 @@ proc read_corner_libraries {{corners {slow fast}}} {
       read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
     }
   }
+}
+
+# The clock gates' falling CLK to GCLK arc carries the condition "(ENA) + (!ENA * SE)". With scan_en held
+# at 1 in shift, OpenSTA then passes no clock through a gate, so its registers go untimed and drop out of
+# the mean clock arrival (run 16: 2,433 of 10,948 registers, and 5 of the 16 scan-in first flops). Sign-off
+# reads the library without that condition, so the flow reads a copy without it, written to the build folder.
+proc clock_gate_view {lib} {
+  global flow_build
+
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set count [regsub -all {\n *when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+  if {$count == 0} {
+    utl::error FLW 51 "[file tail $lib] has no clock-gate condition to take out"
+  }
+  file mkdir $flow_build/liberty
+  set copy $flow_build/liberty/[file tail $lib]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
 }
 
 proc load_routed_stage {odb} {

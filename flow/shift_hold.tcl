@@ -6,21 +6,28 @@ source [file dirname [info script]]/report.tcl
 # The clock-tree stage repairs hold with the func constraints, in which the crossings and the reset inputs have
 # no hold check. In shift every clock port carries scan_clk, so the reset inputs meet the reset synchronizers as
 # one clock and take a removal check. This stage times the tree with the shift constraints alone and repairs hold
-# there; the crossing endpoints' D inputs are excepted in those constraints. It loads the fast corner alone: the
-# port budgets count from the mean clock arrival, which a session with both corners takes from the slow one, and
-# that put run 11's reset removal at FF 20 ps better than sign-off's (+10.1 against -9.5 ps).
+# there; the crossing endpoints' D inputs are excepted in those constraints. It loads the fast corner alone, as
+# sign-off does: with both corners loaded the port budgets would count from one register for both.
 read_corner_libraries fast
 read_db $flow_build/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SHIFT)
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# clock wires at M7's resistance and capacitance
+# With M5's, run 16's registers were clocked here 19.8 ps later on average than in sign-off's extraction at FF
+# (4.7 ps standard deviation), and with M7's 6.5 ps later (2.1 ps), so the port budgets and the capture clocks
+# of the port paths rest on latencies close to the routed tree's.
+set_wire_rc -clock -layer M7
 estimate_parasitics -placement
-# again, so that the port budgets count from the tree's arrival with its wires (the first reading had none)
+
+# again, so that the port budgets count from the tree's arrival with its wires; the first reading only
+# marked the clock nets for the estimate
 read_sdc $::env(SDC_SHIFT)
 estimate_parasitics -placement
+puts "port budgets against [get_full_name [lindex [at_mean_arrival scan_clk] end]], mean arrival [format %.1f [mean_clock_arrival scan_clk]] ps"
 
 puts "shift hold before repair"
 report_worst_slack -min
@@ -33,14 +40,12 @@ repair_timing -hold -hold_margin 10 -allow_setup_violations
 set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # port paths
-# The port budgets count from the mean arrival, which this estimate puts differently from sign-off's. Sign-off
-# clocked run 11's reset synchronizers 31 ps after the core's mean arrival at FF, where this estimate gives 15, so
-# their removal checks keep 25 ps here. Run 13's first flop of scan chain 5 had +54 ps here at FF (this placement
-# and tree) and -0.5 ps at sign-off (-1.3 ps at SS), so the scan inputs' first flops keep 80 ps. Each short
-# endpoint gets a delay cell ahead of it, one a round, until it has its margin. A margin for every endpoint would
-# take about 5,900 cells.
-set reset_margin 25
-set scan_in_margin 80
+# Placement estimates the long port wires above their extracted values, so this stage reads port paths with
+# more hold than sign-off does. On run 16, timed as here, the difference reached 61.4 ps at the scan inputs'
+# first flops and 20.2 ps at the reset synchronizers' RESETN pins. Each margin is that difference plus 10 ps,
+# rounded up to 5 ps. Each short endpoint gets a delay cell ahead of it, one a round, until it has its margin.
+set reset_margin 35
+set scan_in_margin 75
 set delay_cell [get_lib_cells */HB2xp67_ASAP7_75t_R]
 set block [ord::get_db_block]
 # the endpoints by their database names, which keep the escapes of the bus bits that get_pins reads
