@@ -1412,6 +1412,64 @@ because with ``test_mode`` high they bypass their synchronizers and the tester d
 ``scan_clk``. Every functional input gets 1.60 ns max and 0.10 ns min and every functional output
 1.25 ns max and 0 min, the largest of the functional budgets.
 
+Hold at the ports in shift
+--------------------------
+
+In ``shift`` the reset inputs take a removal check at the reset synchronizers' ``RESETN`` pins and
+the scan inputs a hold check at the chains' first flops, both counted from the register nearest the
+mean arrival of ``scan_clk``. The shift-hold stage after the clock tree repairs them at the fast
+corner on placement parasitics, so that each keeps a margin for the change to extracted wires. The
+stage times these paths as sign-off does where it can. It loads the fast libraries alone, reads the
+clock gates' view without the arc condition that stops the clock when ``scan_en`` is high (as
+sign-off's copy of the library does), estimates clock wires with M7's resistance and capacitance,
+and reads the constraints again after the estimate, so that the reference register is chosen on the
+estimated tree.
+
+Run 16's databases were timed both ways: the stage's database on the stage's estimate, and the final
+database with sign-off's fast-corner SPEF. The difference in slack, the stage's less sign-off's, splits
+into the reference register's clock latency (the port budget), the capturing flop's clock latency,
+the delay from the port to the pin, and the library's hold or removal time. A positive part means that
+the stage reads more slack than sign-off.
+
+.. list-table:: Stage slack less sign-off slack at FF, run 16 (ps)
+   :header-rows: 1
+   :widths: 28 10 14 12 12 12 12
+
+   * - endpoints
+     - count
+     - difference, largest
+     - reference latency
+     - capture latency
+     - data path
+     - check time
+   * - reset synchronizers, ``RESETN``
+     - 48
+     - 20.2
+     - 6.4
+     - -3.9
+     - 17.6
+     - 0.2
+   * - scan-in first flops, ``SI``
+     - 16
+     - 61.4
+     - 6.4
+     - -9.5
+     - 56.8
+     - 7.7
+
+The median differences are 14.0 ps at the reset synchronizers and 27.7 ps at the first flops. The data
+path carries most of the difference, since the placement estimate puts more capacitance on the long
+port nets than extraction finds (29 fF against 15 fF behind ``scan_in[5]``'s port buffer), and a
+slower edge into the delay cell makes it slower still. Each margin is the largest difference of its
+class plus 10 ps, rounded up to 5 ps, which gives 35 ps at the reset synchronizers and 75 ps at the
+scan inputs' first flops. The 10 ps allow for the port and clock wires of another run, which one run
+does not measure.
+
+Before the stage read the clock gates' view and M7's wire values, five of the 16 first flops (those
+behind clock gates) went untimed in ``shift``, the reference register was clocked 27.8 ps later than
+sign-off's, and the largest differences were 35.5 ps at the reset synchronizers and 68.2 ps at the
+timed first flops.
+
 Scan
 ====
 
@@ -1433,8 +1491,7 @@ hold check in ``shift``, while setup there and both checks on SI remain. ``make
 check-shift-exceptions`` proves this from the Liberty next-state function of each such flop's master,
 and checks that SE is at 1 on each of them in ``shift``. The reset inputs keep their removal check
 against ``scan_clk``, and a flow stage after the clock tree repairs hold with the ``shift``
-constraints at the fast corner. Its reset synchronizers keep 25 ps of removal margin, because they
-are clocked about 30 ps after the core's mean arrival and the placement estimate gives half of that.
+constraints at the fast corner, with the margins at the ports that are derived under Timing budgets.
 
 Estimates
 =========
