@@ -16,6 +16,11 @@ set_global_routing_layer_adjustment M5-M7 0.2
 pin_access
 global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
 
+# port budgets again, now that the clock wires have routes
+# load_routed_stage read the constraints before any wire was estimated, so at_mean_arrival measured the tree
+# without its wires and the budgets counted from a register that was then no longer nearest the mean.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FUNC)
 estimate_parasitics -global_routing
 stage_report 5_1_global_route_unrepaired
 
@@ -38,6 +43,8 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repaired.rpt
 
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FUNC)
 estimate_parasitics -global_routing
 write_db $flow_build/5_1_global_route.odb
 stage_report 5_1_global_route
