@@ -7,7 +7,10 @@ proc read_corner_libraries {{corners {slow fast}}} {
     if {$corner ni $corners} continue
     foreach vt {LVT RVT SLVT} {
       foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${tag}_nldm_*]] {
-        # the releases that synthesis used; the kit also holds a later fast SIMPLE_RVT
+        # The kit's fast SIMPLE_RVT of 211120 is a link to the 250407 release, so that file is read once.
+        # Its XOR2, XNOR2 and HAxp5 have an unconditional arc that the slow release lacks, and with both
+        # corners loaded OpenSTA drops it from the fast corner (STA-1111). On run 16's global route the
+        # worst hold at FF and the mean of the 8,555 hold slacks under 30 ps were the same without it.
         if {[string match *_250407.* $lib]} continue
         if {[string match *_SEQ_* $lib]} {
           set lib [clock_gate_view $lib]
