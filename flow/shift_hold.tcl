@@ -23,8 +23,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M7
 estimate_parasitics -placement
 
-# again, so that the port budgets count from the tree's arrival with its wires; the first reading only
-# marked the clock nets for the estimate
+# again, so that the port budgets count from the tree's arrival with its wires
 read_sdc $::env(SDC_SHIFT)
 estimate_parasitics -placement
 puts "port budgets against [get_full_name [lindex [at_mean_arrival scan_clk] end]], mean arrival [format %.1f [mean_clock_arrival scan_clk]] ps"
