@@ -7,7 +7,9 @@ register on a tree without wires. The stage now estimates parasitics from the gl
 the constraints again before its repair, and once more after the incremental route, before the
 database is written. On run 16's ``5_1_global_route.odb`` this moved the reference registers of every
 clock (``clk_core`` from ``u_detector_hist.window_count[10]`` to ``u_butterfly.products[136]``), and
-left the worst figures as they were, since no port path is the worst at either corner.
+left the worst figures as they were, since no port path is the worst at either corner. The changed
+stage, run on run 16's shift-hold database on four cores, repeated run 16's global route exactly:
+92,287 cells, 1,195 hold buffers, -40.8 ps before repair and -1.1 ps (TNS -1.7 ps) after, in 2,196 s.
 
 Run 16's global-route database was timed as the changed stage times it, with both corners loaded and
 the global-route estimate, once with each mode's constraints. Sign-off timed the final database of
