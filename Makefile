@@ -9,6 +9,7 @@ BENCH_LOGS = $(FULL_SIGNOFF_OUT)/bench
 include flow/flow.mk
 include flow/views.mk
 include checks/checks.mk
+include checks/views.mk
 EARLY_ODB = build/flow/3_4_placed.odb
 
 .PHONY: ci bench probes sweep mutants coverage early check check-bad exceptions signoff full_signoff clean
@@ -48,7 +49,7 @@ check-bad: placed
 exceptions: placed
 	$(MAKE) --no-print-directory check-shift-exceptions check-shift-exceptions-bad CHECK_ODB=$(EARLY_ODB)
 
-ci: bench probes mutants coverage early check check-bad exceptions
+ci: bench probes mutants coverage early check check-bad exceptions pin-order
 
 # the whole sign-off on the routed database and GDS, then the project's own checks; both run
 # whatever the other gives, and the target fails if either does
@@ -60,6 +61,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory sweep || status=1; \
 	$(MAKE) --no-print-directory full_signoff || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k views-checks || status=1; \
 	exit $$status
 
 clean:

@@ -1,0 +1,68 @@
+CHECK_VIEWS ?= $(FLOW_BUILD)/views
+CHECK_FINAL_DEF ?= $(FLOW_BUILD)/6_final.def
+# sign-off's parasitics of each corner, which the flat side of the model check reads
+CHECK_SPEF_DIR ?= $(SIGNOFF_OUT)/renfrew_eq/parasitics
+MODEL_CORNERS = SS TT FF
+
+.PHONY: views-checks views-checks-bad
+views-checks: check-pin-order check-pin-order-final check-abstract check-timing-models
+views-checks-bad: check-pin-order-bad check-abstract-bad check-timing-models-bad
+
+# pin table, generated from a final DEF; name the run, e.g. make pin-table PIN_TABLE_RUN=17
+.PHONY: pin-table
+pin-table:
+	$(if $(PIN_TABLE_RUN),,$(error PIN_TABLE_RUN must name the run whose final DEF this is))
+	python3 scripts/pin_table.py write $(CHECK_FINAL_DEF) doc/pins.rst --source "the final DEF of run $(PIN_TABLE_RUN)"
+
+# the committed table against the placed database's pins (CI) and the final DEF
+PIN_ORDER = ODB=$(1) OUT=$(2) $(CHECK_OPENROAD) checks/placed_def.tcl > $(2).log 2>&1 && \
+  python3 scripts/pin_table.py check $(2) $(3)
+
+.PHONY: pin-order check-pin-order check-pin-order-final check-pin-order-bad
+pin-order: placed
+	$(MAKE) --no-print-directory check-pin-order check-pin-order-bad
+
+check-pin-order:
+	@$(call check_passes,$(call PIN_ORDER,$(PLACED_ODB),$(CHECKS_WORK)/pin_order/placed.def,doc/pins.rst),$(CHECKS_WORK)/pin_order/placed.log)
+
+check-pin-order-final:
+	@$(call check_passes,python3 scripts/pin_table.py check $(CHECK_FINAL_DEF) doc/pins.rst,$(CHECKS_WORK)/pin_order/final.log)
+
+check-pin-order-bad:
+	mkdir -p $(CHECKS_WORK)/bad/pin_order
+	sed -f tests/cases/pins_swapped.sed doc/pins.rst > $(CHECKS_WORK)/bad/pin_order/pins_swapped.rst
+	@$(call check_fails,$(call PIN_ORDER,$(PLACED_ODB),$(CHECKS_WORK)/bad/pin_order/placed.def,$(CHECKS_WORK)/bad/pin_order/pins_swapped.rst),$(CHECKS_WORK)/bad/pin_order/pins_swapped.log,'^rx_clk1: order 105 in the table')
+
+# the LEF abstract against the final database
+.PHONY: check-abstract check-abstract-bad
+check-abstract:
+	@$(call check_passes,ODB=$(CHECK_ODB) LEF=$(CHECK_VIEWS)/renfrew_eq.lef $(CHECK_OPENROAD) checks/abstract.tcl,$(CHECKS_WORK)/abstract/check.log)
+
+check-abstract-bad:
+	mkdir -p $(CHECKS_WORK)/bad/abstract
+	sed -f tests/cases/abstract_notch_covered.sed $(CHECK_VIEWS)/renfrew_eq.lef > $(CHECKS_WORK)/bad/abstract/notch_covered.lef
+	@$(call check_fails,ODB=$(CHECK_ODB) LEF=$(CHECKS_WORK)/bad/abstract/notch_covered.lef $(CHECK_OPENROAD) checks/abstract.tcl,$(CHECKS_WORK)/bad/abstract/notch_covered.log,'^M5: OBS reaches .* into the notch')
+
+# each corner's model and its early copy against flat timing of the final database with sign-off's parasitics of
+# that corner, in a session each; the model side has no layout, so it runs in sta
+TIMING_MODEL = SIDE=$(1) CORNER=$(2) FIGURES=$(CHECKS_WORK)/timing_models/flat_$(2).tsv WORK=$(CHECKS_WORK)/timing_models \
+  ODB=$(CHECK_ODB) SDC=$(SDC_FUNC) SPEF=$(CHECK_SPEF_DIR)/$(2).spef LIB=$(3) EARLY=$(CHECK_VIEWS)/renfrew_eq_$(2)_early.lib \
+  $(if $(filter flat,$(1)),$(CHECK_OPENROAD),sta -no_init -exit -threads 3) checks/timing_models.tcl
+
+.PRECIOUS: $(CHECKS_WORK)/timing_models/flat_%.tsv
+$(CHECKS_WORK)/timing_models/flat_%.tsv: $(CHECK_ODB) $(CHECK_SPEF_DIR)/%.spef $(SDC_FUNC) checks/timing_models.tcl
+	mkdir -p $(dir $@)
+	$(call TIMING_MODEL,flat,$*) > $(CHECKS_WORK)/timing_models/flat_$*.log 2>&1 \
+	  || { grep -v STA-1212 $(CHECKS_WORK)/timing_models/flat_$*.log | tail -20; rm -f $@; exit 1; }
+
+.PHONY: check-timing-models check-timing-models-bad
+check-timing-models: $(MODEL_CORNERS:%=check-timing-model-%)
+
+check-timing-model-%: $(CHECKS_WORK)/timing_models/flat_%.tsv
+	@$(call check_passes,$(call TIMING_MODEL,model,$*,$(CHECK_VIEWS)/renfrew_eq_$*.lib),$(CHECKS_WORK)/timing_models/model_$*.log)
+
+# the SS model in place of the FF one
+check-timing-models-bad: $(CHECKS_WORK)/timing_models/flat_FF.tsv
+	mkdir -p $(CHECKS_WORK)/bad/timing_models
+	sed -f tests/cases/fast_model_slow_arcs.sed $(CHECK_VIEWS)/renfrew_eq_SS.lib > $(CHECKS_WORK)/bad/timing_models/renfrew_eq_FF.lib
+	@$(call check_fails,$(call TIMING_MODEL,model,FF,$(CHECKS_WORK)/bad/timing_models/renfrew_eq_FF.lib),$(CHECKS_WORK)/bad/timing_models/slow_arcs.log,'clock_to_output_max against .* in the model')
