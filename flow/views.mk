@@ -5,7 +5,8 @@ VIEWS_WORK ?= $(FLOW_BUILD)/views_work
 VIEWS_THREADS = 2
 VIEWS_CORNERS = SS TT FF
 
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/renfrew_eq,.gds .lef _pins.csv .v .spef $(VIEWS_CORNERS:%=_%.lib) _func.sdc _shift.sdc)
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/renfrew_eq,.gds .lef _pins.csv .v .spef $(VIEWS_CORNERS:%=_%.lib) \
+  $(VIEWS_CORNERS:%=_%_early.lib) _func.sdc _shift.sdc)
 
 # one openroad session a view, each timed; a failed session leaves no view behind
 define run_view
@@ -37,8 +38,13 @@ $(VIEWS_DIR)/renfrew_eq.spef: $(VIEWS_ODB) $(FLOW_DIR)/views.tcl
 	$(call run_view,parasitics)
 
 # one corner a session: with several corners loaded, write_timing_model gives the fast model the slow clock-to-output
-$(VIEWS_DIR)/renfrew_eq_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/renfrew_eq.spef $(SDC_FUNC) $(FLOW_DIR)/views.tcl
-	$(call run_view,timing,$*,$(VIEWS_DIR)/renfrew_eq.spef)
+LATEST_MODELS = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/renfrew_eq_%.lib)
+$(LATEST_MODELS): $(VIEWS_DIR)/renfrew_eq_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/renfrew_eq.spef $(SDC_FUNC) $(FLOW_DIR)/views.tcl
+	$(call run_view,timing,$*,$(VIEWS_DIR)/renfrew_eq.spef,$@ $(VIEWS_DIR)/renfrew_eq_$*_early.lib)
+
+# the earliest clock-to-output, written in the session of its corner's model
+$(VIEWS_CORNERS:%=$(VIEWS_DIR)/renfrew_eq_%_early.lib): $(VIEWS_DIR)/renfrew_eq_%_early.lib: $(VIEWS_DIR)/renfrew_eq_%.lib
+	@test -f $@ || { echo "$@ is missing: remove $< and build it again"; exit 1; }
 
 $(VIEWS_DIR)/renfrew_eq_%.sdc: $(ROOT)/constraints/renfrew_eq_%.sdc
 	mkdir -p $(VIEWS_DIR)

@@ -70,14 +70,52 @@ switch $view {
     set lef [open $work_dir/renfrew_eq_box.lef]
     set lines [split [read -nonewline $lef] "\n"]
     close $lef
+
+    # write_abstract_lef also obstructs the Pad layer, where the block has nothing and the top's grid reaches the
+    # M9 supply pins, so routing layers above the block's top metal lose their obstructions
+    set top_level [$block getMaxRoutingLayer]
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            set level [[$via getTopLayer] getRoutingLevel]
+          } else {
+            set level [[$box getTechLayer] getRoutingLevel]
+          }
+          set top_level [expr {max($top_level, $level)}]
+        }
+      }
+    }
+    foreach term [$block getBTerms] {
+      foreach bpin [$term getBPins] {
+        foreach box [$bpin getBoxes] {
+          set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
+        }
+      }
+    }
     set box [list 0.0 0.0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
     set obstructions 0
     set cut 0
+    set dropped {}
+    set above 0
     set text {}
     foreach line $lines {
       if {[regexp {^  OBS} $line]} {
         set obstructions 1
       }
+      if {$obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer_name]} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set above [expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level}]
+        if {$above} {
+          lappend dropped $layer_name
+        }
+      }
+      if {$obstructions && [regexp {^  END} $line]} {
+        set obstructions 0
+        set above 0
+      }
+      if {$obstructions && $above} continue
       if {$obstructions && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
           && [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value)}}] == $box} {
         foreach rect $die_rects {
@@ -95,6 +133,7 @@ switch $view {
     puts $lef [join $text "\n"]
     close $lef
     puts "abstract: $cut layer obstructions cut from the bounding box to [llength $die_rects] rectangles: [join $die_rects {, }]"
+    puts "abstract: obstructions above [[[ord::get_db_tech] findRoutingLayer $top_level] getName] left out: [join $dropped {, }]"
 
     # edge names: the bounding box's sides by compass point, and the inner edges by the side of the notch they form
     set edges {}
@@ -273,6 +312,70 @@ switch $view {
     }
 
     write_timing_model -library_name renfrew_eq_$corner -cell_name renfrew_eq $views_dir/renfrew_eq_$corner.lib
+
+    # the model holds the latest clock-to-output of each output, which the top's hold analysis reads as well, so
+    # a copy with the earliest is written for it (read_liberty -min). Both are measured here without derates,
+    # since write_timing_model sets them aside.
+    unset_timing_derate
+    set arrivals {}
+    foreach port [all_outputs] {
+      foreach transition {rise fall} {
+        foreach delay {max min} {
+          foreach end [find_timing_paths -${transition}_to $port -path_delay $delay -group_path_count 100 -endpoint_path_count 20] {
+            set clock [get_property $end startpoint_clock]
+            if {$clock eq "" || $clock eq "NULL"} continue
+            set arrival [get_property [lindex [get_property $end points] end] arrival]
+            set key [list [get_full_name $port] [get_full_name [lindex [get_property $clock sources] 0]] $transition $delay]
+            if {![dict exists $arrivals $key] || [tcl::mathfunc::$delay $arrival [dict get $arrivals $key]] != [dict get $arrivals $key]} {
+              dict set arrivals $key $arrival
+            }
+          }
+        }
+      }
+    }
+    set model_file [open $views_dir/renfrew_eq_$corner.lib]
+    set lines [split [read -nonewline $model_file] "\n"]
+    close $model_file
+    set text {}
+    set shifted 0
+    set largest 0.0
+    set pin ""
+    set related ""
+    set type ""
+    set group ""
+    foreach line $lines {
+      regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+      regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+      regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+      regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> group
+      if {[regexp {^\s*timing\(\)} $line]} {
+        set related ""
+        set type ""
+      }
+      if {[regexp {^library \(} $line]} {
+        set line "library (renfrew_eq_${corner}_early) \{"
+      }
+      if {$type eq "rising_edge" && $group in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+        set transition [expr {$group eq "cell_rise" ? "rise" : "fall"}]
+        set latest [list $pin $related $transition max]
+        set earliest [list $pin $related $transition min]
+        if {![dict exists $arrivals $latest] || ![dict exists $arrivals $earliest]} {
+          utl::error FLW 50 "no $transition path from $related to $pin for the early model"
+        }
+        set shift [expr {[dict get $arrivals $earliest] - [dict get $arrivals $latest]}]
+        set largest [expr {min($largest, $shift)}]
+        set line $head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]$tail
+        incr shifted
+      }
+      lappend text $line
+    }
+    if {!$shifted} {
+      utl::error FLW 51 "the $corner model has no clock-to-output table to copy into the early model"
+    }
+    set early [open $views_dir/renfrew_eq_${corner}_early.lib w]
+    puts $early [join $text "\n"]
+    close $early
+    puts [format "early model: %d clock-to-output tables moved earlier, by up to %.1f ps" $shifted [expr {-$largest}]]
 
     # read the model back: every data port needs a check or an arc against a clock, and every clock an arc
     set clock_ports {}
