@@ -291,9 +291,19 @@ switch $view {
     # driving cell into every arc
     rename set_driving_cell committed_set_driving_cell
     proc set_driving_cell {args} {}
+    set loads {}
+    rename set_load committed_set_load
+    proc set_load {args} {
+      foreach port [lindex $args end] {
+        dict set ::loads [get_full_name $port] [lindex $args end-1]
+      }
+      committed_set_load {*}$args
+    }
     read_sdc $::env(SDC_FUNC)
     rename set_driving_cell ""
     rename committed_set_driving_cell set_driving_cell
+    rename set_load ""
+    rename committed_set_load set_load
     write_sdc -no_timestamp $work_dir/renfrew_eq_${corner}_model.sdc
     set constraints [open $work_dir/renfrew_eq_${corner}_model.sdc]
     set driven [regexp -all -line {^set_driving_cell} [read $constraints]]
@@ -311,11 +321,14 @@ switch $view {
       estimate_parasitics -placement
     }
 
-    write_timing_model -library_name renfrew_eq_$corner -cell_name renfrew_eq $views_dir/renfrew_eq_$corner.lib
-
-    # the model holds the latest clock-to-output of each output, which the top's hold analysis reads as well, so
-    # a copy with the earliest is written for it (read_liberty -min). Both are measured here without derates,
-    # since write_timing_model sets them aside.
+    # write_timing_model builds each clock-to-output table from the output's arrival without its load, plus the
+    # driver's own delay into the table's load, so the wire's delay into the load is lost (9 to 13 ps at the
+    # constraints' 10 fF on run 17's eq_data). Each table is therefore moved to the arrival that this session
+    # times at the constraints' load. The model holds one table a transition, which the top's hold analysis
+    # reads as well, so an early copy gets the earliest arrival (read_liberty -min). Both are timed without
+    # derates, which write_timing_model sets aside. They are timed before it, since after it the outputs'
+    # loads are left out until the parasitics are read again; timed first, the written tables carry the load
+    # once more, which the move takes out.
     unset_timing_derate
     set arrivals {}
     foreach port [all_outputs] {
@@ -333,49 +346,83 @@ switch $view {
         }
       }
     }
-    set model_file [open $views_dir/renfrew_eq_$corner.lib]
-    set lines [split [read -nonewline $model_file] "\n"]
-    close $model_file
-    set text {}
-    set shifted 0
-    set largest 0.0
+
+    write_timing_model -library_name renfrew_eq_$corner -cell_name renfrew_eq $work_dir/renfrew_eq_${corner}_written.lib
+
+    # a table's value at a load, linear between its points and beyond its ends; a timer reads it at the load
+    # on the output plus the pin's own capacitance, which write_timing_model sets to the block's net there
+    proc table_value {loads values load} {
+      set i 1
+      while {$i < [llength $loads] - 1 && [lindex $loads $i] < $load} {
+        incr i
+      }
+      set x0 [lindex $loads [expr {$i - 1}]]
+      set x1 [lindex $loads $i]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+    }
+
+    set written [open $work_dir/renfrew_eq_${corner}_written.lib]
+    set lines [split [read -nonewline $written] "\n"]
+    close $written
+    set latest_text {}
+    set early_text {}
+    set moved 0
+    set largest_move 0.0
+    set largest_early 0.0
     set pin ""
     set related ""
     set type ""
     set group ""
+    set index {}
+    set pin_capacitance 0.0
     foreach line $lines {
       regexp {^\s*pin\("([^"]+)"\)} $line -> pin
       regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
       regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
       regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> group
+      regexp {^\s*index_1\("([^"]*)"\)} $line -> index
+      regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> pin_capacitance
       if {[regexp {^\s*timing\(\)} $line]} {
         set related ""
         set type ""
       }
+      set early_line $line
       if {[regexp {^library \(} $line]} {
-        set line "library (renfrew_eq_${corner}_early) \{"
+        set early_line "library (renfrew_eq_${corner}_early) \{"
       }
       if {$type eq "rising_edge" && $group in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
         set transition [expr {$group eq "cell_rise" ? "rise" : "fall"}]
         set latest [list $pin $related $transition max]
         set earliest [list $pin $related $transition min]
-        if {![dict exists $arrivals $latest] || ![dict exists $arrivals $earliest]} {
-          utl::error FLW 50 "no $transition path from $related to $pin for the early model"
+        if {![dict exists $arrivals $latest] || ![dict exists $arrivals $earliest] || ![dict exists $loads $pin]} {
+          utl::error FLW 50 "no $transition arrival at $pin from $related, or no load on it, to set its model's table"
         }
-        set shift [expr {[dict get $arrivals $earliest] - [dict get $arrivals $latest]}]
-        set largest [expr {min($largest, $shift)}]
-        set line $head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]$tail
-        incr shifted
+        set values [lmap value [split $values ,] {string trim $value}]
+        set index [lmap value [split $index ,] {string trim $value}]
+        set at_load [table_value $index $values [expr {[dict get $loads $pin] + $pin_capacitance}]]
+        set move [expr {[dict get $arrivals $latest] - $at_load}]
+        set early [expr {[dict get $arrivals $earliest] - $at_load}]
+        set line $head[join [lmap value $values {format %.5f [expr {$value + $move}]}] ,]$tail
+        set early_line $head[join [lmap value $values {format %.5f [expr {$value + $early}]}] ,]$tail
+        set largest_move [expr {abs($move) > abs($largest_move) ? $move : $largest_move}]
+        set largest_early [expr {min($largest_early, $early)}]
+        incr moved
       }
-      lappend text $line
+      lappend latest_text $line
+      lappend early_text $early_line
     }
-    if {!$shifted} {
-      utl::error FLW 51 "the $corner model has no clock-to-output table to copy into the early model"
+    if {!$moved} {
+      utl::error FLW 51 "the $corner model has no clock-to-output table"
     }
-    set early [open $views_dir/renfrew_eq_${corner}_early.lib w]
-    puts $early [join $text "\n"]
-    close $early
-    puts [format "early model: %d clock-to-output tables moved earlier, by up to %.1f ps" $shifted [expr {-$largest}]]
+    foreach {name text} [list renfrew_eq_$corner.lib $latest_text renfrew_eq_${corner}_early.lib $early_text] {
+      set model_file [open $views_dir/$name w]
+      puts $model_file [join $text "\n"]
+      close $model_file
+    }
+    puts [format "model: %d clock-to-output tables moved to the timed arrival at their load, by up to %+.1f ps" $moved $largest_move]
+    puts [format "early model: the same tables up to %.1f ps earlier" [expr {-$largest_early}]]
 
     # read the model back: every data port needs a check or an arc against a clock, and every clock an arc
     set clock_ports {}
