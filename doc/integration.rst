@@ -18,12 +18,16 @@ Views
      - the layout, streamed with the layer map of the platform's KLayout technology file. The ten
        register-file and RAM cells are empty, because the kit has no layout for them.
    * - ``renfrew_eq.lef``
-     - the abstract. ``SIZE`` is the bounding box, and the obstructions on every layer are cut to the
-       L, so the notch is free for the PHY on all layers.
+     - the abstract. ``SIZE`` is the bounding box, and the obstructions on every layer up to M9 are
+       cut to the L, so the notch is free for the PHY on all layers. The Pad layer carries nothing of
+       the block and is not obstructed.
    * - ``renfrew_eq_SS.lib``, ``renfrew_eq_TT.lib``, ``renfrew_eq_FF.lib``
      - timing models of the functional mode, one corner each, written from the extracted layout.
        They carry no OCV derate and no driving cell, so the top applies its own. The macros' views
        are typical only, so every arc through a macro is an estimate.
+   * - ``renfrew_eq_SS_early.lib``, ``renfrew_eq_TT_early.lib``, ``renfrew_eq_FF_early.lib``
+     - the same models with the earliest clock-to-output of each output, for hold analysis at the
+       top (``read_liberty -min``)
    * - ``renfrew_eq.v``
      - the final netlist, without tap, fill and decap cells
    * - ``renfrew_eq.spef``
@@ -31,7 +35,8 @@ Views
    * - ``renfrew_eq_func.sdc``, ``renfrew_eq_shift.sdc``
      - the block's constraints of both modes
    * - ``renfrew_eq_pins.csv``
-     - every signal pin with its edge, layer and position, in the order of each edge
+     - every signal pin with its edge, layer and position, in the order of each edge. The committed
+       pin order is ``doc/pins.rst``.
 
 Pins and supplies
 -----------------
@@ -56,6 +61,133 @@ through ``set_max_delay`` bounds of 700 ps with ``-ignore_clock_latency``. The t
 for the block's ports beyond the port budgets of the specification. Each port's delay counts from the
 mean clock arrival at the registers that it meets, so the timing models include the insertion delay
 of each tree.
+
+What the timing models leave out
+--------------------------------
+
+Each model holds the port timing of the functional mode at one corner, as ``write_timing_model``
+gives it from the final database with the constraints' clocks, uncertainties, case analysis, bounds
+and loads. Its clock-to-output tables are set to the arrival that the same session times at the
+constraints' 10 fF. A model holds one clock-to-output table per output and transition, which a timer
+also reads for hold, so the latest arrival is in ``renfrew_eq_CORNER.lib`` and the earliest in
+``renfrew_eq_CORNER_early.lib``. The top reads the early copy as the corner's minimum library
+(``read_liberty -min``). On run 17's database they differ by up to 497 ps at SS, on ``hreadyout``
+(793.5 ps and 296.5 ps).
+
+The following are not in the models, and the top times them as described.
+
+- OCV. ``write_timing_model`` sets the constraints' derates aside, so every arc is nominal. The top
+  derates the block's clock-to-output arcs with ``set_timing_derate -cell_delay`` on its instance.
+  The setup and hold constraints take no such derate, so the top keeps margin on the block's inputs
+  for it. On run 17's final database the block's own 5% derates moved the flat setup and hold
+  figures of the inputs by up to 21.6 ps at SS, 17.0 ps at TT and 14.2 ps at FF.
+- The input drivers' slew. The constraints drive every input with ``BUFx2_ASAP7_75t_R``, but the
+  models are written without it, since ``write_timing_model`` would count the driver's delay into
+  every arc. Their setup and hold constraints are single values at a sharp input edge. With the
+  driving cell, the flat figures of run 17 moved by up to 50.3 ps at SS, 28.5 ps at TT and 17.2 ps
+  at FF (each on ``rx_rst_n0``). A top whose drivers are slower than ``BUFx2_ASAP7_75t_R`` times the
+  block's inputs on the netlist and parasitics instead.
+- The shift mode. The models hold ``scan_en`` and ``test_mode`` low. Shift is timed at the top on
+  ``renfrew_eq.v`` and ``renfrew_eq.spef`` with ``renfrew_eq_shift.sdc``.
+- The bounds of the crossings and the resets. The 700 ps bounds between the block's clocks lie inside
+  the block, are met at its sign-off and have no arc in the models. The block's SDC bounds each reset
+  input by 700 ps with ``-ignore_clock_latency``, but a Liberty constraint counts from the clock at
+  the block's pin. The models therefore hold each reset input as a setup constraint against every
+  clock that its synchronizers use, with that tree's insertion delay taken off. Under the block's own
+  bound they read optimistic by that delay: in run 17 by up to 209 ps against ``clk_core`` at SS,
+  166 ps at TT and 142 ps at FF. The top times the reset inputs as clocked inputs against these
+  constraints, or keeps the 700 ps bound on the block's netlist and parasitics.
+
+Checks of the views
+-------------------
+
+``make views-checks``, which ``make signoff`` runs after the whole sign-off, holds the views to the
+final database. ``make views-checks-bad`` shows each check failing on a planted bad view from
+``tests/cases/``. CI runs the pin-order check alone (``make pin-order``) on the placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - what is compared
+   * - ``check-pin-order``, ``check-pin-order-final``
+     - ``doc/pins.rst`` against the placed database (in CI) and against the final DEF: the same
+       signal pins, each on the same edge and layer and in the same order along it, within 24 nm of
+       its place, and the same supply straps, unmoved. The straps are made by the power grid stage,
+       which comes before placement, so the placed database has them; an earlier database fails.
+   * - ``check-abstract``
+     - ``renfrew_eq.lef`` against the final database: the size of the die's bounding box, no pin
+       or obstruction in the notch on any layer, every pin with its shapes, layer, edge and
+       direction, VDD and VSS on M9 as in the database, every wire and via of every net on M1 to M7
+       inside the obstructions of its layer, and no obstruction on a layer where the block has
+       nothing
+   * - ``check-timing-models``
+     - each corner's model and early copy against flat timing of the final database with sign-off's
+       parasitics of that corner and ``renfrew_eq_func.sdc``, in sessions of their own: every port
+       with its direction, its related clocks and clock pins marked as clocks, and for every port
+       and clock the setup and hold figures of the inputs and the latest and earliest clock-to-output
+       of the outputs, within 2% of the flat figure or 5 ps. Both sides read the SDC as the views
+       do, with the driving cells left out, and the flat side leaves out the derates, which the
+       models do not carry. The figures are times against the clock edge at the block's pin, so the
+       input delays do not enter them.
+
+The checks were run on run 17's final database, its views and its sign-off parasitics. The pin table,
+generated from run 17's final DEF, matched it exactly and the placed database within 24 nm (433 signal
+pins, 148 straps). Run 17's abstract failed on its Pad obstruction, which covers the whole L with
+nothing of the block beneath. The abstract that the ``flow/views.tcl`` of commit deb5d38 writes from the
+same database passed, with 435 pins and 2,591,915 wire and via shapes on M1 to M7, all inside the
+obstructions.
+
+The timing check compared 860 figures per corner. The table gives the worst difference of the model from
+the flat figure, for run 17's models as delivered (which had no early copy, so hold at the top read
+their latest clock-to-output) and for the models that the ``flow/views.tcl`` of commit deb5d38 writes
+from the same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, reset inputs (both)
+     - -209.1 ps
+     - -165.9 ps
+     - -142.0 ps
+   * - setup of the other inputs, hold (both)
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - latest clock-to-output, run 17
+     - -9.0 ps
+     - -10.9 ps
+     - -12.8 ps
+   * - earliest clock-to-output, run 17
+     - +483.9 ps
+     - +334.1 ps
+     - +245.8 ps
+   * - latest and earliest clock-to-output, deb5d38
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - figures outside the limit, run 17
+     - 100
+     - 99
+     - 90
+   * - figures outside the limit, deb5d38
+     - 24
+     - 24
+     - 16
+
+The worst reset figure is ``hresetn`` against ``clk_core`` at SS and TT and ``rx_rst_n3`` against
+``clk_core`` at FF, the worst latest clock-to-output of run 17 is on ``eq_data[1]``, and the worst
+earliest on ``hreadyout``. Every figure left outside the limit is a reset input's setup figure, for
+the reason given above, so ``check-timing-models`` fails until the models express the reset bound.
+The planted bad views are a pin table with lane 1's clock and reset pins exchanged (4 misses), an
+abstract whose M5 obstruction covers the bounding box (6,103 um2 in the notch) and the SS model in
+place of the FF one (421 misses).
 
 Gray-bus and deskew figures
 ---------------------------
