@@ -140,7 +140,6 @@ if {$side eq "flat"} {
 }
 
 # model: the corner's Liberty as one cell, instantiated in a wrapper with the block's ports
-set ports {}
 set directions {}
 set flat {}
 set derated {}
@@ -199,7 +198,7 @@ if {[llength $model] != 1} {
   error "$::env(LIB) holds no cell renfrew_eq in a library renfrew_eq_$corner"
 }
 
-# the model was written with the SDC's derates in force, so they are in its arcs already
+# write_timing_model sets the derates aside, so the model is timed without them, as the flat figures it meets
 rename set_timing_derate committed_set_timing_derate
 proc set_timing_derate {args} {}
 set ::clock_tree_built 1
