@@ -9,6 +9,7 @@ BENCH_LOGS = $(FULL_SIGNOFF_OUT)/bench
 include flow/flow.mk
 include flow/views.mk
 include checks/checks.mk
+include checks/views.mk
 EARLY_ODB = build/flow/3_4_placed.odb
 
 .PHONY: ci bench probes probes-bad sweep mutants overflow-mask overflow-mask-bad coverage model-selftest early check \
@@ -96,7 +97,7 @@ exceptions: placed
 	$(MAKE) --no-print-directory check-shift-exceptions check-shift-exceptions-bad CHECK_ODB=$(EARLY_ODB)
 
 ci: bench probes align-assert align-assert-bad mutants overflow-mask overflow-mask-bad coverage early check check-bad \
-  exceptions
+  exceptions pin-order
 
 # the whole sign-off on the routed database and GDS, then the project's own checks; both run
 # whatever the other gives, and the target fails if either does
@@ -109,6 +110,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory sweep || status=1; \
 	$(MAKE) --no-print-directory full_signoff || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k views-checks || status=1; \
 	exit $$status
 
 clean:

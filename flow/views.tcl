@@ -70,14 +70,52 @@ switch $view {
     set lef [open $work_dir/renfrew_eq_box.lef]
     set lines [split [read -nonewline $lef] "\n"]
     close $lef
+
+    # write_abstract_lef also obstructs the Pad layer, where the block has nothing and the top's grid reaches the
+    # M9 supply pins, so routing layers above the block's top metal lose their obstructions
+    set top_level [$block getMaxRoutingLayer]
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            set level [[$via getTopLayer] getRoutingLevel]
+          } else {
+            set level [[$box getTechLayer] getRoutingLevel]
+          }
+          set top_level [expr {max($top_level, $level)}]
+        }
+      }
+    }
+    foreach term [$block getBTerms] {
+      foreach bpin [$term getBPins] {
+        foreach box [$bpin getBoxes] {
+          set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
+        }
+      }
+    }
     set box [list 0.0 0.0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
     set obstructions 0
     set cut 0
+    set dropped {}
+    set above 0
     set text {}
     foreach line $lines {
       if {[regexp {^  OBS} $line]} {
         set obstructions 1
       }
+      if {$obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer_name]} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set above [expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level}]
+        if {$above} {
+          lappend dropped $layer_name
+        }
+      }
+      if {$obstructions && [regexp {^  END} $line]} {
+        set obstructions 0
+        set above 0
+      }
+      if {$obstructions && $above} continue
       if {$obstructions && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
           && [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value)}}] == $box} {
         foreach rect $die_rects {
@@ -95,6 +133,7 @@ switch $view {
     puts $lef [join $text "\n"]
     close $lef
     puts "abstract: $cut layer obstructions cut from the bounding box to [llength $die_rects] rectangles: [join $die_rects {, }]"
+    puts "abstract: obstructions above [[[ord::get_db_tech] findRoutingLayer $top_level] getName] left out: [join $dropped {, }]"
 
     # edge names: the bounding box's sides by compass point, and the inner edges by the side of the notch they form
     set edges {}
@@ -252,9 +291,19 @@ switch $view {
     # driving cell into every arc
     rename set_driving_cell committed_set_driving_cell
     proc set_driving_cell {args} {}
+    set loads {}
+    rename set_load committed_set_load
+    proc set_load {args} {
+      foreach port [lindex $args end] {
+        dict set ::loads [get_full_name $port] [lindex $args end-1]
+      }
+      committed_set_load {*}$args
+    }
     read_sdc $::env(SDC_FUNC)
     rename set_driving_cell ""
     rename committed_set_driving_cell set_driving_cell
+    rename set_load ""
+    rename committed_set_load set_load
     write_sdc -no_timestamp $work_dir/renfrew_eq_${corner}_model.sdc
     set constraints [open $work_dir/renfrew_eq_${corner}_model.sdc]
     set driven [regexp -all -line {^set_driving_cell} [read $constraints]]
@@ -272,7 +321,108 @@ switch $view {
       estimate_parasitics -placement
     }
 
-    write_timing_model -library_name renfrew_eq_$corner -cell_name renfrew_eq $views_dir/renfrew_eq_$corner.lib
+    # write_timing_model builds each clock-to-output table from the output's arrival without its load, plus the
+    # driver's own delay into the table's load, so the wire's delay into the load is lost (9 to 13 ps at the
+    # constraints' 10 fF on run 17's eq_data). Each table is therefore moved to the arrival that this session
+    # times at the constraints' load. The model holds one table a transition, which the top's hold analysis
+    # reads as well, so an early copy gets the earliest arrival (read_liberty -min). Both are timed without
+    # derates, which write_timing_model sets aside. They are timed before it, since after it the outputs'
+    # loads are left out until the parasitics are read again; timed first, the written tables carry the load
+    # once more, which the move takes out.
+    unset_timing_derate
+    set arrivals {}
+    foreach port [all_outputs] {
+      foreach transition {rise fall} {
+        foreach delay {max min} {
+          foreach end [find_timing_paths -${transition}_to $port -path_delay $delay -group_path_count 100 -endpoint_path_count 20] {
+            set clock [get_property $end startpoint_clock]
+            if {$clock eq "" || $clock eq "NULL"} continue
+            set arrival [get_property [lindex [get_property $end points] end] arrival]
+            set key [list [get_full_name $port] [get_full_name [lindex [get_property $clock sources] 0]] $transition $delay]
+            if {![dict exists $arrivals $key] || [tcl::mathfunc::$delay $arrival [dict get $arrivals $key]] != [dict get $arrivals $key]} {
+              dict set arrivals $key $arrival
+            }
+          }
+        }
+      }
+    }
+
+    write_timing_model -library_name renfrew_eq_$corner -cell_name renfrew_eq $work_dir/renfrew_eq_${corner}_written.lib
+
+    # a table's value at a load, linear between its points and beyond its ends; a timer reads it at the load
+    # on the output plus the pin's own capacitance, which write_timing_model sets to the block's net there
+    proc table_value {loads values load} {
+      set i 1
+      while {$i < [llength $loads] - 1 && [lindex $loads $i] < $load} {
+        incr i
+      }
+      set x0 [lindex $loads [expr {$i - 1}]]
+      set x1 [lindex $loads $i]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+    }
+
+    set written [open $work_dir/renfrew_eq_${corner}_written.lib]
+    set lines [split [read -nonewline $written] "\n"]
+    close $written
+    set latest_text {}
+    set early_text {}
+    set moved 0
+    set largest_move 0.0
+    set largest_early 0.0
+    set pin ""
+    set related ""
+    set type ""
+    set group ""
+    set index {}
+    set pin_capacitance 0.0
+    foreach line $lines {
+      regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+      regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+      regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+      regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> group
+      regexp {^\s*index_1\("([^"]*)"\)} $line -> index
+      regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> pin_capacitance
+      if {[regexp {^\s*timing\(\)} $line]} {
+        set related ""
+        set type ""
+      }
+      set early_line $line
+      if {[regexp {^library \(} $line]} {
+        set early_line "library (renfrew_eq_${corner}_early) \{"
+      }
+      if {$type eq "rising_edge" && $group in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+        set transition [expr {$group eq "cell_rise" ? "rise" : "fall"}]
+        set latest [list $pin $related $transition max]
+        set earliest [list $pin $related $transition min]
+        if {![dict exists $arrivals $latest] || ![dict exists $arrivals $earliest] || ![dict exists $loads $pin]} {
+          utl::error FLW 50 "no $transition arrival at $pin from $related, or no load on it, to set its model's table"
+        }
+        set values [lmap value [split $values ,] {string trim $value}]
+        set index [lmap value [split $index ,] {string trim $value}]
+        set at_load [table_value $index $values [expr {[dict get $loads $pin] + $pin_capacitance}]]
+        set move [expr {[dict get $arrivals $latest] - $at_load}]
+        set early [expr {[dict get $arrivals $earliest] - $at_load}]
+        set line $head[join [lmap value $values {format %.5f [expr {$value + $move}]}] ,]$tail
+        set early_line $head[join [lmap value $values {format %.5f [expr {$value + $early}]}] ,]$tail
+        set largest_move [expr {abs($move) > abs($largest_move) ? $move : $largest_move}]
+        set largest_early [expr {min($largest_early, $early)}]
+        incr moved
+      }
+      lappend latest_text $line
+      lappend early_text $early_line
+    }
+    if {!$moved} {
+      utl::error FLW 51 "the $corner model has no clock-to-output table"
+    }
+    foreach {name text} [list renfrew_eq_$corner.lib $latest_text renfrew_eq_${corner}_early.lib $early_text] {
+      set model_file [open $views_dir/$name w]
+      puts $model_file [join $text "\n"]
+      close $model_file
+    }
+    puts [format "model: %d clock-to-output tables moved to the timed arrival at their load, by up to %+.1f ps" $moved $largest_move]
+    puts [format "early model: the same tables up to %.1f ps earlier" [expr {-$largest_early}]]
 
     # read the model back: every data port needs a check or an arc against a clock, and every clock an arc
     set clock_ports {}
