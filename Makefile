@@ -7,6 +7,7 @@ CHECK_SPEF = $(FULL_SIGNOFF_OUT)/parasitics/SS.spef
 BENCH_LOGS = $(FULL_SIGNOFF_OUT)/bench
 
 include flow/flow.mk
+include flow/eco_trial.mk
 include flow/views.mk
 include checks/checks.mk
 EARLY_ODB = build/flow/3_4_placed.odb

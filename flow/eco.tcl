@@ -33,8 +33,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
+# a trial may raise the margin so that the repair has work to do
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # legalize only new and resized cells; the rest keep their routed places
@@ -75,26 +77,175 @@ dict for {name master} $masters {
   }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $resized resized or removed, $changed nets to route"
-global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_congestion.rpt
 
-# Routing only the changed nets stopped twice on DRT-1231, a pin without an access point on a net
-# that the ECO had not touched: in run 11 at a scan enable after 96 violations, and in a trial on
-# run 16's routed database (17 hold buffers) at another scan enable in the router's third pass, after
-# 818 nets (those of the new cells and every net within 1 um of them) had been routed again. So once anything has changed, every
-# signal wire is removed and the router runs again on the global route's guides, which the
-# incremental global route has brought up to date for the changed nets.
+# wires as the database holds them: paths, points with their extension, vias
+proc wire_items {decoder wire} {
+  set items {}
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      lappend items [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      lappend items [list path [[$decoder getLayer] getName] [$decoder getWireType] [$decoder getJunctionValue]]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend items [concat point [$decoder getPoint]]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend items [concat point [$decoder getPoint_ext]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      lappend items [list via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+      lappend items [list via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      lappend items rect
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      lappend items [list rule [[$decoder getRule] getName]]
+    }
+  }
+  return $items
+}
+
+# the wire's encoding, opcode and value of every entry
+proc wire_data {wire} {
+  set data {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    lappend data [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $data
+}
+
+proc access_point_location {inst point} {
+  lassign [$inst getLocation] x0 y0
+  lassign $point x y
+  set master [$inst getMaster]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x0 + $x}] [expr {$y0 + $y}]] }
+    MX { return [list [expr {$x0 + $x}] [expr {$y0 + [$master getHeight] - $y}]] }
+    MY { return [list [expr {$x0 + [$master getWidth] - $x}] [expr {$y0 + $y}]] }
+    R180 { return [list [expr {$x0 + [$master getWidth] - $x}] [expr {$y0 + [$master getHeight] - $y}]] }
+  }
+  error "eco: orientation [$inst getOrient] of [$inst getName]"
+}
+
+# untouched nets cut on their own pins
+# The router's workers cut the wires that cross their edges, and the edges lie on gcell lines. Where
+# such a cut falls on a pin's own metal away from its access point (the M2 bar of an SDFHx1 scan
+# enable, 9 nm from the access point in run 16's database), a later worker whose edge is that line
+# takes the pin in through the cut end but none of its access points, and the router stops on
+# DRT-1231. So the wires of every such net are removed as well and routed again with the changed ones;
+# a pin with no stored access point (a macro's) counts as cut.
+set kept [dict create]
 if {$changed > 0} {
-  set rerouted 0
+  set grid [$block getGCellGrid]
+  foreach x [$grid getGridX] { set on_grid_x($x) 1 }
+  foreach y [$grid getGridY] { set on_grid_y($y) 1 }
+  set decoder [odb::dbWireDecoder]
+  set cut_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire eq "NULL"} continue
+    set items [wire_items $decoder $wire]
+
+    set ends {}
+    set layer ""
+    set last {}
+    foreach item $items {
+      switch [lindex $item 0] {
+        path { set layer [lindex $item 1] }
+        point {
+          lassign $item - x y extension
+          set last [list $x $y]
+          if {$extension eq "0" && ([info exists on_grid_x($x)] || [info exists on_grid_y($y)])} {
+            lappend ends [list $layer $x $y]
+          }
+        }
+        via {
+          lassign $item - - bottom top
+          lassign $last x y
+          if {[info exists on_grid_x($x)] || [info exists on_grid_y($y)]} {
+            lappend ends [list $bottom $x $y] [list $top $x $y]
+          }
+          set layer [expr {$layer eq $bottom ? $top : $bottom}]
+        }
+      }
+    }
+
+    set cut {}
+    if {[llength $ends] > 0} {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set points {}
+        foreach access_point [$iterm getPrefAccessPoints] {
+          lappend points [access_point_location $inst [$access_point getPoint]]
+        }
+        set shapes {}
+        foreach geometry [$iterm getGeometries] {
+          lassign $geometry shape_layer rect
+          lappend shapes [list [$shape_layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+        lappend pins [list "[$inst getName]/[[$iterm getMTerm] getName]" $points $shapes]
+      }
+      foreach bterm [$net getBTerms] {
+        set points {}
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+          foreach access_point [$bpin getAccessPoints] {
+            lappend points [$access_point getPoint]
+          }
+          foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        lappend pins [list "PIN/[$bterm getName]" $points $shapes]
+      }
+      foreach end $ends {
+        lassign $end layer x y
+        foreach pin $pins {
+          lassign $pin pin_name points shapes
+          if {[list $x $y] in $points} continue
+          foreach shape $shapes {
+            lassign $shape shape_layer x1 y1 x2 y2
+            if {$shape_layer eq $layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+              set cut "$pin_name at ($x $y) on $layer, access point [expr {[llength $points] ? [join $points {, }] : {none}}]"
+              break
+            }
+          }
+          if {$cut ne ""} break
+        }
+        if {$cut ne ""} break
+      }
+    }
+    if {$cut ne ""} {
+      puts "eco: [$net getName] is cut on $cut"
       odb::dbWire_destroy $wire
-      incr rerouted
+      incr cut_nets
+    } else {
+      set data [wire_data $wire]
+      dict set kept [$net getName] [list [zlib crc32 $data] [string length $data]]
     }
   }
-  puts "eco: every signal wire removed ($rerouted nets) for the detailed route"
+  puts "eco: $cut_nets untouched nets cut on their own pins are routed again, [dict size $kept] keep their wires"
+}
+global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_congestion.rpt
+
+if {$changed > 0} {
   detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+
+  # the kept wires after the route
+  set altered 0
+  dict for {name signature} $kept {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    set data [expr {$wire eq "NULL" ? {} : [wire_data $wire]}]
+    if {[list [zlib crc32 $data] [string length $data]] ne $signature} {
+      incr altered
+    }
+  }
+  puts "eco: [expr {[dict size $kept] - $altered}] of [dict size $kept] kept wires unchanged after the route, $altered changed by the router"
 }
 
 write_db $flow_build/5_3_eco.odb

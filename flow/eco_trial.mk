@@ -1,0 +1,17 @@
+# the ECO stage on a copy of a routed build, with the hold margin raised so that the repair has work to
+# do, through fill and GDS to a sign-off run of its own
+ECO_TRIAL_FROM ?= build/flow
+ECO_TRIAL_BUILD = build/eco_trial
+ECO_TRIAL_MARGIN = 12
+ECO_TRIAL_SIGNOFF_OUT = $(SIGNOFF_OUT)/eco_trial
+
+.PHONY: eco-trial eco-trial-layout
+eco-trial: eco-trial-layout
+	signoff run signoff/renfrew_eq_eco_trial.toml -j 4 --out $(ECO_TRIAL_SIGNOFF_OUT)
+
+eco-trial-layout:
+	rm -rf $(ECO_TRIAL_BUILD)
+	mkdir -p $(ECO_TRIAL_BUILD)
+	cp $(ECO_TRIAL_FROM)/1_synth.v $(ECO_TRIAL_FROM)/5_2_route.odb $(ECO_TRIAL_FROM)/5_2_route.spef $(ECO_TRIAL_BUILD)/
+	ECO_HOLD_MARGIN=$(ECO_TRIAL_MARGIN) $(MAKE) --no-print-directory -f flow/flow.mk do-eco do-finish do-gds \
+	  FLOW_BUILD=$(abspath $(ECO_TRIAL_BUILD))
