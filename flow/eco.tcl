@@ -116,26 +116,20 @@ proc wire_data {wire} {
   return $data
 }
 
+# a stored access point lies in the placed master's own frame, so only the location is added
 proc access_point_location {inst point} {
   lassign [$inst getLocation] x0 y0
   lassign $point x y
-  set master [$inst getMaster]
-  switch [$inst getOrient] {
-    R0 { return [list [expr {$x0 + $x}] [expr {$y0 + $y}]] }
-    MX { return [list [expr {$x0 + $x}] [expr {$y0 + [$master getHeight] - $y}]] }
-    MY { return [list [expr {$x0 + [$master getWidth] - $x}] [expr {$y0 + $y}]] }
-    R180 { return [list [expr {$x0 + [$master getWidth] - $x}] [expr {$y0 + [$master getHeight] - $y}]] }
-  }
-  error "eco: orientation [$inst getOrient] of [$inst getName]"
+  return [list [expr {$x0 + $x}] [expr {$y0 + $y}]]
 }
 
 # untouched nets cut on their own pins
 # The router's workers cut the wires that cross their edges, and the edges lie on gcell lines. Where
 # such a cut falls on a pin's own metal away from its access point (the M2 bar of an SDFHx1 scan
-# enable, 9 nm from the access point in run 16's database), a later worker whose edge is that line
-# takes the pin in through the cut end but none of its access points, and the router stops on
-# DRT-1231. So the wires of every such net are removed as well and routed again with the changed ones;
-# a pin with no stored access point (a macro's) counts as cut.
+# enable, 9 nm from the access point, in run 17's routed database), a later worker whose edge is that
+# line takes the pin in through the cut end but none of its access points, and the router stops on
+# DRT-1231. The wires of every such net are therefore removed as well and routed again with the
+# changed ones. A pin with no stored access point (a macro's) counts as cut.
 set kept [dict create]
 if {$changed > 0} {
   set grid [$block getGCellGrid]

@@ -113,7 +113,7 @@ extract: detail_route
 	@$(STAGE) $(STAMPS)/extract.stamp $(FLOW_BUILD)/5_2_route.spef \
 	  $(STAMPS)/detail_route.stamp $(SDC_FUNC) $(ROUTED_COMMON) $(FLOW_DIR)/extract.tcl -- $(SUB) do-extract
 
-# repair on extracted parasitics, then the changed nets and those beside new cells are routed again
+# repair on extracted parasitics, then the changed nets and those cut on their own pins are routed again
 eco: extract
 	@$(STAGE) $(STAMPS)/eco.stamp $(FLOW_BUILD)/5_3_eco.odb \
 	  $(STAMPS)/extract.stamp $(SDC_FUNC) $(ROUTED_COMMON) $(FLOW_DIR)/eco.tcl -- $(SUB) do-eco
