@@ -130,6 +130,10 @@ proc access_point_location {inst point} {
 # line takes the pin in through the cut end but none of its access points, and the router stops on
 # DRT-1231. The wires of every such net are therefore removed as well and routed again with the
 # changed ones. A pin with no stored access point (a macro's) counts as cut.
+#
+# The router also reads the tapered pin vias of a net with a non-default rule back at the rule's
+# spacing: the kept clock roots (CTS_NDR_*) showed about 97 spacing markers against the rails, which
+# two passes left as they were. Those nets are routed again too.
 set kept [dict create]
 if {$changed > 0} {
   set grid [$block getGCellGrid]
@@ -137,6 +141,7 @@ if {$changed > 0} {
   foreach y [$grid getGridY] { set on_grid_y($y) 1 }
   set decoder [odb::dbWireDecoder]
   set cut_nets 0
+  set ruled_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
@@ -168,7 +173,11 @@ if {$changed > 0} {
     }
 
     set cut {}
-    if {[llength $ends] > 0} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      set cut "rule [$rule getName]"
+    }
+    if {$cut eq "" && [llength $ends] > 0} {
       set pins {}
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -204,7 +213,7 @@ if {$changed > 0} {
           foreach shape $shapes {
             lassign $shape shape_layer x1 y1 x2 y2
             if {$shape_layer eq $layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-              set cut "$pin_name at ($x $y) on $layer, access point [expr {[llength $points] ? [join $points {, }] : {none}}]"
+              set cut "cut on $pin_name at ($x $y) on $layer, access point [expr {[llength $points] ? [join $points {, }] : {none}}]"
               break
             }
           }
@@ -214,15 +223,19 @@ if {$changed > 0} {
       }
     }
     if {$cut ne ""} {
-      puts "eco: [$net getName] is cut on $cut"
+      puts "eco: [$net getName] routed again, $cut"
       odb::dbWire_destroy $wire
-      incr cut_nets
+      if {$rule ne "NULL"} {
+        incr ruled_nets
+      } else {
+        incr cut_nets
+      }
     } else {
       set data [wire_data $wire]
       dict set kept [$net getName] [list [zlib crc32 $data] [string length $data]]
     }
   }
-  puts "eco: $cut_nets untouched nets cut on their own pins are routed again, [dict size $kept] keep their wires"
+  puts "eco: untouched nets routed again: $cut_nets cut on their own pins, $ruled_nets with a non-default rule; [dict size $kept] keep their wires"
 }
 global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_congestion.rpt
 
