@@ -131,9 +131,9 @@ proc access_point_location {inst point} {
 # DRT-1231. The wires of every such net are therefore removed as well and routed again with the
 # changed ones. A pin with no stored access point (a macro's) counts as cut.
 #
-# The router also reads the tapered pin vias of a net with a non-default rule back at the rule's
-# spacing: the kept clock roots (CTS_NDR_*) showed about 97 spacing markers against the rails, which
-# two passes left as they were. Those nets are routed again too.
+# The router also appears to read the tapered pin vias of a net with a non-default rule back at the
+# rule's spacing: with the clock roots (CTS_NDR_*) kept, two passes left 97 spacing markers, every one
+# on such a net and 91 against a rail. Those nets are routed again too.
 set kept [dict create]
 if {$changed > 0} {
   set grid [$block getGCellGrid]
