@@ -237,6 +237,26 @@ if {$changed > 0} {
   }
   puts "eco: untouched nets routed again: $cut_nets cut on their own pins, $ruled_nets with a non-default rule; [dict size $kept] keep their wires"
 }
+
+# route scope
+# The changed-nets route (ECO_ROUTE=changed) has not yet been followed to the end of a detailed route
+# (record 19), so by default a round that changes anything removes every signal wire and routes all of
+# them again on the updated guides, which record 17's trial routed clean.
+set route_scope [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
+if {$route_scope ni {all changed}} {
+  utl::error FLW 52 "ECO_ROUTE is $route_scope, not all or changed"
+}
+if {$changed > 0 && $route_scope eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set kept [dict create]
+  puts "eco: every signal wire removed for the detailed route"
+}
 global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_congestion.rpt
 
 if {$changed > 0} {

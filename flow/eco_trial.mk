@@ -13,5 +13,5 @@ eco-trial-layout:
 	rm -rf $(ECO_TRIAL_BUILD)
 	mkdir -p $(ECO_TRIAL_BUILD)
 	cp $(ECO_TRIAL_FROM)/1_synth.v $(ECO_TRIAL_FROM)/5_2_route.odb $(ECO_TRIAL_FROM)/5_2_route.spef $(ECO_TRIAL_BUILD)/
-	ECO_HOLD_MARGIN=$(ECO_TRIAL_MARGIN) $(MAKE) --no-print-directory -f flow/flow.mk do-eco do-finish do-gds \
+	ECO_HOLD_MARGIN=$(ECO_TRIAL_MARGIN) ECO_ROUTE=changed $(MAKE) --no-print-directory -f flow/flow.mk do-eco do-finish do-gds \
 	  FLOW_BUILD=$(abspath $(ECO_TRIAL_BUILD))

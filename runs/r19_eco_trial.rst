@@ -1,4 +1,4 @@
-Run 18: the ECO stage routes only what changed
+Run 19: the ECO stage routes only what changed
 =============================================
 
 Run 17's ECO stage removes every signal wire once a round has changed anything, because routing only
@@ -8,7 +8,9 @@ with two kinds of untouched net that the router cannot take over as they are. Th
 stage with ``ECO_HOLD_MARGIN=12`` (ps) on a copy of run 17's routed database and parasitics, which
 are run 16's, with 8 threads (``make eco-trial-layout`` with run 17's build folder as
 ``ECO_TRIAL_FROM``). The trial's detailed route was stopped in its second pass, so no changed layout
-reached fill, GDS or sign-off. The released stage keeps its margin of 5 ps.
+reached fill, GDS or sign-off. The released stage keeps its margin of 5 ps, and routes only the changed nets when ``ECO_ROUTE=changed``
+is set, as ``make eco-trial`` does. Until such a route has been followed to the end, a released round that
+changes anything removes every signal wire and routes all of them again.
 
 Cause of DRT-1231
 -----------------
