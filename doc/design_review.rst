@@ -503,3 +503,45 @@ and changes bit 2 of the same mask alike, from 2 to 1 (``tests/cases/timing_loop
 its counterexample has ``acq_kp`` = 2 and an e\ :sub:`hist` of 436,224, inside the bound.
 Counterexamples differ from run to run, and these are from the run at commit ed0578e. Both targets are
 in ``make ci``, and ``make probes-bad`` (about a minute) is not.
+
+Findings after the freeze
+-------------------------
+
+Two faults found in the frozen RTL were fixed there, each with the failing check or report as the
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 27 8
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - F1
+     - ``lane_align``'s assertion that no word is read before its write pointer has been seen fired
+       at time 0 when the RTL started from random values. At the first clock edge, before
+       ``core_rst_n`` is asserted, the read side's pointers, occupancy and ``active_q`` still hold
+       their power-up values, so a read can issue on random pointers (from all ones, 85 - 127 = 86
+       words ahead, over the 64 allowed).
+     - Each lane's assertion waits for the first cycle with its read side in reset, which is the reset
+       that clears those registers. After it, the assertion checks exactly as before. The flag has no
+       logic in the netlist.
+     - ``make align-assert``: the ``deskew_behind`` run from three random starts (seeds 1 to 3) and
+       from all ones passes with no assertion. On the RTL before the fix, seeds 2 and 3 and all ones
+       fired it at time 0. ``make align-assert-bad`` issues reads one word early
+       (``tests/cases/lane_align_early_read.sed``), and the assertion fires in all four starts at
+       41 ns.
+     - passed
+   * - F2
+     - Run 16's worst path at TT and FF began at ``align_start``, one flop whose net reached 264 gates
+       in six units (168 of them the interpolator's window selects) through a buffer tree. Its deepest
+       chain ended in ``butterfly``'s operand-select net, which ``load_now`` drives to 535 loads.
+     - ``lane_align`` keeps eight copies of ``align_start``, one for each converter of the
+       interpolator and one for each other unit that reads it, each behind its own copy of
+       ``first_q``. The ports are cycle-exact.
+     - The bench's twelve runs and the probes pass. In run 18's placement the deepest buffer chain on
+       a copy is 4, and @@F2_SLACK@@. ``load_now`` still drives the operand selects through a deep
+       chain (13 levels at run 18's placement), which is left as it is.
+     - passed
