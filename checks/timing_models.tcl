@@ -26,12 +26,13 @@ proc port_figures {port direction} {
         set clock [get_property $end startpoint_clock]
         set value [get_property [lindex $points end] arrival]
       }
-      # a reset port's bound also ends where case analysis stops the path (the reset bypass with test_mode
-      # low), with no clock and no check; such ends are counted and left out
+      # a bound from a port also ends where case analysis stops the path, with no clock and no check; such
+      # ends are counted and left out
       if {$clock eq "" || $clock eq "NULL"} {
         incr ::unclocked_ends
         continue
       }
+      if {[get_full_name $port] in $::reset_inputs && [get_property $end startpoint_clock] ne $clock} continue
       set name [get_name $clock]
       set period [get_property $clock period]
       set tighter [expr {$kind eq "clock_to_output_min" ? "min" : "max"}]
@@ -50,6 +51,25 @@ proc port_figures {port direction} {
 }
 
 set unclocked_ends 0
+
+# The SDC bounds the reset inputs by set_max_delay -ignore_clock_latency, which no Liberty arc can carry.
+# write_timing_model gives each reset a setup_rising arc on its release edge against every clock that its
+# synchronizers use: the latest arrival at a synchronizer's recovery check from an edge at 0 ps, plus the
+# recovery time, less that clock's insertion delay at the synchronizer. That is a recovery constraint against
+# the clock at the block's pin, so both sides time the resets without the bound, as inputs at 0 ps against
+# each clock, and take a clock's figure from the input delay on that clock alone, since a path started on
+# another clock meets the crossings' bounds. The hold false path stays, so removal has no arc and no figure.
+set reset_inputs {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 hresetn}
+proc time_resets_as_clocked {} {
+  set ports [get_ports -quiet $::reset_inputs]
+  if {[llength $ports] != [llength $::reset_inputs]} {
+    error "[llength $ports] of the reset inputs $::reset_inputs found"
+  }
+  unset_path_exceptions -setup -from $ports
+  foreach clock [all_clocks] {
+    set_input_delay 0 -clock $clock -add_delay $ports
+  }
+}
 
 proc clock_sources {} {
   set sources {}
@@ -98,6 +118,7 @@ if {$side eq "flat"} {
     committed_set_timing_derate {*}$args
   }
   read_sdc $::env(SDC)
+  time_resets_as_clocked
   read_spef $::env(SPEF)
 
   set output [open $figures_file w]
@@ -203,6 +224,7 @@ rename set_timing_derate committed_set_timing_derate
 proc set_timing_derate {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+time_resets_as_clocked
 
 set misses 0
 proc miss {text} {
@@ -250,6 +272,7 @@ dict for {port direction} $directions {
 # figures against the flat analysis: 2% of the flat figure or 5 ps, whichever is larger
 set worst {}
 set compared 0
+set reset_compared 0
 set model_rows {}
 foreach row [all_port_figures] {
   dict set model_rows [lrange $row 0 2] [lindex $row 3]
@@ -265,6 +288,12 @@ dict for {key value} $flat {
   incr compared
   if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
     dict set worst $kind [list $difference $port $clock $value]
+  }
+  if {$port in $reset_inputs} {
+    incr reset_compared
+    if {![info exists worst_reset] || abs($difference) > abs([lindex $worst_reset 0])} {
+      set worst_reset [list $difference $port $clock $value]
+    }
   }
   if {abs($difference) > $limit} {
     miss [format "%s: %s against %s %.1f ps in the model, %.1f ps flat (%+.1f, limit %.1f)" \
@@ -309,6 +338,13 @@ foreach kind {setup hold clock_to_output_max clock_to_output_min} {
   lassign [dict get $worst $kind] difference port clock value
   puts [format "worst %s difference %+.2f ps at %s against %s (flat %.1f ps)" $kind $difference $port $clock $value]
   puts [format "FIGURE model_%s_%s_worst_difference_ps %.2f" $corner $kind $difference]
+}
+if {$reset_compared} {
+  lassign $worst_reset difference port clock value
+  puts [format "worst difference of the %d reset figures %+.2f ps at %s against %s (flat %.1f ps)" $reset_compared $difference $port $clock $value]
+  puts [format "FIGURE model_%s_reset_setup_worst_difference_ps %.2f" $corner $difference]
+} else {
+  miss "no reset figure compared"
 }
 puts "FIGURE model_${corner}_figures_compared $compared"
 puts "FIGURE model_${corner}_misses $misses"
