@@ -80,23 +80,27 @@ The following are not in the models, and the top times them as described.
   derates the block's clock-to-output arcs with ``set_timing_derate -cell_delay`` on its instance.
   The setup and hold constraints take no such derate, so the top keeps margin on the block's inputs
   for it. On run 17's final database the block's own 5% derates moved the flat setup and hold
-  figures of the inputs by up to 21.6 ps at SS, 17.0 ps at TT and 14.2 ps at FF.
+  figures of the inputs by up to 21.6 ps at SS, 17.0 ps at TT and 14.2 ps at FF, and those of the
+  reset inputs, timed as clocked inputs, by up to 26.8 ps, 19.2 ps and 15.1 ps (on ``core_rst_n``).
 - The input drivers' slew. The constraints drive every input with ``BUFx2_ASAP7_75t_R``, but the
   models are written without it, since ``write_timing_model`` would count the driver's delay into
   every arc. Their setup and hold constraints are single values at a sharp input edge. With the
-  driving cell, the flat figures of run 17 moved by up to 50.3 ps at SS, 28.5 ps at TT and 17.2 ps
-  at FF (each on ``rx_rst_n0``). A top whose drivers are slower than ``BUFx2_ASAP7_75t_R`` times the
-  block's inputs on the netlist and parasitics instead.
+  driving cell, the flat figures of run 17 moved by up to 41.3 ps at SS (the hold figure of
+  ``scan_in[5]``), 23.2 ps at TT and 14.4 ps at FF (that of ``scan_in[3]``). A top whose drivers are
+  slower than ``BUFx2_ASAP7_75t_R`` times the block's inputs on the netlist and parasitics instead.
 - The shift mode. The models hold ``scan_en`` and ``test_mode`` low. Shift is timed at the top on
   ``renfrew_eq.v`` and ``renfrew_eq.spef`` with ``renfrew_eq_shift.sdc``.
 - The bounds of the crossings and the resets. The 700 ps bounds between the block's clocks lie inside
   the block, are met at its sign-off and have no arc in the models. The block's SDC bounds each reset
-  input by 700 ps with ``-ignore_clock_latency``, but a Liberty constraint counts from the clock at
-  the block's pin. The models therefore hold each reset input as a setup constraint against every
-  clock that its synchronizers use, with that tree's insertion delay taken off. Under the block's own
-  bound they read optimistic by that delay: in run 17 by up to 209 ps against ``clk_core`` at SS,
-  166 ps at TT and 142 ps at FF. The top times the reset inputs as clocked inputs against these
-  constraints, or keeps the 700 ps bound on the block's netlist and parasitics.
+  input by 700 ps with ``-ignore_clock_latency``, and the block's sign-off checks that bound, but a
+  Liberty constraint counts from the clock at the block's pin. The models therefore hold each reset
+  input as a ``setup_rising`` constraint on its release (rising) edge against every clock that its
+  synchronizers use. The constraint is the latest arrival at a synchronizer's recovery check plus the
+  recovery time, less that tree's insertion delay at the synchronizer. Removal has no arc, since the
+  SDC sets hold from the resets false. Read under the block's own bound, the models are optimistic by
+  the insertion delay: in run 17 by up to 209 ps against ``clk_core`` at SS, 166 ps at TT and 142 ps
+  at FF. The top times the reset inputs as clocked inputs against these constraints, or keeps the
+  700 ps bound on the block's netlist and parasitics.
 
 Checks of the views
 -------------------
@@ -130,7 +134,9 @@ final database. ``make views-checks-bad`` shows each check failing on a planted 
        of the outputs, within 2% of the flat figure or 5 ps. Both sides read the SDC as the views
        do, with the driving cells left out, and the flat side leaves out the derates, which the
        models do not carry. The figures are times against the clock edge at the block's pin, so the
-       input delays do not enter them.
+       input delays do not enter them. Both sides time the reset inputs without their 700 ps bound,
+       as inputs at 0 ps against each clock that their synchronizers use, so that the flat figure is
+       the recovery check that the model's constraint holds.
 
 The checks were run on run 17's final database, its views and its sign-off parasitics. The pin table,
 generated from run 17's final DEF, matched it exactly and the placed database within 24 nm (433 signal
@@ -139,10 +145,10 @@ nothing of the block beneath. The abstract that the ``flow/views.tcl`` of commit
 same database passed, with 435 pins and 2,591,915 wire and via shapes on M1 to M7, all inside the
 obstructions.
 
-The timing check compared 860 figures per corner. The table gives the worst difference of the model from
-the flat figure, for run 17's models as delivered (which had no early copy, so hold at the top read
-their latest clock-to-output) and for the models that the ``flow/views.tcl`` of commit deb5d38 writes
-from the same database.
+The timing check of commit 9a0deb6 compared 860 figures per corner, 24 of them the reset inputs' setup
+figures. The table gives the worst difference of the model from the flat figure, for run 17's models as
+delivered (which had no early copy, so hold at the top read their latest clock-to-output) and for the
+models that the ``flow/views.tcl`` of commit deb5d38 writes from the same database.
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +159,9 @@ from the same database.
      - TT
      - FF
    * - setup, reset inputs (both)
-     - -209.1 ps
-     - -165.9 ps
-     - -142.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
    * - setup of the other inputs, hold (both)
      - 0.0 ps
      - 0.0 ps
@@ -173,21 +179,21 @@ from the same database.
      - 0.0 ps
      - 0.0 ps
    * - figures outside the limit, run 17
-     - 100
-     - 99
-     - 90
+     - 76
+     - 75
+     - 74
    * - figures outside the limit, deb5d38
-     - 24
-     - 24
-     - 16
+     - 0
+     - 0
+     - 0
 
-The worst reset figure is ``hresetn`` against ``clk_core`` at SS and TT and ``rx_rst_n3`` against
-``clk_core`` at FF, the worst latest clock-to-output of run 17 is on ``eq_data[1]``, and the worst
-earliest on ``hreadyout``. Every figure left outside the limit is a reset input's setup figure, for
-the reason given above, so ``check-timing-models`` fails until the models express the reset bound.
-The planted bad views are a pin table with lane 1's clock and reset pins exchanged (4 misses), an
-abstract whose M5 obstruction covers the bounding box (6,103 um2 in the notch) and the SS model in
-place of the FF one (421 misses).
+Each reset figure, flat and in the model, is the model's constraint plus the clock's setup
+uncertainty, within 0.01 ps. The worst latest clock-to-output of run 17 is on ``eq_data[1]``, and the
+worst earliest on ``hreadyout``. Every figure of run 17's models left outside the limit is a
+clock-to-output figure, and the models of deb5d38 pass at every corner. The planted bad views are a
+pin table with lane 1's clock and reset pins exchanged (4 misses), an abstract whose M5 obstruction
+covers the bounding box (6,103 um2 in the notch) and the SS model in place of the FF one (431 misses,
+83 of them latest clock-to-output figures).
 
 Gray-bus and deskew figures
 ---------------------------
