@@ -3,6 +3,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report.tcl
 
 load_routed_stage 5_3_eco.odb
+source [file dirname [info script]]/grid_patch.tcl
 
 # fill every free site; the cells carry only the rails
 # the placer fills a gap with the threshold flavour of its neighbours' implant, so all three are given

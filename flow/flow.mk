@@ -120,7 +120,7 @@ eco: extract
 
 finish: eco
 	@$(STAGE) $(STAMPS)/finish.stamp $(FLOW_BUILD)/6_final.odb \
-	  $(STAMPS)/eco.stamp $(ROUTED_COMMON) $(FLOW_DIR)/finish.tcl -- $(SUB) do-finish
+	  $(STAMPS)/eco.stamp $(ROUTED_COMMON) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/grid_patch.tcl -- $(SUB) do-finish
 
 routed: finish
 

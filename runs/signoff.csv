@@ -1,16 +1,16 @@
 name,figure,value
 renfrew_eq,bench_cycles,30097
 renfrew_eq,bench_symbol_rate_mbd,1125
-renfrew_eq,cell_area_um2,13008.1
+renfrew_eq,cell_area_um2,12973
 renfrew_eq,core_area_um2,37000.5
 renfrew_eq,die_area_um2,38717
 renfrew_eq,excepted_endpoints,2161
 renfrew_eq,exceptions,9
-renfrew_eq,hold_slack_ns,0.001772
+renfrew_eq,hold_slack_ns,0.007382
 renfrew_eq,max_delays_ns,0.7
 renfrew_eq,period_ns,0.888889
-renfrew_eq,power_mw,131.14
-renfrew_eq,setup_slack_ns,0.013051
-renfrew_eq,synth_cells,89721
-renfrew_eq,timed_endpoints,46007
-renfrew_eq,wire_length_um,429290
+renfrew_eq,power_mw,131.089
+renfrew_eq,setup_slack_ns,0.008253
+renfrew_eq,synth_cells,89280
+renfrew_eq,timed_endpoints,46063
+renfrew_eq,wire_length_um,427645
