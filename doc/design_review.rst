@@ -541,7 +541,10 @@ reason.
      - ``lane_align`` keeps eight copies of ``align_start``, one for each converter of the
        interpolator and one for each other unit that reads it, each behind its own copy of
        ``first_q``. The ports are cycle-exact.
-     - The bench's twelve runs and the probes pass. In run 18's placement the deepest buffer chain on
-       a copy is 4, and @@F2_SLACK@@. ``load_now`` still drives the operand selects through a deep
-       chain (13 levels at run 18's placement), which is left as it is.
+     - The bench's twelve runs and the probes pass. In run 18's placement the deepest chain of
+       buffers and inverters on a copy is 8 (the butterfly's, 61 loads), and 5 or fewer on the others.
+       Run 18's worst setup path at every corner starts at ``butterfly``'s ``y_valid``, not at
+       ``align_start``. ``load_now`` still drives the 535 operand selects through a chain 12 deep at
+       run 18's placement, and that path ends the worst setup path (+8.3 ps at SS). It is left as it
+       is.
      - passed

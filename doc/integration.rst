@@ -3,7 +3,30 @@ Renfrew-EQ integration notes
 
 Renfrew-EQ is delivered as one flat hard block, ``renfrew_eq``, with an L-shaped outline that leaves
 the southwest corner to the SerDes PHY. ``make views`` builds the hand-off views from the final
-database into ``build/flow/views/``.
+database into ``build/flow/views/``. The figures below are those of run 18 (commit 7d4a63b, with the
+M8 patch of commit 73867bd in its finish stage) unless another run is named.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - die, bounding box
+     - 241.002 x 160.650 um (38,717.0 um2)
+   * - notch at the southwest corner, left to the PHY
+     - 84.348 x 72.360 um, free on every layer
+   * - core margin inside the die
+     - 2.16 um
+   * - top metal of the block
+     - M9 (supply straps only); signals on M2 to M7
+
+The PHY's four lanes face the notch in its lane order around the inner corner. Lanes 0 (XI) and 1
+(XQ) are on the notch's north edge, lane 0 at the west end and lane 1 next to the corner. Lanes 2
+(YI) and 3 (YQ) are on the notch's east edge, lane 2 at the north end and lane 3 south of it.
 
 Views
 -----
@@ -41,26 +64,134 @@ Views
 Pins and supplies
 -----------------
 
-The lane pins sit on the two inner edges of the notch in the PHY's lane order: lanes 0 and 1 on the
-notch's north edge on M5, lanes 2 and 3 on its east edge on M4, each lane's clock in the middle of
-its group. The AHB group, ``clk_core``, ``core_rst_n`` and the test pins are on the north edge on M5,
-and ``eq_data`` and ``eq_valid`` on the east edge on M4. Every input is driven at the boundary by the
-equivalent of ``BUFx2_ASAP7_75t_R`` and every output sees 10 fF, as the constraints state.
+``doc/pins.rst`` lists every pin with its edge, layer, position and order along its edge, generated
+from run 18's final DEF. Every input is driven at the boundary by the equivalent of
+``BUFx2_ASAP7_75t_R`` and every output sees 10 fF, as the constraints state.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - edge
+     - layer
+     - pins
+   * - notch, north edge
+     - M5
+     - lanes 0 and 1, each ``rx_validN``, ``rx_dataN[0:32]``, ``rx_clkN``, ``rx_rst_nN``,
+       ``rx_dataN[33:65]``
+   * - notch, east edge
+     - M4
+     - lanes 2 and 3, in the same order from north to south
+   * - north edge
+     - M5
+     - the AHB group over the west half of the main body, split around ``clk_core`` and
+       ``core_rst_n`` at the middle of the edge, and the test pins (``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``) at its east end
+   * - east edge
+     - M4
+     - ``eq_valid`` and ``eq_data`` above the snapshot column
+   * - top face
+     - M9
+     - ``VDD`` and ``VSS`` straps
 
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um, and the macro grids' M9
-straps, 0.4 um wide at a pitch of 2 um over each macro. The top's grid joins them from above. With
-every one of these pins an ideal source, sign-off read a static drop of 12.1 mV (1.92%) on VDD and
-13.6 mV (2.16%) on VSS in run 16, so the top's grid and bumps may take 3.7 mV on VDD and 2.2 mV on VSS
-at the block's pins before the block's 2.5% at SS is spent.
+straps, 0.4 um wide at a pitch of 2 um over each macro, 148 straps in all. The top's grid joins them
+from above. With every one of these pins an ideal source, sign-off read a static drop at SS of
+14.5 mV (2.31%) on VDD and 13.1 mV (2.08%) on VSS in run 18, so the top's grid and bumps may take
+1.2 mV on VDD and 2.6 mV on VSS at the block's pins before the block's 2.5% of 0.63 V is spent. The
+power with the bench's workload is 131.1 mW at TT, 90.8 mW of it in the macros.
 
 Clocks and crossings
 --------------------
 
-The six clocks are asynchronous to each other, and the block's SDC times no path between them except
-through ``set_max_delay`` bounds of 700 ps with ``-ignore_clock_latency``. The top needs no exception
-for the block's ports beyond the port budgets of the specification. Each port's delay counts from the
-mean clock arrival at the registers that it meets, so the timing models include the insertion delay
-of each tree.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 20 22 24
+
+   * - clock
+     - period
+     - registers
+     - insertion, SS (run 18)
+     - relation
+   * - ``clk_core``
+     - 0.888889 ns
+     - DSP, read sides, AHB links' core ends
+     - 292.0 ps, 51.0 ps skew
+     - asynchronous to all others
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 3.555556 ns
+     - one lane's write side each
+     - 142.3, 127.5, 119.7, 150.2 ps
+     - asynchronous to all others
+   * - ``hclk``
+     - 2.5 ns
+     - AHB slave and register file
+     - 170.3 ps
+     - asynchronous to all others
+   * - ``scan_clk``
+     - 10 ns
+     - every register, shift mode only
+     - on all six clock ports
+     - the only clock in ``shift``
+
+``clk_core`` is frequency-locked to the lanes by the modem PLL, but its phase is unknown, so the
+block treats it as asynchronous. The block's SDC times no path between the functional clocks except
+through ``set_max_delay`` bounds of 700 ps with ``-ignore_clock_latency``, which sign-off checks inside
+the block. The top needs no exception for the block's ports beyond the port budgets below.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a two-flop synchronizer in
+each domain that it reaches. A reset of one domain alone does the following at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - at the ports while asserted
+     - afterwards
+   * - ``core_rst_n``
+     - ``eq_valid`` low. The lanes keep lock and the register file keeps its values.
+     - the register file resends its configuration, the lanes realign on the next markers and
+       ``eq_valid`` rises once the loop locks
+   * - ``rx_rst_nN``
+     - lane N's status clears. The alignment of all lanes drops, so ``eq_valid`` falls.
+     - ``MARKER`` is resent to lane N, and the DSP restarts in acquisition at the next alignment
+   * - ``hresetn``
+     - the AHB slave is idle and the registers take their reset values. The core and lanes keep
+       running.
+     - every link resends the configuration, so the core and lanes run on the reset values
+
+Port budgets
+------------
+
+Each port's delay counts from the mean clock arrival at the registers that it meets, so the timing
+models include the insertion delay of each tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ports
+     - ``func``
+     - ``shift`` (against ``scan_clk``)
+   * - ``rx_dataN``, ``rx_validN``
+     - 1.60 ns max, 0.10 ns min against ``rx_clkN``
+     - 1.60 ns max, 0.10 ns min
+   * - ``eq_data``, ``eq_valid``
+     - 0.40 ns max, 0 min against ``clk_core``
+     - 1.25 ns max, 0 min
+   * - AHB inputs and outputs
+     - 1.25 ns max, 0 min against ``hclk``
+     - 1.25 ns max, 0 min
+   * - ``scan_in``, ``scan_out``
+     - a quarter of the chain clock's period, 0 min
+     - 3.0 ns max, 0 min
+   * - resets
+     - 700 ps to the synchronizers, latency ignored, no hold check
+     - 3.0 ns max, 0 min (synchronizers bypassed)
 
 What the timing models leave out
 --------------------------------
@@ -201,19 +332,73 @@ Gray-bus and deskew figures
 Each elastic buffer's write and read pointers cross as 7-bit Gray counts through two-flop
 synchronizers that sit beside the buffer, so no Gray bus crosses the bend of the L. The specification
 holds each bus to 700 ps of delay and 100 ps of spread across its bits. ``checks/gray_buses.tcl``
-measures them at the slow corner. On the final database of run 16, with sign-off's extracted SS
-parasitics, the longest bus delay is 128.5 ps and the widest spread 47.5 ps, both on lane 2's write
-pointer.
+measures them on run 18's final database with sign-off's extracted SS parasitics.
 
-The bench's ``deskew_ahead`` and ``deskew_behind`` runs apply 24 blocks of lane-to-lane skew each way
-(27 lane cycles, 96 ns) with idle slots after the markers, and the output matches the reference model
-bit for bit over 3,000 symbols or more. ``checks/deskew.py`` reads these figures from the bench logs.
+.. list-table:: Gray buses, run 18, SS (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - bus
+     - longest bit
+     - shortest bit
+     - spread
+   * - lane 0 write pointer
+     - 86.4
+     - 84.4
+     - 8.2
+   * - lane 1 write pointer
+     - 84.7
+     - 81.0
+     - 3.3
+   * - lane 2 write pointer
+     - 97.5
+     - 80.9
+     - 33.1
+   * - lane 3 write pointer
+     - 83.5
+     - 81.6
+     - 3.9
+   * - lane 0 read pointer
+     - 111.2
+     - 88.4
+     - 21.9
+   * - lane 1 read pointer
+     - 121.2
+     - 86.8
+     - 36.6
+   * - lane 2 read pointer
+     - 107.7
+     - 86.0
+     - 32.8
+   * - lane 3 read pointer
+     - 108.2
+     - 86.9
+     - 22.3
+
+Each elastic buffer holds 64 words. The PHY may deliver up to 3 data blocks fewer than 8/9 per lane
+cycle over any interval, and the alignment releases the lanes with a lead of 6 data blocks on the
+latest lane, which covers the 4.5 blocks that it can fall behind. The earliest lane then peaks at 36
+words with 24 blocks of lane-to-lane skew, below the search limit of 48. The bench's
+``deskew_ahead`` and ``deskew_behind`` runs apply 24 blocks of skew each way (27 lane cycles, 96 ns)
+with idle slots after the markers, and in run 18 the output matched the reference model bit for bit
+over 9,064 and 3,024 symbols. ``checks/deskew.py`` reads these figures from the bench logs.
 
 Test
 ----
 
 Sixteen scan chains, each within one clock domain, run from ``scan_in[i]`` to ``scan_out[i]``: chains
-0 to 10 on ``clk_core``, 11 to 14 on the lane clocks and 15 on ``hclk``. In shift mode ``scan_en`` and
-``test_mode`` are held high and one clock, ``scan_clk``, drives all six clock ports at 100 MHz. Every
-chain inverts at each stage, since the scan flops have only an inverted output. ``checks/scan_shift.py``
-shifts a pattern through every chain of the database's netlist.
+0 to 10 on ``clk_core`` (803 or 804 flops each in run 18), 11 to 14 on the lane clocks (311 each)
+and 15 on ``hclk`` (829). In shift mode ``scan_en`` and ``test_mode`` are held high and one clock,
+``scan_clk``, drives all six clock ports at 100 MHz. Every chain inverts at each stage, since the
+scan flops have only an inverted output. ``checks/scan_shift.py`` shifts a pattern through every
+chain of the database's netlist, and all 16 passed in run 18.
+
+What is open
+------------
+
+- The timing models hold ``func`` only, and the reset inputs' latency-ignoring bound has no arc in
+  them, as described above.
+- The macros' Liberty is typical only, so every arc through a macro is an estimate with a 10%
+  derate.
+- The ECO stage's route of the changed nets alone has not been followed to the end of a detailed
+  route. A released ECO round that changes anything routes every signal again.

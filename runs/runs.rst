@@ -46,6 +46,13 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 16    b338003  detail rt   92,287           +13.1     0            +7.8        0         0      30,897     r16_macro_grid_stacks.rst
 16    b338003  sign-off    92,287           +13.1     0            +1.8        0         0      30,897     r16_macro_grid_stacks.rst
 17    58338bc  sign-off    92,287           +13.1     0            +1.8        0         0      30,897     r17_eco_stage.rst
+18    7d4a63b  placement   86,635           -7.5      -0.07        not run     not run   no     30,897     r18_clean_run.rst
+18    7d4a63b  clock tree  90,463           -22.3     -0.20        met         not run   no     30,897     r18_clean_run.rst
+18    7d4a63b  global rt   92,017           -22.4     -0.27        met         0         no     30,897     r18_clean_run.rst
+18    7d4a63b  detail rt   92,017           +8.3      0            +7.4        0         0      30,897     r18_clean_run.rst
+18    7d4a63b  sign-off    92,017           +8.3      0            +7.4        0         4      30,897     r18_clean_run.rst
+18    73867bd  sign-off    92,017           @@R18B@@
+19    5e91ff3  ECO trial   92,305           \-        \-           \-          \-        stopped 30,897     r19_eco_trial.rst
 ====  =======  ==========  ===============  ========  ===========  ==========  ========  =====  =========  ==========================
 
 Cells placed include the tap cells and leave out fill. Area is the L-shaped core area; synthesis rows give the cell and
@@ -56,7 +63,7 @@ iteration.
 Run 11's placement is run 10's database, and its detailed-route row has extracted parasitics (SS setup,
 FF hold). Its sign-off row gives the worst of every mode and corner: setup in ``func`` at SS, hold in
 ``shift`` at SS, and the deck's DRC markers (the router's own count was 0). ``signoff.csv`` holds the
-figures of the last whole sign-off run (now run 17's), written by ``signoff run --record``.
+figures of the last whole sign-off run (now run 18's), written by ``signoff run --record``.
 
 Run 13's sign-off was cut off by a machine stop before its verdict; its row gives the hold miss in
 ``shift`` at TT (-1.37 ps; -1.26 at SS) that the slack check had reported, at a scan input's first flop.
@@ -72,3 +79,11 @@ Run 16's sign-off row is the first SIGNOFF PASS; as in run 15, its hold figure i
 lane 3's read-side reset synchronizer in ``shift`` at FF. Run 17 adds the ECO stage, which changed
 nothing, so its sign-off row repeats run 16's; ``signoff.csv`` holds run 17's figures, which equal run
 16's.
+
+Run 18 is ``make signoff`` from an empty build folder. Its first sign-off row (commit 7d4a63b) failed
+DRC on 4 M8.L.1 markers at the snapshot RAM's grid, the rule of run 14's markers, which runs 15 to 17
+had not met because the deck runs on a sample of the die's windows. A scan of the whole GDS found 68
+such edges in run 16's GDS and in run 18's. Its second row is the same database with the finish
+stage's M8 patch (commit 73867bd): finish, GDS, views and a whole sign-off run again, every earlier
+stage unchanged. Run 19 is the ECO stage's changed-nets route on a copy of run 17's database, stopped
+in its second pass; its cell count includes the 18 cells that the ECO added.
