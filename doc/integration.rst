@@ -269,7 +269,13 @@ final database. ``make views-checks-bad`` shows each check failing on a planted 
        as inputs at 0 ps against each clock that their synchronizers use, so that the flat figure is
        the recovery check that the model's constraint holds.
 
-The checks were run on run 17's final database, its views and its sign-off parasitics. The pin table,
+On run 18's final database and views, with run 18's sign-off parasitics, every check passed. The pin
+table matched the final DEF exactly and the placed database within 24 nm (433 signal pins, 148
+straps). The abstract passed with 435 pins and 2,579,426 wire and via shapes on M1 to M7 inside its
+obstructions. Each corner's model and early copy matched flat timing in all 860 figures, 24 of them
+the reset inputs', with a worst difference of 0.00 ps at SS, TT and FF.
+
+The checks were first run on run 17's final database, its views and its sign-off parasitics. The pin table,
 generated from run 17's final DEF, matched it exactly and the placed database within 24 nm (433 signal
 pins, 148 straps). Run 17's abstract failed on its Pad obstruction, which covers the whole L with
 nothing of the block beneath. The abstract that the ``flow/views.tcl`` of commit deb5d38 writes from the

@@ -200,4 +200,158 @@ touch this stage, whose constraints are ``func``'s, in which ``scan_en`` is low.
 Sign-off
 --------
 
-@@SIGNOFF@@
+The whole ``signoff`` run of ``make signoff`` (1,476 s at ``-j 8``) passed 27 checks and failed DRC on
+one rule:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1326 s
+           fail rule/M8.L.1: 4 of 'Minimum feature length of M8 : 40nm' at (182.74, 52.51) in renfrew_eq,
+           (182.55, 52.51) in renfrew_eq, (180.55, 52.51) in renfrew_eq and 1 more; stock blocks have none
+           note: the deck ran on 85 of the die's 425 windows; --seed draws others
+   SIGNOFF FAIL renfrew_eq (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The markers lie on the snapshot RAM's macro grid, where pdngen lands the M7-to-M9 stacks on the
+edges of the core grid's M8 straps. The fill that it puts around each stack stands 37 nm above a
+strap's top edge (y = 52.495 um) or 35 nm below a bottom edge (y = 72.495 um), under the deck's 40 nm,
+and where it cuts a VSS strap around the VDD stacks it leaves a 12 nm column the height of the strap
+beside the cut pieces. The layer's edges were then listed over the whole GDS with KLayout, outside the
+deck: 68 edges under 40 nm, 32 of 37 nm, 32 of 35 nm and 4 of 12 nm, every one over the two snapshot
+RAMs, and the same 68 in run 16's GDS. Run 14's sign-off had met two of them, and runs 15 to 17 passed
+because the deck's sample of windows missed them.
+
+The finish stage now patches the routed database before fill (``flow/grid_patch.tcl``, commit
+73867bd). Each such fill is extended to stand 42 nm beyond its strap, and each column is trimmed to
+the pieces on either side of it:
+
+.. code-block:: text
+
+   grid patch: VSS column at x 192.948 trimmed from 83.295-84.895 to 83.295-84.698
+   grid patch: VSS column at x 192.948 trimmed from 61.695-63.295 to 61.798-63.194
+   grid patch: VSS column at x 192.948 trimmed from 40.095-41.695 to 40.294-41.695
+   grid patch: 32 M8 fills extended, 3 narrow M8 columns trimmed
+
+The same listing over the patched GDS finds no M8 edge under 40 nm, and the deck's M8 rules, run on
+the M8 layer of the whole GDS outside sign-off, gave no marker in a rule that the patch added (M8.W.1
+12 to 8, M8.S.7 327 to 323, M8.W.2 25,620 to 25,612, the others unchanged; all of them rules that stock
+blocks also break). With the patch, ``make gds views`` at commit 73867bd redid the ECO stage (its
+script had changed; it again found nothing), finish, the GDS and the views, and every earlier stage
+was kept. The release run ``signoff run signoff/renfrew_eq.toml --release -j 8`` on that build then
+passed (1,759 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1426 s
+           note: the deck ran on 85 of the die's 425 windows; --seed draws others
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS renfrew_eq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the first run, the timing, IR drop and power included, and the record
+check held them to the ``signoff.csv`` that the first run wrote.
+
+.. list-table:: Worst slack per mode and corner, run 18, extracted (ps)
+   :header-rows: 1
+   :widths: 12 10 14 64
+
+   * - mode
+     - corner
+     - slack
+     - check and path
+   * - ``func``
+     - SS
+     - +8.3
+     - setup, ``u_butterfly.y_valid`` to ``u_butterfly.operand_inverted[261]``
+   * - ``func``
+     - SS
+     - +16.5
+     - hold, ``scan_in[15]`` to ``u_ahb_regs.u_core_status_link.data_q[65]`` SI
+   * - ``func``
+     - TT
+     - +191.8
+     - setup, the same path as at SS
+   * - ``func``
+     - TT
+     - +12.7
+     - hold, the same path as at SS
+   * - ``func``
+     - FF
+     - +284.9
+     - setup, the same path as at SS
+   * - ``func``
+     - FF
+     - +7.4
+     - hold, ``u_tap_update.ring[668]`` to ``u_ahb_regs.u_core_cfg_link.data_q[73]`` SI
+   * - ``shift``
+     - SS
+     - +4,755.6
+     - setup
+   * - ``shift``
+     - SS
+     - +21.8
+     - hold (removal +78.3 at ``u_reset_sync_core_link_c``)
+   * - ``shift``
+     - TT
+     - +5,031.2
+     - setup
+   * - ``shift``
+     - TT
+     - +15.2
+     - hold (removal +46.8 at ``u_reset_sync_bufrd0``)
+   * - ``shift``
+     - FF
+     - +5,185.2
+     - setup
+   * - ``shift``
+     - FF
+     - +7.4
+     - hold, the same path as in ``func``; removal +24.8 at ``u_reset_sync_bufrd0.stage1_q`` from
+       ``rx_rst_n0``
+
+.. list-table:: Sign-off and own checks, run 16 against run 18
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - run 16
+     - run 18
+   * - worst removal in ``shift``, FF
+     - +1.8 ps
+     - +24.8 ps
+   * - ``clk_core`` insertion and skew, SS
+     - 292.9 ps, 42.6 ps
+     - 292.0 ps, 51.0 ps
+   * - lane trees, ``hclk`` tree, SS
+     - 126.1 to 148.2 ps, 161.9 ps
+     - 119.7 to 150.2 ps, 170.3 ps
+   * - Gray buses, longest bit and widest spread
+     - 128.5 ps, 47.5 ps
+     - 121.2 ps, 36.6 ps
+   * - static IR drop at SS, VDD and VSS
+     - 1.92%, 2.16%
+     - 2.31% (14.5 mV), 2.08% (13.1 mV)
+   * - power with the workload
+     - 131.1 mW
+     - 131.1 mW
+   * - utilization over the L, routed
+     - 58.29%
+     - 58.18%
+   * - SLVT share of cells
+     - 14.33%
+     - 15.27%
+   * - die
+     - 241.002 x 160.650 um
+     - 241.002 x 160.650 um (38,717.0 um2)
+
+The removal margin at the reset synchronizers in ``shift`` rose from +1.8 to +24.8 ps at FF with the
+derived 35 ps margin of the shift-hold stage, against 25 ps before. The scan inputs' first flops
+ended at +16.5 ps of hold at SS in ``func`` (``scan_in[15]``), with the 75 ps margin in ``shift``. The
+own checks of ``make signoff`` (scan shift, reset outputs, Gray buses, clock trees, utilization, SLVT
+share, deskew, the shift exception) passed on the first final database, whose signal wiring the
+patch does not touch. On the patched database, ``make own-checks views-checks`` passed every check (15
+passes, no failure), and the Gray-bus and clock-tree checks, run again with the release run's SS
+parasitics, gave the figures above. Without a sign-off SPEF as new as the database, those two checks
+extract the wires themselves without via resistance, and read 105.8 ps of Gray-bus delay and 195.3
+ps of ``clk_core`` insertion, so only the figures on sign-off's parasitics are quoted.
+
+What was not checked: the deck's other 340 windows, and any ECO round with changes (record 19).

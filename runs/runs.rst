@@ -51,7 +51,7 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 18    7d4a63b  global rt   92,017           -22.4     -0.27        met         0         no     30,897     r18_clean_run.rst
 18    7d4a63b  detail rt   92,017           +8.3      0            +7.4        0         0      30,897     r18_clean_run.rst
 18    7d4a63b  sign-off    92,017           +8.3      0            +7.4        0         4      30,897     r18_clean_run.rst
-18    73867bd  sign-off    92,017           @@R18B@@
+18    73867bd  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r18_clean_run.rst
 19    5e91ff3  ECO trial   92,305           \-        \-           \-          \-        stopped 30,897     r19_eco_trial.rst
 ====  =======  ==========  ===============  ========  ===========  ==========  ========  =====  =========  ==========================
 
