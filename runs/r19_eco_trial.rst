@@ -1,5 +1,5 @@
 Run 19: the ECO stage routes only what changed
-=============================================
+==============================================
 
 Run 17's ECO stage removes every signal wire once a round has changed anything, because routing only
 the changed nets had stopped on DRT-1231 in run 11 and in a trial on run 16's database. This run

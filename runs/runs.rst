@@ -52,7 +52,7 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 18    7d4a63b  detail rt   92,017           +8.3      0            +7.4        0         0      30,897     r18_clean_run.rst
 18    7d4a63b  sign-off    92,017           +8.3      0            +7.4        0         4      30,897     r18_clean_run.rst
 18    73867bd  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r18_clean_run.rst
-19    5e91ff3  ECO trial   92,305           \-        \-           \-          \-        stopped 30,897     r19_eco_trial.rst
+19    5e91ff3  ECO trial   92,305           \-        \-           \-          \-        \-     30,897     r19_eco_trial.rst
 ====  =======  ==========  ===============  ========  ===========  ==========  ========  =====  =========  ==========================
 
 Cells placed include the tap cells and leave out fill. Area is the L-shaped core area; synthesis rows give the cell and
