@@ -97,8 +97,20 @@ check-bad: placed
 exceptions: placed
 	$(MAKE) --no-print-directory check-shift-exceptions check-shift-exceptions-bad CHECK_ODB=$(EARLY_ODB)
 
-ci: bench probes align-assert align-assert-bad mutants overflow-mask overflow-mask-bad coverage early check check-bad \
-  exceptions pin-order
+# CI in two branches side by side, each in order: the checks on sources, and the flow to placement with the
+# checks on the placed database (the longer branch, about 15 minutes of it synthesis and placement)
+CI_SOURCES = bench probes align-assert align-assert-bad mutants overflow-mask overflow-mask-bad coverage
+CI_PLACED = early check check-bad exceptions pin-order
+
+.PHONY: ci-sources ci-placed
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=line ci-sources ci-placed
+
+ci-sources:
+	$(MAKE) --no-print-directory -j1 $(CI_SOURCES)
+
+ci-placed:
+	$(MAKE) --no-print-directory -j1 $(CI_PLACED)
 
 # the whole sign-off on the routed database and GDS, then the project's own checks; both run
 # whatever the other gives, and the target fails if either does
