@@ -3,8 +3,8 @@ Renfrew-EQ integration notes
 
 Renfrew-EQ is delivered as one flat hard block, ``renfrew_eq``, with an L-shaped outline that leaves
 the southwest corner to the SerDes PHY. ``make views`` builds the hand-off views from the final
-database into ``build/flow/views/``. The figures below are those of run 18 (commit 7d4a63b, with the
-M8 patch of commit 73867bd in its finish stage) unless another run is named.
+database into ``build/flow/views/``. The figures below are those of run 20 (``make signoff`` from an
+empty build folder at commit 1ea858f, signed off as release 1.0) unless another run is named.
 
 Outline
 -------
@@ -65,7 +65,7 @@ Pins and supplies
 -----------------
 
 ``doc/pins.rst`` lists every pin with its edge, layer, position and order along its edge, generated
-from run 18's final DEF. Every input is driven at the boundary by the equivalent of
+from run 20's final DEF. Every input is driven at the boundary by the equivalent of
 ``BUFx2_ASAP7_75t_R`` and every output sees 10 fF, as the constraints state.
 
 .. list-table:: Pins by edge
@@ -97,7 +97,7 @@ from run 18's final DEF. Every input is driven at the boundary by the equivalent
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um, and the macro grids' M9
 straps, 0.4 um wide at a pitch of 2 um over each macro, 148 straps in all. The top's grid joins them
 from above. With every one of these pins an ideal source, sign-off read a static drop at SS of
-14.5 mV (2.31%) on VDD and 13.1 mV (2.08%) on VSS in run 18, so the top's grid and bumps may take
+14.5 mV (2.31%) on VDD and 13.1 mV (2.08%) on VSS in run 20, so the top's grid and bumps may take
 1.2 mV on VDD and 2.6 mV on VSS at the block's pins before the block's 2.5% of 0.63 V is spent. The
 power with the bench's workload is 131.1 mW at TT, 90.8 mW of it in the macros.
 
@@ -111,7 +111,7 @@ Clocks and crossings
    * - clock
      - period
      - registers
-     - insertion, SS (run 18)
+     - insertion, SS (run 20)
      - relation
    * - ``clk_core``
      - 0.888889 ns
@@ -269,7 +269,7 @@ final database. ``make views-checks-bad`` shows each check failing on a planted 
        as inputs at 0 ps against each clock that their synchronizers use, so that the flat figure is
        the recovery check that the model's constraint holds.
 
-On run 18's final database and views, with run 18's sign-off parasitics, every check passed. The pin
+On run 20's final database and views, with run 20's sign-off parasitics, every check passed. The pin
 table matched the final DEF exactly and the placed database within 24 nm (433 signal pins, 148
 straps). The abstract passed with 435 pins and 2,579,426 wire and via shapes on M1 to M7 inside its
 obstructions. Each corner's model and early copy matched flat timing in all 860 figures, 24 of them
@@ -338,9 +338,9 @@ Gray-bus and deskew figures
 Each elastic buffer's write and read pointers cross as 7-bit Gray counts through two-flop
 synchronizers that sit beside the buffer, so no Gray bus crosses the bend of the L. The specification
 holds each bus to 700 ps of delay and 100 ps of spread across its bits. ``checks/gray_buses.tcl``
-measures them on run 18's final database with sign-off's extracted SS parasitics.
+measures them on run 20's final database with sign-off's extracted SS parasitics.
 
-.. list-table:: Gray buses, run 18, SS (ps)
+.. list-table:: Gray buses, run 20, SS (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -386,18 +386,18 @@ cycle over any interval, and the alignment releases the lanes with a lead of 6 d
 latest lane, which covers the 4.5 blocks that it can fall behind. The earliest lane then peaks at 36
 words with 24 blocks of lane-to-lane skew, below the search limit of 48. The bench's
 ``deskew_ahead`` and ``deskew_behind`` runs apply 24 blocks of skew each way (27 lane cycles, 96 ns)
-with idle slots after the markers, and in run 18 the output matched the reference model bit for bit
+with idle slots after the markers, and in run 20 the output matched the reference model bit for bit
 over 9,064 and 3,024 symbols. ``checks/deskew.py`` reads these figures from the bench logs.
 
 Test
 ----
 
 Sixteen scan chains, each within one clock domain, run from ``scan_in[i]`` to ``scan_out[i]``: chains
-0 to 10 on ``clk_core`` (803 or 804 flops each in run 18), 11 to 14 on the lane clocks (311 each)
+0 to 10 on ``clk_core`` (803 or 804 flops each in run 20), 11 to 14 on the lane clocks (311 each)
 and 15 on ``hclk`` (829). In shift mode ``scan_en`` and ``test_mode`` are held high and one clock,
 ``scan_clk``, drives all six clock ports at 100 MHz. Every chain inverts at each stage, since the
 scan flops have only an inverted output. ``checks/scan_shift.py`` shifts a pattern through every
-chain of the database's netlist, and all 16 passed in run 18.
+chain of the database's netlist, and all 16 passed in run 20.
 
 What is open
 ------------

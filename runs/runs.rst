@@ -53,6 +53,11 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 18    7d4a63b  sign-off    92,017           +8.3      0            +7.4        0         4      30,897     r18_clean_run.rst
 18    73867bd  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r18_clean_run.rst
 19    5e91ff3  ECO trial   92,305           \-        \-           \-          \-        \-     30,897     r19_eco_trial.rst
+20    1ea858f  placement   86,635           -7.5      -0.07        not run     not run   no     30,897     r20_clean_signoff.rst
+20    1ea858f  clock tree  90,463           -22.3     -0.20        met         not run   no     30,897     r20_clean_signoff.rst
+20    1ea858f  global rt   92,017           -22.4     -0.27        met         0         no     30,897     r20_clean_signoff.rst
+20    1ea858f  detail rt   92,017           +8.3      0            +7.4        0         0      30,897     r20_clean_signoff.rst
+20    1ea858f  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r20_clean_signoff.rst
 ====  =======  ==========  ===============  ========  ===========  ==========  ========  =====  =========  ==========================
 
 Cells placed include the tap cells and leave out fill. Area is the L-shaped core area; synthesis rows give the cell and
@@ -63,7 +68,7 @@ iteration.
 Run 11's placement is run 10's database, and its detailed-route row has extracted parasitics (SS setup,
 FF hold). Its sign-off row gives the worst of every mode and corner: setup in ``func`` at SS, hold in
 ``shift`` at SS, and the deck's DRC markers (the router's own count was 0). ``signoff.csv`` holds the
-figures of the last whole sign-off run (now run 18's), written by ``signoff run --record``.
+figures of the last whole sign-off run (now run 20's, which equal run 18's), written by ``signoff run --record``.
 
 Run 13's sign-off was cut off by a machine stop before its verdict; its row gives the hold miss in
 ``shift`` at TT (-1.37 ps; -1.26 at SS) that the slack check had reported, at a scan input's first flop.
@@ -87,3 +92,7 @@ such edges in run 16's GDS and in run 18's. Its second row is the same database 
 stage's M8 patch (commit 73867bd): finish, GDS, views and a whole sign-off run again, every earlier
 stage unchanged. Run 19 is the ECO stage's changed-nets route on a copy of run 17's database, stopped
 in its second pass; its cell count includes the 18 cells that the ECO added.
+
+Run 20 is ``make signoff`` from an empty build folder at commit 1ea858f, which carries the M8 patch.
+Every stage repeated run 18's result byte for byte (netlist, routed database, final DEF), and the
+whole sign-off run passed, as did the release run on its build (release 1.0).
