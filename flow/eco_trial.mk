@@ -1,5 +1,6 @@
 # the ECO stage on a copy of a routed build, with the hold margin raised so that the repair has work to
-# do, through fill and GDS to a sign-off run of its own
+# do, through fill and GDS to a sign-off run of its own, which records its figures under the trial's name
+# in runs/signoff.csv (the record check has no row to compare a trial with)
 ECO_TRIAL_FROM ?= build/flow
 ECO_TRIAL_BUILD = build/eco_trial
 ECO_TRIAL_MARGIN = 12
@@ -7,7 +8,7 @@ ECO_TRIAL_SIGNOFF_OUT = $(SIGNOFF_OUT)/eco_trial
 
 .PHONY: eco-trial eco-trial-layout
 eco-trial: eco-trial-layout
-	signoff run signoff/renfrew_eq_eco_trial.toml -j 4 --out $(ECO_TRIAL_SIGNOFF_OUT)
+	signoff run signoff/renfrew_eq_eco_trial.toml -j 8 --record --out $(ECO_TRIAL_SIGNOFF_OUT)
 
 eco-trial-layout:
 	rm -rf $(ECO_TRIAL_BUILD)
