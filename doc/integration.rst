@@ -4,7 +4,9 @@ Renfrew-EQ integration notes
 Renfrew-EQ is delivered as one flat hard block, ``renfrew_eq``, with an L-shaped outline that leaves
 the southwest corner to the SerDes PHY. ``make views`` builds the hand-off views from the final
 database into ``build/flow/views/``. The figures below are those of run 20 (``make signoff`` from an
-empty build folder at commit 1ea858f, signed off as release 1.0) unless another run is named.
+empty build folder at commit 1ea858f) unless another run is named. Release 1.0 (commit c0320a2) is
+run 22, run 20's build with the finish stage's grid patch redone, whose sign-off figures, views and
+checks equal run 20's except for the GDS's M8 columns over the macros and the SPEF's date line.
 
 Outline
 -------
@@ -406,5 +408,10 @@ What is open
   them, as described above.
 - The macros' Liberty is typical only, so every arc through a macro is an estimate with a 10%
   derate.
-- The ECO stage's route of the changed nets alone has not been followed to the end of a detailed
-  route. A released ECO round that changes anything routes every signal again.
+- A released ECO round that changes anything routes every signal again, so a metal-only change to
+  this block moves wires of untouched nets. The route of the changed nets alone passed one trial
+  through sign-off (run 21, three hold buffers) but is not the default.
+- Release 1.0 (run 22) is run 20's build with the finish stage redone at commit c0320a2; a build from
+  an empty folder at that commit has not been run.
+- Sign-off's DRC ran on four draws of 85 of the die's 425 windows on run 22's GDS; the windows that
+  no draw held are unchecked.

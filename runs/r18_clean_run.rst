@@ -235,7 +235,8 @@ the pieces on either side of it:
 The same listing over the patched GDS finds no M8 edge under 40 nm, and the deck's M8 rules, run on
 the M8 layer of the whole GDS outside sign-off, gave no marker in a rule that the patch added (M8.W.1
 12 to 8, M8.S.7 327 to 323, M8.W.2 25,620 to 25,612, the others unchanged; all of them rules that stock
-blocks also break). With the patch, ``make gds views`` at commit 73867bd redid the ECO stage (its
+blocks also break). That reading of M8.W.1 was wrong: the deck judges it, and the 8 edges left
+were real markers, which record 22 found with another draw of windows and removed. With the patch, ``make gds views`` at commit 73867bd redid the ECO stage (its
 script had changed; it again found nothing), finish, the GDS and the views, and every earlier stage
 was kept. The release run ``signoff run signoff/renfrew_eq.toml --release -j 8`` on that build then
 passed (1,759 s):

@@ -178,4 +178,5 @@ timing in all 860 figures with a worst difference of 0.00 ps. ``doc/pins.rst`` w
 from this run's final DEF (its rows are unchanged).
 
 What was not checked: the deck's other 340 windows, and an ECO round with changes through sign-off
-(record 19).
+(record 19). A later draw of windows on this run's GDS (seed 2) found two M8.W.1 markers, and the
+whole GDS holds eight (record 22), so this run's GDS is not clean, although its sign-off passed.

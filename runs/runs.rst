@@ -58,6 +58,9 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 20    1ea858f  global rt   92,017           -22.4     -0.27        met         0         no     30,897     r20_clean_signoff.rst
 20    1ea858f  detail rt   92,017           +8.3      0            +7.4        0         0      30,897     r20_clean_signoff.rst
 20    1ea858f  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r20_clean_signoff.rst
+20    cc92d9a  DRC seed 2  92,017           \-        \-           \-          \-        2      30,897     r22_m8_width_patch.rst
+21    977ce5f  ECO trial   92,024           +8.3      0            +8.0        \-        0      30,897     r21_eco_trial_route.rst
+22    c0320a2  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r22_m8_width_patch.rst
 ====  =======  ==========  ===============  ========  ===========  ==========  ========  =====  =========  ==========================
 
 Cells placed include the tap cells and leave out fill. Area is the L-shaped core area; synthesis rows give the cell and
@@ -95,4 +98,10 @@ in its second pass; its cell count includes the 18 cells that the ECO added.
 
 Run 20 is ``make signoff`` from an empty build folder at commit 1ea858f, which carries the M8 patch.
 Every stage repeated run 18's result byte for byte (netlist, routed database, final DEF), and the
-whole sign-off run passed, as did the release run on its build (release 1.0).
+whole sign-off run passed, as did a release run on its build. Its row ``DRC seed 2`` is the DRC check
+alone on its GDS with another draw of windows, which found two M8.W.1 markers of the macro grids' narrow
+columns. Run 21 is an ECO round with three hold buffers on a copy of run 20's database, routed with
+the changed nets only, through fill and a sign-off run of its own; its row gives that run's figures.
+Run 22 is run 20's build with the finish stage's patch of those columns (commit c0320a2) and is the
+build of release 1.0; its sign-off row is the release run, and the DRC draws of seeds 1 to 3 on it
+passed.
