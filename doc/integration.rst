@@ -413,5 +413,5 @@ What is open
   through sign-off (run 21, three hold buffers) but is not the default.
 - Release 1.0 (run 22) is run 20's build with the finish stage redone at commit c0320a2; a build from
   an empty folder at that commit has not been run.
-- Sign-off's DRC ran on four draws of 85 of the die's 425 windows on run 22's GDS; the windows that
+- Sign-off's DRC ran on six draws of 85 of the die's 425 windows on run 22's GDS; the windows that
   no draw held are unchecked.

@@ -74,7 +74,8 @@ commit c0320a2 passed in 1,533 s:
 
 Every figure of its report equals run 20's, the timing, IR drop and power included (the bench's
 simulation time aside). The DRC check alone with the draws of seeds 2, 1 and 3 (``-j 4``, each with
-its own ``--out``) passed in 791, 794 and 746 s. ``make own-checks views-checks`` on this build, with
+its own ``--out``) passed in 791, 794 and 746 s, and those of seeds 4 and 5 (``-j 7``, side by side)
+in 495 and 512 s. ``make own-checks views-checks`` on this build, with
 the release run's parasitics (``CHECK_SPEF``, ``CHECK_SPEF_DIR``) and bench logs, passed: 15 checks, with the
 figures of run 20 (scan shift 16 of 16 chains, Gray buses 121.2 ps and 36.6 ps, ``clk_core`` 292.0 ps
 and 51.0 ps, utilization 58.18%, SLVT 15.27%, pin table 0 misses, abstract 0 misses, models 860 figures

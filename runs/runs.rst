@@ -103,5 +103,5 @@ alone on its GDS with another draw of windows, which found two M8.W.1 markers of
 columns. Run 21 is an ECO round with three hold buffers on a copy of run 20's database, routed with
 the changed nets only, through fill and a sign-off run of its own; its row gives that run's figures.
 Run 22 is run 20's build with the finish stage's patch of those columns (commit c0320a2) and is the
-build of release 1.0; its sign-off row is the release run, and the DRC draws of seeds 1 to 3 on it
+build of release 1.0; its sign-off row is the release run, and the DRC draws of seeds 1 to 5 on it
 passed.
