@@ -239,10 +239,11 @@ if {$changed > 0} {
 }
 
 # route scope
-# The changed-nets route (ECO_ROUTE=changed) has not yet been followed to the end of a detailed route
-# (record 19), so by default a round that changes anything removes every signal wire and routes all of
-# them again on the updated guides, which record 17's trial routed clean.
-set route_scope [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
+# By default (ECO_ROUTE=changed) a round routes only the nets that it changed, with the untouched nets
+# cut on their own pins and the clock roots above, and every other wire kept: record 21's trial routed
+# that clean through fill and sign-off. ECO_ROUTE=all removes every signal wire and routes all of them
+# again on the updated guides, as record 17's trial did.
+set route_scope [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
 if {$route_scope ni {all changed}} {
   utl::error FLW 52 "ECO_ROUTE is $route_scope, not all or changed"
 }
