@@ -3,10 +3,9 @@ Renfrew-EQ integration notes
 
 Renfrew-EQ is delivered as one flat hard block, ``renfrew_eq``, with an L-shaped outline that leaves
 the southwest corner to the SerDes PHY. ``make views`` builds the hand-off views from the final
-database into ``build/flow/views/``. The figures below are those of run 20 (``make signoff`` from an
-empty build folder at commit 1ea858f) unless another run is named. Release 1.0 (commit c0320a2) is
-run 22, run 20's build with the finish stage's grid patch redone, whose sign-off figures, views and
-checks equal run 20's except for the GDS's M8 columns over the macros and the SPEF's date line.
+database into ``build/flow/views/``. The figures below are those of run 23 (``make signoff`` from an
+empty build folder at commit cd1a649, release 1.0) unless another run is named. They equal those of
+runs 18 and 20, whose builds came from earlier commits with the same RTL.
 
 Outline
 -------
@@ -67,7 +66,7 @@ Pins and supplies
 -----------------
 
 ``doc/pins.rst`` lists every pin with its edge, layer, position and order along its edge, generated
-from run 20's final DEF. Every input is driven at the boundary by the equivalent of
+from run 23's final DEF. Every input is driven at the boundary by the equivalent of
 ``BUFx2_ASAP7_75t_R`` and every output sees 10 fF, as the constraints state.
 
 .. list-table:: Pins by edge
@@ -99,7 +98,7 @@ from run 20's final DEF. Every input is driven at the boundary by the equivalent
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um, and the macro grids' M9
 straps, 0.4 um wide at a pitch of 2 um over each macro, 148 straps in all. The top's grid joins them
 from above. With every one of these pins an ideal source, sign-off read a static drop at SS of
-14.5 mV (2.31%) on VDD and 13.1 mV (2.08%) on VSS in run 20, so the top's grid and bumps may take
+14.5 mV (2.31%) on VDD and 13.1 mV (2.08%) on VSS in run 23, so the top's grid and bumps may take
 1.2 mV on VDD and 2.6 mV on VSS at the block's pins before the block's 2.5% of 0.63 V is spent. The
 power with the bench's workload is 131.1 mW at TT, 90.8 mW of it in the macros.
 
@@ -113,7 +112,7 @@ Clocks and crossings
    * - clock
      - period
      - registers
-     - insertion, SS (run 20)
+     - insertion, SS (run 23)
      - relation
    * - ``clk_core``
      - 0.888889 ns
@@ -271,7 +270,7 @@ final database. ``make views-checks-bad`` shows each check failing on a planted 
        as inputs at 0 ps against each clock that their synchronizers use, so that the flat figure is
        the recovery check that the model's constraint holds.
 
-On run 20's final database and views, with run 20's sign-off parasitics, every check passed. The pin
+On run 23's final database and views, with run 23's sign-off parasitics, every check passed. The pin
 table matched the final DEF exactly and the placed database within 24 nm (433 signal pins, 148
 straps). The abstract passed with 435 pins and 2,579,426 wire and via shapes on M1 to M7 inside its
 obstructions. Each corner's model and early copy matched flat timing in all 860 figures, 24 of them
@@ -340,9 +339,9 @@ Gray-bus and deskew figures
 Each elastic buffer's write and read pointers cross as 7-bit Gray counts through two-flop
 synchronizers that sit beside the buffer, so no Gray bus crosses the bend of the L. The specification
 holds each bus to 700 ps of delay and 100 ps of spread across its bits. ``checks/gray_buses.tcl``
-measures them on run 20's final database with sign-off's extracted SS parasitics.
+measures them on run 23's final database with sign-off's extracted SS parasitics.
 
-.. list-table:: Gray buses, run 20, SS (ps)
+.. list-table:: Gray buses, run 23, SS (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -388,18 +387,18 @@ cycle over any interval, and the alignment releases the lanes with a lead of 6 d
 latest lane, which covers the 4.5 blocks that it can fall behind. The earliest lane then peaks at 36
 words with 24 blocks of lane-to-lane skew, below the search limit of 48. The bench's
 ``deskew_ahead`` and ``deskew_behind`` runs apply 24 blocks of skew each way (27 lane cycles, 96 ns)
-with idle slots after the markers, and in run 20 the output matched the reference model bit for bit
+with idle slots after the markers, and in run 23 the output matched the reference model bit for bit
 over 9,064 and 3,024 symbols. ``checks/deskew.py`` reads these figures from the bench logs.
 
 Test
 ----
 
 Sixteen scan chains, each within one clock domain, run from ``scan_in[i]`` to ``scan_out[i]``: chains
-0 to 10 on ``clk_core`` (803 or 804 flops each in run 20), 11 to 14 on the lane clocks (311 each)
+0 to 10 on ``clk_core`` (803 or 804 flops each in run 23), 11 to 14 on the lane clocks (311 each)
 and 15 on ``hclk`` (829). In shift mode ``scan_en`` and ``test_mode`` are held high and one clock,
 ``scan_clk``, drives all six clock ports at 100 MHz. Every chain inverts at each stage, since the
 scan flops have only an inverted output. ``checks/scan_shift.py`` shifts a pattern through every
-chain of the database's netlist, and all 16 passed in run 20.
+chain of the database's netlist, and all 16 passed in run 23.
 
 What is open
 ------------
@@ -408,10 +407,9 @@ What is open
   them, as described above.
 - The macros' Liberty is typical only, so every arc through a macro is an estimate with a 10%
   derate.
-- A released ECO round that changes anything routes every signal again, so a metal-only change to
-  this block moves wires of untouched nets. The route of the changed nets alone passed one trial
-  through sign-off (run 21, three hold buffers) but is not the default.
-- Release 1.0 (run 22) is run 20's build with the finish stage redone at commit c0320a2; a build from
-  an empty folder at that commit has not been run.
-- Sign-off's DRC ran on six draws of 85 of the die's 425 windows on run 22's GDS; the windows that
-  no draw held are unchecked.
+- An ECO round routes only the nets that it changed, and keeps the wires of the others (the default
+  since commit cd1a649). That route has passed one trial through sign-off (run 21, three hold
+  buffers, 5 of 91,885 kept wires changed by the router), and no round with more changes.
+- Sign-off's DRC runs on a draw of 85 of the die's 425 windows. On run 23's GDS the draws of the whole
+  run, of the release run and of seeds 1 to 5 passed, together 249 windows; the other windows
+  are unchecked.

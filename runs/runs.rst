@@ -61,6 +61,11 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 20    cc92d9a  DRC seed 2  92,017           \-        \-           \-          \-        2      30,897     r22_m8_width_patch.rst
 21    977ce5f  ECO trial   92,024           +8.3      0            +8.0        \-        0      30,897     r21_eco_trial_route.rst
 22    c0320a2  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r22_m8_width_patch.rst
+23    cd1a649  placement   86,635           -7.5      -0.07        not run     not run   no     30,897     r23_clean_signoff.rst
+23    cd1a649  clock tree  90,463           -22.3     -0.20        met         not run   no     30,897     r23_clean_signoff.rst
+23    cd1a649  global rt   92,017           -22.4     -0.27        met         0         no     30,897     r23_clean_signoff.rst
+23    cd1a649  detail rt   92,017           +8.3      0            +7.4        0         0      30,897     r23_clean_signoff.rst
+23    cd1a649  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r23_clean_signoff.rst
 ====  =======  ==========  ===============  ========  ===========  ==========  ========  =====  =========  ==========================
 
 Cells placed include the tap cells and leave out fill. Area is the L-shaped core area; synthesis rows give the cell and
@@ -105,3 +110,7 @@ the changed nets only, through fill and a sign-off run of its own; its row gives
 Run 22 is run 20's build with the finish stage's patch of those columns (commit c0320a2) and is the
 build of release 1.0; its sign-off row is the release run, and the DRC draws of seeds 1 to 5 on it
 passed.
+
+Run 23 is ``make signoff`` from an empty build folder at commit cd1a649, on a machine set up anew,
+and is the build of release 1.0. Every stage reported run 20's figures, the whole sign-off run passed
+and recorded run 20's figures, and the release run on its build passed (record 23).
