@@ -47,10 +47,17 @@ proc clock_gate_view {lib} {
   return $copy
 }
 
-proc load_routed_stage {odb} {
+# With a SPEF, the parasitics are read before the constraints, as sign-off reads them, so that the port budgets
+# count from the register nearest the mean clock arrival with the clock wires (at_mean_arrival); read after them,
+# the budgets counted from a register chosen on a tree without wires.
+proc load_routed_stage {odb {spef ""}} {
   global flow_build
   read_corner_libraries
   read_db $flow_build/$odb
+  if {$spef ne ""} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  }
   set ::clock_tree_built 1
   read_constraints
 }

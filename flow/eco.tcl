@@ -2,13 +2,10 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report.tcl
 
-load_routed_stage 5_2_route.odb
+# parasitics extracted from the same database in a session of their own, read before the constraints
+load_routed_stage 5_2_route.odb $flow_build/5_2_route.spef
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
-
-# parasitics extracted from the same database in a session of their own
-read_spef -corner slow $flow_build/5_2_route.spef
-read_spef -corner fast $flow_build/5_2_route.spef
 
 # pins and masters before the repair
 proc net_signature {net} {
@@ -289,5 +286,12 @@ if {$changed > 0} {
 }
 read_spef -corner slow $flow_build/5_3_eco.spef
 read_spef -corner fast $flow_build/5_3_eco.spef
+# after a change the budgets are counted again on the new parasitics, and the parasitics read once more after
+# the constraints' loads
+if {$changed > 0} {
+  read_sdc $::env(SDC_FUNC)
+  read_spef -corner slow $flow_build/5_3_eco.spef
+  read_spef -corner fast $flow_build/5_3_eco.spef
+}
 stage_report 5_3_eco
 report_checks -path_delay min -group_path_count 1 -format end > $reports_dir/5_3_eco.hold.rpt

@@ -2,8 +2,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report.tcl
 
-load_routed_stage 5_3_eco.odb
-source [file dirname [info script]]/grid_patch.tcl
+load_routed_stage 5_3_eco.odb $flow_build/5_3_eco.spef
 
 # fill every free site; the cells carry only the rails
 # the placer fills a gap with the threshold flavour of its neighbours' implant, so all three are given
@@ -19,7 +18,5 @@ global_connect
 
 write_db $flow_build/6_final.odb
 write_def $flow_build/6_final.def
-# the stage report with the ECO's parasitics; fill adds no wire
-read_spef -corner slow $flow_build/5_3_eco.spef
-read_spef -corner fast $flow_build/5_3_eco.spef
+# the stage report with the ECO's parasitics, read before the constraints; fill adds no wire
 stage_report 6_final

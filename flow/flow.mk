@@ -31,14 +31,15 @@ TIME = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 .PHONY: synth do-synth
 synth:
 	@$(STAGE) $(STAMPS)/synth.stamp $(FLOW_BUILD)/1_synth.v \
-	  $(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/synth.mk $(FLOW_DIR)/design_files.py -- \
+	  $(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/synth.mk $(FLOW_DIR)/synth_names.tcl $(FLOW_DIR)/synth_netlist.sh \
+	  $(FLOW_DIR)/design_files.py -- \
 	  $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) do-synth
 
 do-synth:
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(REPORTS) $(LOGS)
 	$(TIME) -o $(LOGS)/1_synth.time $(ORFS) do-yosys-canonicalize do-yosys
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	$(FLOW_DIR)/synth_netlist.sh $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
 	cp $(ORFS_REPORTS)/synth_stat.txt $(REPORTS)/1_synth_stat.txt
 	cp $(ORFS_WORK)/logs/asap7/renfrew_eq/base/1_2_yosys.log $(LOGS)/1_synth.log
 	cat $(LOGS)/1_synth.time
@@ -120,7 +121,7 @@ eco: extract
 
 finish: eco
 	@$(STAGE) $(STAMPS)/finish.stamp $(FLOW_BUILD)/6_final.odb \
-	  $(STAMPS)/eco.stamp $(ROUTED_COMMON) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/grid_patch.tcl -- $(SUB) do-finish
+	  $(STAMPS)/eco.stamp $(ROUTED_COMMON) $(FLOW_DIR)/finish.tcl -- $(SUB) do-finish
 
 routed: finish
 

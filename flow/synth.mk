@@ -29,5 +29,10 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
+# no name or attribute of the netlist holds a path: source attributes are dropped after reading, and names that
+# the front end makes from a source position are made private (flow/synth_names.tcl)
+export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_names.tcl
+
 # abc writes its scratch files here
 export TMPDIR = /tmp

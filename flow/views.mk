@@ -12,7 +12,7 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/renfrew_eq,.gds .lef _pins.csv .v .spef $(
 define run_view
 mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 cd $(VIEWS_WORK) && VIEW=$(1) VIEW_CORNER=$(2) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
-  VIEWS_SPEF=$(3) SDC_FUNC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) $(TIME) -o $(VIEWS_WORK)/$(1)$(2).time \
+  VIEWS_SPEF=$(3) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) VIEW_MODE=$(2) FLOW_HOME=$(FLOW_HOME) $(TIME) -o $(VIEWS_WORK)/$(1)$(2).time \
   openroad -no_init -exit -threads $(VIEWS_THREADS) $(FLOW_DIR)/views.tcl > $(VIEWS_WORK)/$(1)$(2).log 2>&1 \
   || { tail -30 $(VIEWS_WORK)/$(1)$(2).log; rm -f $(or $(4),$@); exit 1; }
 cat $(VIEWS_WORK)/$(1)$(2).time
@@ -46,6 +46,6 @@ $(LATEST_MODELS): $(VIEWS_DIR)/renfrew_eq_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/renfr
 $(VIEWS_CORNERS:%=$(VIEWS_DIR)/renfrew_eq_%_early.lib): $(VIEWS_DIR)/renfrew_eq_%_early.lib: $(VIEWS_DIR)/renfrew_eq_%.lib
 	@test -f $@ || { echo "$@ is missing: remove $< and build it again"; exit 1; }
 
-$(VIEWS_DIR)/renfrew_eq_%.sdc: $(ROOT)/constraints/renfrew_eq_%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# the committed constraints with their reference registers chosen on the layout, reading alone
+$(VIEWS_DIR)/renfrew_eq_%.sdc: $(ROOT)/constraints/renfrew_eq_%.sdc $(VIEWS_ODB) $(VIEWS_DIR)/renfrew_eq.spef $(FLOW_DIR)/views.tcl
+	$(call run_view,constraints,$*,$(VIEWS_DIR)/renfrew_eq.spef)

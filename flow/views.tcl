@@ -26,6 +26,22 @@ if {$view eq "timing"} {
   }
 }
 
+# liberty of the three corners, each its own, for the constraints' reference registers
+if {$view eq "constraints"} {
+  define_corners SS TT FF
+  set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+  foreach corner {SS TT FF} {
+    foreach vt {LVT RVT SLVT} {
+      foreach {family release} $releases {
+        read_liberty -corner $corner [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${release}.lib*] 0]
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
+}
+
 read_db $odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -478,6 +494,64 @@ switch $view {
       utl::error FLW 47 "[llength $missing] ports have no arc to a clock in the $corner model: [lrange $missing 0 9]"
     }
     puts "model: [dict size $arcs] ports with arcs, $constant constant, $unloaded connected to nothing"
+  }
+
+  constraints {
+    # The hand-off SDC of a mode reads alone: the committed SDC's text with the sign-off helper that it sources
+    # replaced by the reference registers that the helper chooses on this layout. at_mean_arrival gives a port
+    # budget's clock and the clock pin of the register nearest the mean clock arrival at every corner (here
+    # SS, TT and FF, in one session with the final parasitics), so the top's timer adds that register's clock
+    # latency to each budget at its own corner, as sign-off does. The helper also propagates the clocks.
+    set mode $::env(VIEW_MODE)
+    set sdc_file $::env(SDC_[string toupper $mode])
+    if {$stage < 4} {
+      utl::error FLW 52 "[file tail $odb] has no clock tree, so the port budgets have no reference register"
+    }
+    foreach corner {SS TT FF} {
+      read_spef -corner $corner $::env(VIEWS_SPEF)
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+
+    set file [open $sdc_file]
+    set text [read $file]
+    close $file
+    set helper {source /opt/signoff/sdc.tcl}
+    if {[regexp -all -line "^[string map {. \\.} $helper]\$" $text] != 1} {
+      utl::error FLW 53 "[file tail $sdc_file] does not source the sign-off helper once on a line of its own"
+    }
+    set pins {}
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      regexp {^([^,]+),(.*)$} $key -> clock pin
+      if {[dict exists $pins $clock] && [dict get $pins $clock] ne $pin} {
+        utl::error FLW 54 "$clock has two reference registers, [dict get $pins $clock] and $pin"
+      }
+      dict set pins $clock $pin
+    }
+    if {![dict size $pins]} {
+      utl::error FLW 55 "[file tail $sdc_file] chose no reference register"
+    }
+    set lines {}
+    lappend lines "# Reference registers of the port budgets, chosen on the final layout: for each clock, the clock pin of"
+    lappend lines "# the register nearest the mean clock arrival at every corner. A budget given with"
+    lappend lines "# \[at_mean_arrival CLOCK\] counts from that pin's clock arrival, so the timer adds the register's"
+    lappend lines "# clock latency at its own corner to the budget. Written by flow/views.tcl (make views)."
+    lappend lines "set reference_pins {"
+    dict for {clock pin} $pins {
+      lappend lines "    $clock {$pin}"
+    }
+    lappend lines "}"
+    lappend lines "proc at_mean_arrival {clock} {"
+    lappend lines "    return \[list -clock \$clock -reference_pin \[get_pins \[dict get \$::reference_pins \$clock\]\]\]"
+    lappend lines "}"
+    lappend lines "# the layout's clocks are propagated through their trees"
+    lappend lines "set_propagated_clock \[all_clocks\]"
+    set header "# [file tail $sdc_file] of the final layout for chip integration: the committed constraints, which read alone
+"
+    set file [open $views_dir/renfrew_eq_$mode.sdc w]
+    puts -nonewline $file $header[string map [list $helper [join $lines \n]] $text]
+    close $file
+    puts "constraints: $mode, [dict size $pins] reference registers: $pins"
   }
 
   default {
