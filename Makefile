@@ -126,5 +126,14 @@ signoff: gds views
 	$(MAKE) --no-print-directory -k views-checks || status=1; \
 	exit $$status
 
+# MD5 sums of the main files from the netlist to the views, named relative to the build folder, for a clean
+# run's record; no file of them names the build's folder, so another checkout gives the same sums
+SUM_FILES = 1_synth.v 2_2_pdn.odb 3_4_placed.odb 4_1_cts.odb 5_1_global_route.odb 5_2_route.odb 5_2_route.spef \
+  6_final.odb 6_final.def 6_final.gds $(patsubst $(VIEWS_DIR)/%,views/%,$(VIEW_FILES))
+
+.PHONY: sums
+sums:
+	cd $(FLOW_BUILD) && md5sum $(SUM_FILES) | tee sums.md5
+
 clean:
 	rm -rf build/flow build/signoff

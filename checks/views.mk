@@ -5,8 +5,8 @@ CHECK_SPEF_DIR ?= $(SIGNOFF_OUT)/renfrew_eq/parasitics
 MODEL_CORNERS = SS TT FF
 
 .PHONY: views-checks views-checks-bad
-views-checks: check-pin-order check-pin-order-final check-abstract check-timing-models
-views-checks-bad: check-pin-order-bad check-abstract-bad check-timing-models-bad
+views-checks: check-pin-order check-pin-order-final check-abstract check-timing-models check-views-sdc check-hand-off-paths
+views-checks-bad: check-pin-order-bad check-abstract-bad check-timing-models-bad check-views-sdc-bad check-hand-off-paths-bad
 
 # pin table, generated from a final DEF; name the run, e.g. make pin-table PIN_TABLE_RUN=17
 .PHONY: pin-table
@@ -66,3 +66,35 @@ check-timing-models-bad: $(CHECKS_WORK)/timing_models/flat_FF.tsv
 	mkdir -p $(CHECKS_WORK)/bad/timing_models
 	sed -f tests/cases/fast_model_slow_arcs.sed $(CHECK_VIEWS)/renfrew_eq_SS.lib > $(CHECKS_WORK)/bad/timing_models/renfrew_eq_FF.lib
 	@$(call check_fails,$(call TIMING_MODEL,model,FF,$(CHECKS_WORK)/bad/timing_models/renfrew_eq_FF.lib),$(CHECKS_WORK)/bad/timing_models/slow_arcs.log,'clock_to_output_max against .* in the model')
+
+# each mode's hand-off SDC read alone in a bare timer, with the hand-off netlist and parasitics, against sign-off's
+# worst setup and hold slack of that mode and corner (report of the whole run)
+CHECK_REPORT ?= $(SIGNOFF_OUT)/renfrew_eq/report.json
+SDC_MODES = func shift
+VIEWS_SDC = MODE=$(1) CORNER=$(2) VIEWS=$(CHECK_VIEWS) REPORT=$(CHECK_REPORT) SDC=$(3) sta -no_init -exit -threads 3 checks/views_sdc.tcl
+
+.PHONY: check-views-sdc check-views-sdc-bad
+check-views-sdc: $(foreach mode,$(SDC_MODES),$(MODEL_CORNERS:%=check-views-sdc-$(mode)-%))
+
+check-views-sdc-%:
+	@$(call check_passes,$(call VIEWS_SDC,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))),$(CHECKS_WORK)/views_sdc/$*.log)
+
+# the func SDC that sources sign-off's helper again
+check-views-sdc-bad:
+	mkdir -p $(CHECKS_WORK)/bad/views_sdc
+	sed -f tests/cases/sdc_sources_helper.sed $(CHECK_VIEWS)/renfrew_eq_func.sdc > $(CHECKS_WORK)/bad/views_sdc/renfrew_eq_func.sdc
+	@$(call check_fails,$(call VIEWS_SDC,func,SS,$(CHECKS_WORK)/bad/views_sdc/renfrew_eq_func.sdc),$(CHECKS_WORK)/bad/views_sdc/sources_helper.log,'sources a file: source /opt/signoff/sdc.tcl')
+
+# no hand-off file names a path of the machine that built it
+HAND_OFF_FILES = $(addprefix $(CHECK_VIEWS)/renfrew_eq,.gds .lef _pins.csv .v .spef $(MODEL_CORNERS:%=_%.lib) \
+  $(MODEL_CORNERS:%=_%_early.lib) _func.sdc _shift.sdc)
+
+.PHONY: check-hand-off-paths check-hand-off-paths-bad
+check-hand-off-paths:
+	@$(call check_passes,python3 checks/hand_off_paths.py $(HAND_OFF_FILES),$(CHECKS_WORK)/hand_off_paths/check.log)
+
+# the netlist with a net named after a function call's source position, path and all, as synthesis named it
+check-hand-off-paths-bad:
+	mkdir -p $(CHECKS_WORK)/bad/hand_off_paths
+	sed -f tests/cases/netlist_path_name.sed $(CHECK_VIEWS)/renfrew_eq.v > $(CHECKS_WORK)/bad/hand_off_paths/renfrew_eq.v
+	@$(call check_fails,python3 checks/hand_off_paths.py $(CHECKS_WORK)/bad/hand_off_paths/renfrew_eq.v,$(CHECKS_WORK)/bad/hand_off_paths/check.log,'names the path /work/renfrew_eq/rtl/butterfly.v')

@@ -57,7 +57,8 @@ Views
    * - ``renfrew_eq.spef``
      - parasitics extracted with the platform's rules, which have one corner
    * - ``renfrew_eq_func.sdc``, ``renfrew_eq_shift.sdc``
-     - the block's constraints of both modes
+     - the block's constraints of both modes, which read alone: no file is sourced and no path is
+       named (below, Constraints at the top)
    * - ``renfrew_eq_pins.csv``
      - every signal pin with its edge, layer and position, in the order of each edge. The committed
        pin order is ``doc/pins.rst``.
@@ -193,6 +194,53 @@ models include the insertion delay of each tree.
    * - resets
      - 700 ps to the synchronizers, latency ignored, no hold check
      - 3.0 ns max, 0 min (synchronizers bypassed)
+
+Constraints at the top
+----------------------
+
+The committed constraints (``constraints/``) take each port budget from the sign-off tool's helper,
+which finds, on the layout being timed, the register clock pin nearest the mean clock arrival of the
+budget's clock at every corner. The hand-off SDC of each mode (``make views``) is the committed text
+with that helper replaced by the pins that it chose on the final layout, in one session with the
+final parasitics at SS, TT and FF, and with ``set_propagated_clock [all_clocks]``, which the
+helper set. It sources no file and names no path, so it reads alone in a bare OpenSTA session or any
+timer that reads Tcl SDC. ``make views-checks`` reads it so with the views' netlist and parasitics
+and the kit's Liberty of each corner, and holds its worst setup and hold slack to sign-off's on the
+same layout within 1 ps, per mode and corner (below, Checks of the views).
+
+Each budget is a ``set_input_delay`` or ``set_output_delay`` with ``-clock CLOCK -reference_pin PIN``,
+where ``PIN`` is the clock pin of the chosen register. The timer counts the delay from the arrival of
+``CLOCK``'s edge at ``PIN``, which is the clock's latency through the block's tree to that register at
+the corner being timed, so each budget already holds the tree's insertion delay, and the top adds
+no latency of its own for the block's registers.
+
+.. list-table:: Budgets by port and clock
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - ports
+     - ``func``
+     - ``shift``
+   * - ``rx_dataN``, ``rx_validN``
+     - inputs against ``rx_clkN``
+     - inputs against ``scan_clk``
+   * - ``eq_data``, ``eq_valid``
+     - outputs against ``clk_core``
+     - outputs against ``scan_clk``
+   * - AHB inputs and outputs
+     - against ``hclk``
+     - against ``scan_clk``
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - chains 0 to 10 against ``clk_core``, 11 to 14 against ``rx_clk0`` to ``rx_clk3``, 15 against
+       ``hclk``
+     - against ``scan_clk``
+   * - resets
+     - no clock: ``set_max_delay 700 -ignore_clock_latency`` to the synchronizers, hold false
+     - inputs against ``scan_clk``
+
+The clocks are created on their ports, ``scan_clk`` on all six clock ports in ``shift``. The
+reference pins are chosen anew with each layout, so the hand-off SDC goes with the netlist and
+parasitics of the same release and no other.
 
 What the timing models leave out
 --------------------------------

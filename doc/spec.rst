@@ -410,7 +410,26 @@ pins of the cells beneath them. The M8 straps are 1.6 um wide at a pitch of 21.6
 horizontally, parallel to the rails, so each is opened around the via stacks of the other net, and
 each starts half a row above a rail, so that its edge does not fall on the line of a rail's stack (a
 20 nm jog there is shorter than M8 allows); a slice between two stacks ends at the strap's edge or at
-least 40 nm inside it. Each macro has its own grid of M9 straps, 0.4 um wide at a 2 um pitch, on via
+least 40 nm inside it. The M8 straps cross the macros, since they join each macro grid to the block's
+grid: without them the grid of a supply net falls into pieces joined only through the pins outside
+the block.
+
+The macros' supply pins do not lie on the rows, so the stacks of a macro grid land on M8 at the pins'
+own heights, each landing 40 nm high. Where a strap's edge crosses such a landing of its own net,
+the landing stands 35 to 37 nm beyond the strap, under M8's 40 nm minimum length: at a quarter pitch
+from the core's edge the VDD straps' edges at 52.495 and 72.495 um crossed the snapshot RAMs' VDD
+landings at 52.512 and 72.480 um, 32 places in all. A landing nearer to a strap's edge than M8's
+40 nm spacing, outside it, is as bad. The straps' offset is therefore a quarter pitch (VDD) or three
+quarters (VSS), half a row above a rail, moved by the fewest whole rows for which no strap edge of
+either net crosses or comes within 40 nm of a landing of its own net; whole rows keep the rails'
+stacks half a row from every edge. The grid stage searches the shifts from 0 up and down and stops
+at the first that is clear; on this floorplan that is 16 rows (8.64 um). Where two openings of a
+strap around the other net's M9 straps come closer than 80 nm, or an opening comes that close to the
+strap's end, they are one opening, so that no M8 column narrower than the layer's 40 nm minimum
+width stands between them (the macro grids' 2 um straps had left 12 and 36 nm columns beside the
+openings). The grid stage stops on any M8 shape of the grid under 40 nm and on any strap edge that
+meets a landing of its net. The M8 straps carry no current that the static analysis counts, since
+every M9 strap is a supply pin, so the offset leaves the drop unchanged. Each macro has its own grid of M9 straps, 0.4 um wide at a 2 um pitch, on via
 stacks from its M4 supply pins with at most two cut columns, so that their M7 landings stay within the
 layer's 640 nm width. The block's M9 straps stop short of the macros, so the macro grid's M9 straps are
 supply pins of the block as well, fed from above like the others; joined to the block's grid only
