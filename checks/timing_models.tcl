@@ -100,15 +100,8 @@ proc set_driving_cell {args} {
 }
 
 if {$side eq "flat"} {
-  set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-  foreach vt {LVT RVT SLVT} {
-    foreach {family release} $releases {
-      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${release}.lib*] 0]
-    }
-  }
-  foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128} {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-  }
+  source [file dirname [info script]]/../flow/kit_liberty.tcl
+  read_kit_corner $platform_dir $corner
   read_db $::env(ODB)
   set ::clock_tree_built 1
   set derates {}

@@ -50,7 +50,7 @@ TIMING_MODEL = SIDE=$(1) CORNER=$(2) FIGURES=$(CHECKS_WORK)/timing_models/flat_$
   $(if $(filter flat,$(1)),$(CHECK_OPENROAD),sta -no_init -exit -threads 3) checks/timing_models.tcl
 
 .PRECIOUS: $(CHECKS_WORK)/timing_models/flat_%.tsv
-$(CHECKS_WORK)/timing_models/flat_%.tsv: $(CHECK_ODB) $(CHECK_SPEF_DIR)/%.spef $(SDC_FUNC) checks/timing_models.tcl
+$(CHECKS_WORK)/timing_models/flat_%.tsv: $(CHECK_ODB) $(CHECK_SPEF_DIR)/%.spef $(SDC_FUNC) checks/timing_models.tcl flow/kit_liberty.tcl
 	mkdir -p $(dir $@)
 	$(call TIMING_MODEL,flat,$*) > $(CHECKS_WORK)/timing_models/flat_$*.log 2>&1 \
 	  || { grep -v STA-1212 $(CHECKS_WORK)/timing_models/flat_$*.log | tail -20; rm -f $@; exit 1; }

@@ -48,16 +48,9 @@ foreach kind {setup hold} {
   dict set expected $kind [expr {$value * 1000.0}]
 }
 
-# a bare session: one release of each family of the corner, as the views' timing models read them
-set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach vt {LVT RVT SLVT} {
-  foreach {family release} $releases {
-    read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${release}.lib*] 0]
-  }
-}
-foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128} {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
+# a bare session: the kit's Liberty of the corner, as the views' timing models read it
+source [file dirname [info script]]/../flow/kit_liberty.tcl
+read_kit_corner $platform_dir $corner
 read_verilog $views/renfrew_eq.v
 link_design renfrew_eq
 read_spef $views/renfrew_eq.spef

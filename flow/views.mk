@@ -28,18 +28,18 @@ $(VIEWS_DIR)/renfrew_eq.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/renfrew_eq.lef $(VIEWS_DIR)/renfrew_eq_pins.csv &: $(VIEWS_ODB) $(FLOW_DIR)/views.tcl
+$(VIEWS_DIR)/renfrew_eq.lef $(VIEWS_DIR)/renfrew_eq_pins.csv &: $(VIEWS_ODB) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/kit_liberty.tcl
 	$(call run_view,abstract,,,$(VIEWS_DIR)/renfrew_eq.lef $(VIEWS_DIR)/renfrew_eq_pins.csv)
 
-$(VIEWS_DIR)/renfrew_eq.v: $(VIEWS_ODB) $(FLOW_DIR)/views.tcl
+$(VIEWS_DIR)/renfrew_eq.v: $(VIEWS_ODB) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/kit_liberty.tcl
 	$(call run_view,netlist)
 
-$(VIEWS_DIR)/renfrew_eq.spef: $(VIEWS_ODB) $(FLOW_DIR)/views.tcl
+$(VIEWS_DIR)/renfrew_eq.spef: $(VIEWS_ODB) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/kit_liberty.tcl
 	$(call run_view,parasitics)
 
 # one corner a session: with several corners loaded, write_timing_model gives the fast model the slow clock-to-output
 LATEST_MODELS = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/renfrew_eq_%.lib)
-$(LATEST_MODELS): $(VIEWS_DIR)/renfrew_eq_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/renfrew_eq.spef $(SDC_FUNC) $(FLOW_DIR)/views.tcl
+$(LATEST_MODELS): $(VIEWS_DIR)/renfrew_eq_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/renfrew_eq.spef $(SDC_FUNC) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/kit_liberty.tcl
 	$(call run_view,timing,$*,$(VIEWS_DIR)/renfrew_eq.spef,$@ $(VIEWS_DIR)/renfrew_eq_$*_early.lib)
 
 # the earliest clock-to-output, written in the session of its corner's model
@@ -47,5 +47,5 @@ $(VIEWS_CORNERS:%=$(VIEWS_DIR)/renfrew_eq_%_early.lib): $(VIEWS_DIR)/renfrew_eq_
 	@test -f $@ || { echo "$@ is missing: remove $< and build it again"; exit 1; }
 
 # the committed constraints with their reference registers chosen on the layout, reading alone
-$(VIEWS_DIR)/renfrew_eq_%.sdc: $(ROOT)/constraints/renfrew_eq_%.sdc $(VIEWS_ODB) $(VIEWS_DIR)/renfrew_eq.spef $(FLOW_DIR)/views.tcl
+$(VIEWS_DIR)/renfrew_eq_%.sdc: $(ROOT)/constraints/renfrew_eq_%.sdc $(VIEWS_ODB) $(VIEWS_DIR)/renfrew_eq.spef $(FLOW_DIR)/views.tcl $(FLOW_DIR)/kit_liberty.tcl
 	$(call run_view,constraints,$*,$(VIEWS_DIR)/renfrew_eq.spef)

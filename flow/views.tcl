@@ -11,34 +11,17 @@ if {![regexp {^([0-9])_} [file tail $odb] -> stage]} {
 }
 
 # liberty of one corner, standard cells first so that the constraints are read in ps and fF
+source [file dirname [info script]]/kit_liberty.tcl
 if {$view eq "timing"} {
   set corner $::env(VIEW_CORNER)
-  # one release of each family, as the platform lists them; the kit also holds a second SIMPLE_RVT_FF
-  set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-  foreach vt {LVT RVT SLVT} {
-    foreach {family release} $releases {
-      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${release}.lib*] 0]
-    }
-  }
-  # the macros have a typical view only, which every corner reads
-  foreach macro $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-  }
+  read_kit_corner $platform_dir $corner
 }
 
 # liberty of the three corners, each its own, for the constraints' reference registers
 if {$view eq "constraints"} {
   define_corners SS TT FF
-  set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
   foreach corner {SS TT FF} {
-    foreach vt {LVT RVT SLVT} {
-      foreach {family release} $releases {
-        read_liberty -corner $corner [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${release}.lib*] 0]
-      }
-    }
-    foreach macro $macro_masters {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-    }
+    read_kit_corner $platform_dir $corner $corner
   }
 }
 
