@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/corner_slack.tcl
 
 # parasitics extracted from the same database in a session of their own, read before the constraints
 load_routed_stage 5_2_route.odb $flow_build/5_2_route.spef
@@ -294,4 +295,5 @@ if {$changed > 0} {
   read_spef -corner fast $flow_build/5_3_eco.spef
 }
 stage_report 5_3_eco
+corner_slack_report 5_3_eco
 report_checks -path_delay min -group_path_count 1 -format end > $reports_dir/5_3_eco.hold.rpt

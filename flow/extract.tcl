@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/corner_slack.tcl
 
 read_corner_libraries
 read_db $flow_build/5_2_route.odb
@@ -19,5 +20,6 @@ read_spef -corner fast $flow_build/5_2_route.spef
 set ::clock_tree_built 1
 read_constraints
 stage_report 5_2_route
+corner_slack_report 5_2_route
 report_checks -path_delay min -group_path_count 1 -format end > $reports_dir/5_2_route.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/5_2_route.electrical.rpt

@@ -112,12 +112,12 @@ detail_route: global_route
 
 extract: detail_route
 	@$(STAGE) $(STAMPS)/extract.stamp $(FLOW_BUILD)/5_2_route.spef \
-	  $(STAMPS)/detail_route.stamp $(SDC_FUNC) $(ROUTED_COMMON) $(FLOW_DIR)/extract.tcl -- $(SUB) do-extract
+	  $(STAMPS)/detail_route.stamp $(SDC_FUNC) $(ROUTED_COMMON) $(FLOW_DIR)/corner_slack.tcl $(FLOW_DIR)/extract.tcl -- $(SUB) do-extract
 
 # repair on extracted parasitics, then the changed nets and those cut on their own pins are routed again
 eco: extract
 	@$(STAGE) $(STAMPS)/eco.stamp $(FLOW_BUILD)/5_3_eco.odb \
-	  $(STAMPS)/extract.stamp $(SDC_FUNC) $(ROUTED_COMMON) $(FLOW_DIR)/eco.tcl -- $(SUB) do-eco
+	  $(STAMPS)/extract.stamp $(SDC_FUNC) $(ROUTED_COMMON) $(FLOW_DIR)/corner_slack.tcl $(FLOW_DIR)/eco.tcl -- $(SUB) do-eco
 
 finish: eco
 	@$(STAGE) $(STAMPS)/finish.stamp $(FLOW_BUILD)/6_final.odb \
