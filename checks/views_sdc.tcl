@@ -29,6 +29,12 @@ foreach line [split $text \n] {
   }
 }
 
+if {$misses} {
+  puts "the SDC is not read"
+  puts FAIL
+  exit 1
+}
+
 # sign-off's figures of the mode and corner
 set file [open $::env(REPORT)]
 set report [json::json2dict [read $file]]
@@ -50,13 +56,12 @@ foreach kind {setup hold} {
 
 # a bare session: the kit's Liberty of the corner, as the views' timing models read it
 source [file dirname [info script]]/../flow/kit_liberty.tcl
+suppress_msg 1212
 read_kit_corner $platform_dir $corner
 read_verilog $views/renfrew_eq.v
 link_design renfrew_eq
 read_spef $views/renfrew_eq.spef
-if {$misses == 0} {
-  read_sdc $sdc
-}
+read_sdc $sdc
 
 foreach {kind delay} {setup max hold min} {
   set slack [expr {[sta::time_sta_ui [sta::worst_slack_cmd $delay]]}]
