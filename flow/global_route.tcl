@@ -34,9 +34,14 @@ repair_timing -setup -repair_tns 10 -max_passes $max_passes
 # repair over every failing endpoint, as at placement, takes the rest.
 repair_timing -setup -repair_tns 100 -max_passes 100
 # Run 11 lost 12.6 ps of hold from here to the extracted route at a histogram RAM's read enable (10 ps of
-# margin, -2.6 ps at FF), so the margin here is 15 ps
+# margin, -2.6 ps at FF), so the margin here is 15 ps.
+# The repair keeps setup: allowed to break it, it put a 121 ps hold buffer (at SS) on the driver of
+# u_timing_loop.position_q[3], shared by the worst setup path to the interpolator, for 15 ps of hold margin at
+# a scan input (u_detector_hist.eval_total[18]/SI) behind the same buffer, and the stage ended at -119.0 ps
+# where the setup repair had left -11.9 ps (run 24's first global route). Hold that it leaves is repaired on the
+# extracted route by the ECO stage.
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 15
 set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 detailed_placement
 check_placement -verbose
