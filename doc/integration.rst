@@ -317,6 +317,16 @@ final database. ``make views-checks-bad`` shows each check failing on a planted 
        input delays do not enter them. Both sides time the reset inputs without their 700 ps bound,
        as inputs at 0 ps against each clock that their synchronizers use, so that the flat figure is
        the recovery check that the model's constraint holds.
+   * - ``check-views-sdc``
+     - ``renfrew_eq_func.sdc`` and ``renfrew_eq_shift.sdc``, each read alone in a bare OpenSTA
+       session (``sta``) with ``renfrew_eq.v``, ``renfrew_eq.spef`` and the kit's Liberty of one
+       corner, against sign-off's worst setup and hold slack of that mode and corner on the same
+       layout (``report.json`` of the whole run): within 1 ps, at SS, TT and FF. An SDC that sources
+       a file or names a path fails before it is timed.
+   * - ``check-hand-off-paths``
+     - every view file, the GDS and the gzip-free Liberty, SPEF and netlist included, read whole for
+       an absolute path (a ``/`` after no name character, leading a folder name and another ``/``):
+       none may name one.
 
 On run 23's final database and views, with run 23's sign-off parasitics, every check passed. The pin
 table matched the final DEF exactly and the placed database within 24 nm (433 signal pins, 148

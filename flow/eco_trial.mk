@@ -3,7 +3,9 @@
 # in runs/signoff.csv (the record check has no row to compare a trial with)
 ECO_TRIAL_FROM ?= build/flow
 ECO_TRIAL_BUILD = build/eco_trial
-ECO_TRIAL_MARGIN = 12
+# on run 24's extracted route 22 hold endpoints at FF lie under 12 ps, 93 under 14 ps and 1,129 under 16 ps, so
+# 13 ps gives the round a few dozen buffers to insert
+ECO_TRIAL_MARGIN = 13
 ECO_TRIAL_SIGNOFF_OUT = $(SIGNOFF_OUT)/eco_trial
 
 .PHONY: eco-trial eco-trial-layout
