@@ -71,7 +71,8 @@ check-timing-models-bad: $(CHECKS_WORK)/timing_models/flat_FF.tsv
 # worst setup and hold slack of that mode and corner (report of the whole run)
 CHECK_REPORT ?= $(SIGNOFF_OUT)/renfrew_eq/report.json
 SDC_MODES = func shift
-VIEWS_SDC = MODE=$(1) CORNER=$(2) VIEWS=$(CHECK_VIEWS) REPORT=$(CHECK_REPORT) SDC=$(3) sta -no_init -exit -threads 3 checks/views_sdc.tcl
+VIEWS_SDC = MODE=$(1) CORNER=$(2) VIEWS=$(CHECK_VIEWS) REPORT=$(CHECK_REPORT) SDC=$(3) WORK=$(CHECKS_WORK)/views_sdc/$(2) \
+  sta -no_init -exit -threads 3 checks/views_sdc.tcl
 
 .PHONY: check-views-sdc check-views-sdc-bad
 check-views-sdc: $(foreach mode,$(SDC_MODES),$(MODEL_CORNERS:%=check-views-sdc-$(mode)-%))

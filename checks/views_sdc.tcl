@@ -1,7 +1,7 @@
 # The hand-off SDC of a mode, read alone in a bare timer with the hand-off netlist and parasitics and the kit's
 # Liberty of one corner, against sign-off's worst setup and hold slack of that mode and corner on the same
 # layout. The SDC may source no file and name no path. Run by sta: MODE, CORNER, VIEWS (the views' folder),
-# REPORT (sign-off's report.json), SDC (default: the views' SDC of the mode).
+# REPORT (sign-off's report.json), WORK (a folder for copies), SDC (default: the views' SDC of the mode).
 package require json
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -54,10 +54,11 @@ foreach kind {setup hold} {
   dict set expected $kind [expr {$value * 1000.0}]
 }
 
-# a bare session: the kit's Liberty of the corner, as the views' timing models read it
+# a bare session: the kit's Liberty of the corner, the clock gates without their condition in shift, as sign-off
+# reads them (flow/kit_liberty.tcl); WORK holds the copies
 source [file dirname [info script]]/../flow/kit_liberty.tcl
 suppress_msg 1212
-read_kit_corner $platform_dir $corner
+read_kit_corner $platform_dir $corner "" $::env(WORK)/liberty
 read_verilog $views/renfrew_eq.v
 link_design renfrew_eq
 read_spef $views/renfrew_eq.spef

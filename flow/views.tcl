@@ -17,11 +17,12 @@ if {$view eq "timing"} {
   read_kit_corner $platform_dir $corner
 }
 
-# liberty of the three corners, each its own, for the constraints' reference registers
+# liberty of the three corners, each its own, for the constraints' reference registers, read as sign-off reads
+# it, so that shift times the registers behind the clock gates too
 if {$view eq "constraints"} {
   define_corners SS TT FF
   foreach corner {SS TT FF} {
-    read_kit_corner $platform_dir $corner $corner
+    read_kit_corner $platform_dir $corner $corner $work_dir/liberty
   }
 }
 
