@@ -3,9 +3,10 @@ Renfrew-EQ integration notes
 
 Renfrew-EQ is delivered as one flat hard block, ``renfrew_eq``, with an L-shaped outline that leaves
 the southwest corner to the SerDes PHY. ``make views`` builds the hand-off views from the final
-database into ``build/flow/views/``. The figures below are those of run 23 (``make signoff`` from an
-empty build folder at commit cd1a649, release 1.0) unless another run is named. They equal those of
-runs 18 and 20, whose builds came from earlier commits with the same RTL.
+database into ``build/flow/views/``. The figures below are those of run 24 (``make signoff`` from an
+empty build folder, release 1.0.1 at commit 2b98c5d) unless another run is named. Release 1.0.1
+changes no function, outline or pin of release 1.0 (run 23); it was placed and routed again, so its
+layout figures differ (record 24 sets them side by side).
 
 Outline
 -------
@@ -67,7 +68,7 @@ Pins and supplies
 -----------------
 
 ``doc/pins.rst`` lists every pin with its edge, layer, position and order along its edge, generated
-from run 23's final DEF. Every input is driven at the boundary by the equivalent of
+from run 23's final DEF (release 1.0), which run 24's final DEF matches. Every input is driven at the boundary by the equivalent of
 ``BUFx2_ASAP7_75t_R`` and every output sees 10 fF, as the constraints state.
 
 .. list-table:: Pins by edge
@@ -99,9 +100,11 @@ from run 23's final DEF. Every input is driven at the boundary by the equivalent
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um, and the macro grids' M9
 straps, 0.4 um wide at a pitch of 2 um over each macro, 148 straps in all. The top's grid joins them
 from above. With every one of these pins an ideal source, sign-off read a static drop at SS of
-14.5 mV (2.31%) on VDD and 13.1 mV (2.08%) on VSS in run 23, so the top's grid and bumps may take
-1.2 mV on VDD and 2.6 mV on VSS at the block's pins before the block's 2.5% of 0.63 V is spent. The
-power with the bench's workload is 131.1 mW at TT, 90.8 mW of it in the macros.
+12.1 mV (1.93%) on VDD and 13.2 mV (2.10%) on VSS in run 24, so the top's grid and bumps may take
+3.6 mV on VDD and 2.5 mV on VSS at the block's pins before the block's 2.5% of 0.63 V is spent.
+Release 1.0 (run 23: 14.5 mV and 13.1 mV) left 1.2 mV and 2.6 mV; the share on VSS is 0.1 mV
+smaller in this release. The M8 straps under the pins lie 8.64 um from release 1.0's, which the top
+does not see. The power with the bench's workload is 131.3 mW at SS, 90.8 mW of it in the macros.
 
 Clocks and crossings
 --------------------
@@ -113,22 +116,22 @@ Clocks and crossings
    * - clock
      - period
      - registers
-     - insertion, SS (run 23)
+     - insertion, SS (run 24)
      - relation
    * - ``clk_core``
      - 0.888889 ns
      - DSP, read sides, AHB links' core ends
-     - 292.0 ps, 51.0 ps skew
+     - 293.9 ps, 53.1 ps skew
      - asynchronous to all others
    * - ``rx_clk0`` to ``rx_clk3``
      - 3.555556 ns
      - one lane's write side each
-     - 142.3, 127.5, 119.7, 150.2 ps
+     - 141.5, 121.1, 122.8, 147.6 ps
      - asynchronous to all others
    * - ``hclk``
      - 2.5 ns
      - AHB slave and register file
-     - 170.3 ps
+     - 174.3 ps
      - asynchronous to all others
    * - ``scan_clk``
      - 10 ns
@@ -242,6 +245,13 @@ The clocks are created on their ports, ``scan_clk`` on all six clock ports in ``
 reference pins are chosen anew with each layout, so the hand-off SDC goes with the netlist and
 parasitics of the same release and no other.
 
+The kit's sequential Liberty gives the clock gates' falling CLK to GCLK arc the condition ``(ENA) +
+(!ENA * SE)``. With ``scan_en`` held at 1 in ``shift``, OpenSTA then passes no clock through a gate,
+and the registers behind the gates go untimed: on run 24 a bare session so read ``shift`` hold 11.81
+ps (SS) and 4.68 ps (TT) above sign-off. The block's sign-off, its flow and the views' check read the
+library with that condition taken out (``flow/kit_liberty.tcl``), and the top times ``shift`` the same
+way. ``func`` holds ``scan_en`` at 0 and is not affected.
+
 What the timing models leave out
 --------------------------------
 
@@ -321,18 +331,24 @@ final database. ``make views-checks-bad`` shows each check failing on a planted 
      - ``renfrew_eq_func.sdc`` and ``renfrew_eq_shift.sdc``, each read alone in a bare OpenSTA
        session (``sta``) with ``renfrew_eq.v``, ``renfrew_eq.spef`` and the kit's Liberty of one
        corner, against sign-off's worst setup and hold slack of that mode and corner on the same
-       layout (``report.json`` of the whole run): within 1 ps, at SS, TT and FF. An SDC that sources
-       a file or names a path fails before it is timed.
+       layout (``report.json`` of the whole run): within 1 ps, at SS, TT and FF. The clock gates'
+       Liberty is read without its ``SE`` condition, as sign-off reads it. An SDC that sources a file
+       or names a path fails before it is timed.
    * - ``check-hand-off-paths``
      - every view file, the GDS and the gzip-free Liberty, SPEF and netlist included, read whole for
        an absolute path (a ``/`` after no name character, leading a folder name and another ``/``):
        none may name one.
 
-On run 23's final database and views, with run 23's sign-off parasitics, every check passed. The pin
-table matched the final DEF exactly and the placed database within 24 nm (433 signal pins, 148
-straps). The abstract passed with 435 pins and 2,579,426 wire and via shapes on M1 to M7 inside its
-obstructions. Each corner's model and early copy matched flat timing in all 860 figures, 24 of them
-the reset inputs', with a worst difference of 0.00 ps at SS, TT and FF.
+On run 24's final database and views (written at commit f4fa313), with run 24's sign-off parasitics
+and report, every check passed. The pin table matched the final DEF exactly and the placed database
+within 24 nm (433 signal pins, 148 straps). The abstract passed with 435 pins and 2,588,381 wire and
+via shapes on M1 to M7 inside its obstructions. Each corner's model and early copy matched flat timing
+in all 860 figures, 24 of them the reset inputs', with a worst difference of 0.00 ps at SS, TT and FF.
+Each mode's SDC, read alone, gave sign-off's worst setup and hold within 0.01 ps at every corner
+(``func``: +12.85 and +23.24 ps at SS, +221.47 and +16.29 ps at TT, +322.77 and +7.34 ps at FF;
+``shift``: +4,664.50 ps setup at SS, +4,970.37 ps at TT, +5,141.04 ps at FF, hold as in ``func``), and
+no view named a path. Release 1.0's views (run 23) were never held to the last two checks, which
+came with release 1.0.1.
 
 The checks were first run on run 17's final database, its views and its sign-off parasitics. The pin table,
 generated from run 17's final DEF, matched it exactly and the placed database within 24 nm (433 signal
@@ -397,9 +413,9 @@ Gray-bus and deskew figures
 Each elastic buffer's write and read pointers cross as 7-bit Gray counts through two-flop
 synchronizers that sit beside the buffer, so no Gray bus crosses the bend of the L. The specification
 holds each bus to 700 ps of delay and 100 ps of spread across its bits. ``checks/gray_buses.tcl``
-measures them on run 23's final database with sign-off's extracted SS parasitics.
+measures them on run 24's final database with sign-off's extracted SS parasitics.
 
-.. list-table:: Gray buses, run 23, SS (ps)
+.. list-table:: Gray buses, run 24, SS (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -408,55 +424,55 @@ measures them on run 23's final database with sign-off's extracted SS parasitics
      - shortest bit
      - spread
    * - lane 0 write pointer
-     - 86.4
-     - 84.4
-     - 8.2
+     - 85.8
+     - 82.5
+     - 5.7
    * - lane 1 write pointer
-     - 84.7
-     - 81.0
-     - 3.3
+     - 93.0
+     - 82.8
+     - 9.6
    * - lane 2 write pointer
-     - 97.5
-     - 80.9
-     - 33.1
+     - 98.0
+     - 81.9
+     - 15.8
    * - lane 3 write pointer
-     - 83.5
+     - 86.3
      - 81.6
-     - 3.9
+     - 9.8
    * - lane 0 read pointer
-     - 111.2
-     - 88.4
-     - 21.9
+     - 109.2
+     - 88.7
+     - 20.7
    * - lane 1 read pointer
-     - 121.2
-     - 86.8
-     - 36.6
+     - 111.0
+     - 88.0
+     - 23.2
    * - lane 2 read pointer
-     - 107.7
-     - 86.0
-     - 32.8
+     - 106.7
+     - 88.7
+     - 18.0
    * - lane 3 read pointer
-     - 108.2
-     - 86.9
-     - 22.3
+     - 101.6
+     - 86.0
+     - 14.9
 
 Each elastic buffer holds 64 words. The PHY may deliver up to 3 data blocks fewer than 8/9 per lane
 cycle over any interval, and the alignment releases the lanes with a lead of 6 data blocks on the
 latest lane, which covers the 4.5 blocks that it can fall behind. The earliest lane then peaks at 36
 words with 24 blocks of lane-to-lane skew, below the search limit of 48. The bench's
 ``deskew_ahead`` and ``deskew_behind`` runs apply 24 blocks of skew each way (27 lane cycles, 96 ns)
-with idle slots after the markers, and in run 23 the output matched the reference model bit for bit
+with idle slots after the markers, and in run 24 the output matched the reference model bit for bit
 over 9,064 and 3,024 symbols. ``checks/deskew.py`` reads these figures from the bench logs.
 
 Test
 ----
 
 Sixteen scan chains, each within one clock domain, run from ``scan_in[i]`` to ``scan_out[i]``: chains
-0 to 10 on ``clk_core`` (803 or 804 flops each in run 23), 11 to 14 on the lane clocks (311 each)
+0 to 10 on ``clk_core`` (803 or 804 flops each in run 24), 11 to 14 on the lane clocks (311 each)
 and 15 on ``hclk`` (829). In shift mode ``scan_en`` and ``test_mode`` are held high and one clock,
 ``scan_clk``, drives all six clock ports at 100 MHz. Every chain inverts at each stage, since the
 scan flops have only an inverted output. ``checks/scan_shift.py`` shifts a pattern through every
-chain of the database's netlist, and all 16 passed in run 23.
+chain of the database's netlist, and all 16 passed in run 24.
 
 What is open
 ------------
@@ -466,8 +482,9 @@ What is open
 - The macros' Liberty is typical only, so every arc through a macro is an estimate with a 10%
   derate.
 - An ECO round routes only the nets that it changed, and keeps the wires of the others (the default
-  since commit cd1a649). That route has passed one trial through sign-off (run 21, three hold
-  buffers, 5 of 91,885 kept wires changed by the router), and no round with more changes.
-- Sign-off's DRC runs on a draw of 85 of the die's 425 windows. On run 23's GDS the draws of the whole
-  run, of the release run and of seeds 1 to 5 passed, together 249 windows; the other windows
-  are unchecked.
+  since commit cd1a649). That route has gone through fill and sign-off twice: run 21's trial (three
+  hold buffers, 5 of 91,885 kept wires changed by the router) and run 24's own round (one hold
+  buffer, 69 nets routed again, 2 of 92,162 kept wires changed). Release 1.0.1's trial of 23 cells
+  has not yet run through its own sign-off.
+- Sign-off's DRC runs on a draw of 85 of the die's 425 windows. Record 24 lists the draws run on
+  release 1.0.1's GDS, all of which passed, and the windows that none of them held, by position.

@@ -429,7 +429,8 @@ strap's end, they are one opening, so that no M8 column narrower than the layer'
 width stands between them (the macro grids' 2 um straps had left 12 and 36 nm columns beside the
 openings). The grid stage stops on any M8 shape of the grid under 40 nm and on any strap edge that
 meets a landing of its net. The M8 straps carry no current that the static analysis counts, since
-every M9 strap is a supply pin, so the offset leaves the drop unchanged. Each macro has its own grid of M9 straps, 0.4 um wide at a 2 um pitch, on via
+every M9 strap is a supply pin, so the offset does not enter the drop: run 24, placed anew with this
+grid, read 12.1 mV (1.93%) on VDD and 13.2 mV (2.10%) on VSS. Each macro has its own grid of M9 straps, 0.4 um wide at a 2 um pitch, on via
 stacks from its M4 supply pins with at most two cut columns, so that their M7 landings stay within the
 layer's 640 nm width. The block's M9 straps stop short of the macros, so the macro grid's M9 straps are
 supply pins of the block as well, fed from above like the others; joined to the block's grid only

@@ -58,6 +58,12 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 20    1ea858f  global rt   92,017           -22.4     -0.27        met         0         no     30,897     r20_clean_signoff.rst
 20    1ea858f  detail rt   92,017           +8.3      0            +7.4        0         0      30,897     r20_clean_signoff.rst
 20    1ea858f  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r20_clean_signoff.rst
+24    e1404ae  placement   86,887           -7.6      -0.11        not run     not run   no     30,897     r24_release_1_0_1.rst
+24    e1404ae  clock tree  90,772           -16.8     -0.10        met         not run   no     30,897     r24_release_1_0_1.rst
+24    e1404ae  global rt   92,303           -119.0    -1.08        met         0         no     30,897     r24_release_1_0_1.rst
+24    0895cf5  global rt   92,302           -15.2     -0.03        met         0         no     30,897     r24_release_1_0_1.rst
+24    0895cf5  detail rt   92,302           +12.8     0            +4.2        0         0      30,897     r24_release_1_0_1.rst
+24    0895cf5  sign-off    92,303           +12.8     0            +7.3        0         0      30,897     r24_release_1_0_1.rst
 20    cc92d9a  DRC seed 2  92,017           \-        \-           \-          \-        2      30,897     r22_m8_width_patch.rst
 21    977ce5f  ECO trial   92,024           +8.3      0            +8.0        \-        0      30,897     r21_eco_trial_route.rst
 22    c0320a2  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r22_m8_width_patch.rst
@@ -114,3 +120,10 @@ passed.
 Run 23 is ``make signoff`` from an empty build folder at commit cd1a649, on a machine set up anew,
 and is the build of release 1.0. Every stage reported run 20's figures, the whole sign-off run passed
 and recorded run 20's figures, and the release run on its build passed (record 23).
+
+Run 24 is ``make signoff`` from an empty build folder for release 1.0.1 (record 24): synthesis that
+names no path and a grid stage that draws the M8 straps clear of the macro stacks, so every stage was
+built again. Its first global route (commit e1404ae) ended at -119.0 ps, a hold buffer on the worst
+setup path, and was stopped; the second, with the hold repair keeping setup (commit 0895cf5), ended at
+-15.2 ps, and the run went on from there. Its sign-off row is the whole sign-off run; the release
+commit is 2b98c5d, at which every stage of the build is up to date.

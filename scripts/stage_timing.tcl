@@ -13,11 +13,19 @@ source flow/corner_slack.tcl
 set corners $::env(STAGE_CORNERS)
 read_corner_libraries $corners
 read_db $flow_build/$::env(STAGE_ODB)
+set ::clock_tree_built 1
+# STAGE_ORDER=constraints_first reads the constraints before the parasitics, as the extraction and ECO stages
+# did up to release 1.0
+set order [expr {[info exists ::env(STAGE_ORDER)] ? $::env(STAGE_ORDER) : "parasitics_first"}]
+if {$order eq "constraints_first"} {
+  read_constraints
+}
 foreach corner $corners {
   read_spef -corner $corner $::env(STAGE_SPEF_$corner)
 }
-set ::clock_tree_built 1
-read_constraints
+if {$order ne "constraints_first"} {
+  read_constraints
+}
 set label $::env(STAGE_LABEL)
 set names {slow SS fast FF}
 foreach corner $corners {
