@@ -482,9 +482,10 @@ What is open
 - The macros' Liberty is typical only, so every arc through a macro is an estimate with a 10%
   derate.
 - An ECO round routes only the nets that it changed, and keeps the wires of the others (the default
-  since commit cd1a649). That route has gone through fill and sign-off twice: run 21's trial (three
+  since commit cd1a649). That route has gone through fill and sign-off three times: run 21's trial (three
   hold buffers, 5 of 91,885 kept wires changed by the router) and run 24's own round (one hold
-  buffer, 69 nets routed again, 2 of 92,162 kept wires changed). Release 1.0.1's trial of 23 cells
-  has not yet run through its own sign-off.
-- Sign-off's DRC runs on a draw of 85 of the die's 425 windows. Record 24 lists the draws run on
-  release 1.0.1's GDS, all of which passed, and the windows that none of them held, by position.
+  buffer, 69 nets routed again, 2 of 92,162 kept wires changed); release 1.0.1's trial of 23 cells
+  (1 of 92,130 kept wires changed) passed its own sign-off with the layout frozen.
+- Sign-off's DRC runs on a draw of 85 of the die's 425 windows. Twelve draws on release 1.0.1's GDS
+  passed and held 281 windows; 88 windows with layout, mostly over the macros and along the die's
+  south and north edges, were held by none (record 24 lists them), and 56 hold nothing.

@@ -217,5 +217,140 @@ constraints chosen on the old ones; the stage now reads both again after a chang
 changed round it agrees with sign-off. The old stage was not run again on a changed round, so that
 cause is inferred, not reproduced.
 
-Still to be recorded here: the release run, the views' checks at the release commit, the DRC draws
-and the ECO trial.
+Release run and checks at the release commit
+--------------------------------------------
+
+At commit 2b98c5d, on run 24's build (every flow stage up to date, views written at f4fa313):
+
+- ``signoff run signoff/renfrew_eq.toml --release -j 8 --out build/signoff/release`` ended in
+  SIGNOFF PASS with nothing open: 29 passed (record 17 of 17 against ``runs/signoff.csv``; frozen,
+  antenna, rebuilt, levels and faults not applicable), in 1,408 s beside two DRC draws. Its figures
+  equal the whole run's.
+- ``make -k views-checks`` passed every check: pin table (433 signal pins, 148 straps; 0 nm against
+  the final DEF, 24 nm against the placed database), abstract (435 pins, 2,588,381 shapes), models
+  (860 figures a corner, 0 misses, worst difference 0.00 ps), the SDC of each mode read alone
+  (within 0.01 ps of sign-off at every corner) and hand-off paths (0).
+- ``make -k views-checks-bad`` saw each check fail on its planted view: pin table 4 misses,
+  abstract 1, FF model 432, the func SDC with sign-off's helper sourced again (``sources a file``,
+  not timed) and the netlist with a path in a net's name (1 path).
+- The own checks had passed inside ``make signoff`` at commit e1404ae on this build; their inputs
+  are unchanged at the release commit.
+
+``make signoff`` was not run again from an empty folder at the release commit: the commits after
+the flow's start change the global-route stage (before it ran again), the extraction and ECO stages'
+reports (before they ran) and the views and their check, and ``make gds`` at the release commit
+finds every stage up to date.
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit 3de2545 with an empty HOME passed in 748 s (12.5 minutes),
+beside the ECO trial's route and two DRC draws, so not on an idle machine.
+
+ECO trial
+---------
+
+``make eco-trial`` at a 13 ps hold margin on a copy of run 24's routed database: the first two
+attempts were killed by the machine's memory limit in the trial's route (about 30 GB), beside the
+whole sign-off and then the release run; the third ran alone beside DRC draws and a CI rehearsal. Its
+sign-off step was started by hand with the command that the target runs (``signoff run
+signoff/renfrew_eq_eco_trial.toml -j 8 --record --out build/signoff/eco_trial``) once the layout
+step had ended.
+
+.. code-block:: text
+
+   eco: 23 cells added, 0 resized or removed, 46 nets to route
+   eco: untouched nets routed again: 36 cut on their own pins, 31 with a non-default rule; 92130 keep their wires
+   eco: 92129 of 92130 kept wires unchanged after the route, 1 changed by the router
+   ECO stage  SS setup +12.85  SS hold +26.67  FF setup +322.80  FF hold +8.71 ps
+   sign-off   SS setup +12.854                                   FF hold +8.71 ps
+   SIGNOFF PASS renfrew_eq_eco_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   frozen     5 of 5 items passed: logic, placement, pins, pin_order, outline, 0 changes each;
+              cells_added 23, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 104
+
+The hold repair found 34 endpoints under the margin and left the worst at +8.71 ps at FF. The
+``[frozen]`` table needed no ``except`` entry: added buffers are allowed under ``logic``, and
+``placement`` counts only moved or removed start cells. The trial's rows of ``runs/signoff.csv`` were
+recorded again with its figures.
+
+DRC draws
+---------
+
+Each draw is ``signoff run signoff/renfrew_eq.toml --only drc --seed N -j 2`` or ``-j 3`` with its own
+``--out`` on run 24's GDS, besides the whole run's and the release run's draw (the default, the same
+windows). Seeds 1 to 4, 6, 7, 15, 18, 22 and 31 ran; every draw passed (drc 3 of 3 items, 991 to
+1,551 s each). Seeds 6, 7, 15, 18, 22 and 31 were chosen by their windows: each candidate seed from 5
+to 39 was started, stopped once it had cut its 85 window files (about 20 s), and its windows were read;
+a stopped draw counts for nothing here. The windows that a seed cuts do not change between runs (seed
+3's preview and its whole draw cut the same 85).
+
+``scripts/drc_windows.py`` on the twelve output folders, with the final GDS (``--gds``), 11 minutes:
+
+.. code-block:: text
+
+   windows of 9.640 x 9.450 um, 25 x 17 = 425
+   held by at least one of 12 draws: 281 of 425
+   FIGURE drc_windows_held 281
+   FIGURE drc_windows_not_drawn 144
+   FIGURE drc_windows_ambiguous 18
+   PASS
+
+Eighteen window files hold too few shapes to settle their window (a lone tap or stack beside the
+notch or a macro) and are counted in none. The draws favour windows with standard cells: in the
+candidates' windows those over the macros and along the die's south and north edges came up seldom
+or never. No draw held the following windows, given as column,row; window c,r spans
+(9.640 c, 9.450 r) to (9.640 (c + 1), 9.450 (r + 1)) um. 88 of them hold layout:
+
+.. code-block:: text
+
+   8,0 10,0 11,0 19,0 21,0 22,0 23,0 24,0 8,1 9,1 10,1 19,1 21,1 22,1 23,1 24,1 8,2 9,2 19,2 24,2
+   8,3 19,3 22,3 23,3 24,3 8,4 19,4 21,4 22,4 23,4 24,4 8,5 10,5 12,5 19,5 23,5 24,5 8,6 10,6 12,6
+   18,6 19,6 20,6 23,6 24,6 0,7 1,7 2,7 3,7 4,7 5,7 6,7 7,7 8,7 10,7 12,7 19,7 23,7 5,8 7,8 19,8
+   23,8 5,9 6,9 7,9 5,10 6,10 7,10 0,13 4,13 8,13 0,14 4,14 8,14 0,15 4,15 8,15 1,16 2,16 5,16
+   12,16 15,16 17,16 19,16 20,16 21,16 22,16 24,16
+
+The other 56 hold no shape of the layout (the notch):
+
+.. code-block:: text
+
+   0,0 1,0 2,0 3,0 4,0 5,0 6,0 7,0 0,1 1,1 2,1 3,1 4,1 5,1 6,1 7,1 0,2 1,2 2,2 3,2 4,2 5,2 6,2 7,2
+   0,3 1,3 2,3 3,3 4,3 5,3 6,3 7,3 0,4 1,4 2,4 3,4 4,4 5,4 6,4 7,4 0,5 1,5 2,5 3,5 4,5 5,5 6,5 7,5
+   0,6 1,6 2,6 3,6 4,6 5,6 6,6 7,6
+
+Those 88 windows are unchecked by sign-off's deck. Most lie over the snapshot RAMs (columns 19 and
+21 to 24, rows 0 to 8), the elastic RAMs (columns 5, 7, 10 and 12) and the histogram RAMs (columns 0,
+4 and 8, rows 13 to 15), where the layout is the macro grids' straps and stacks, or along the die's
+south and north edges and the notch's border.
+
+Sums
+----
+
+``make sums`` on run 24's build (views of commit f4fa313), for the next clean run to compare with. No
+file among them names the build's folder, so a build in another checkout folder should give the same
+sums; that was not tried. The LEF equals run 23's byte for byte (same sum), as the pins did not move.
+
+.. code-block:: text
+
+   2fe40e09f23538b2dc4fccdd38b8b9ed  1_synth.v
+   e6bf5033cc645a797b9c5498d8add816  2_2_pdn.odb
+   576269ed0397fe0a485685e1fa37c2b8  3_4_placed.odb
+   759eabd9eebffc89c46f0e3ccafe5b9e  4_1_cts.odb
+   1c986b2306c0e168492c8468550835c0  5_1_global_route.odb
+   a725bf1b2daac2d0a4423d2911eb496c  5_2_route.odb
+   e067c3efc4f8b900b9e3c9632a5f4607  5_2_route.spef
+   40ae2a589b4d8e098c01574e38a0a1e9  6_final.odb
+   2b03e225a061803198a4ac19a0a301d3  6_final.def
+   d3c9867c4439245315c3215552fe1b74  6_final.gds
+   d3c9867c4439245315c3215552fe1b74  views/renfrew_eq.gds
+   13d5a9ed5f4fefdfe905381d573f059e  views/renfrew_eq.lef
+   1c03c591d40e6e216964f4849445d4f3  views/renfrew_eq_pins.csv
+   19d2390cc528d8c353caac5d1c241d8a  views/renfrew_eq.v
+   5a4b764c8e2b1d74035652a42df05029  views/renfrew_eq.spef
+   3c821a6224e9e3197f56cbb98bb2259c  views/renfrew_eq_SS.lib
+   f7fadc1106c0e5b5a3eb8c9eaeee577f  views/renfrew_eq_TT.lib
+   b4d54c426522a9d5b8caac4137234932  views/renfrew_eq_FF.lib
+   885596667efcd2e97ad08bdb3fdb013c  views/renfrew_eq_SS_early.lib
+   17fd47e9c2b38bec37fb7721ec29d5cd  views/renfrew_eq_TT_early.lib
+   782c053317f6b8a81e476e8332663d07  views/renfrew_eq_FF_early.lib
+   ea24456ca584b2575f52024de3faeb9a  views/renfrew_eq_func.sdc
+   2c406b5dba0193db3aa38a11791614fb  views/renfrew_eq_shift.sdc

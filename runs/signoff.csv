@@ -16,16 +16,16 @@ renfrew_eq,timed_endpoints,46063
 renfrew_eq,wire_length_um,428590
 renfrew_eq_eco_trial,bench_cycles,30097
 renfrew_eq_eco_trial,bench_symbol_rate_mbd,1125
-renfrew_eq_eco_trial,cell_area_um2,12973.7
+renfrew_eq_eco_trial,cell_area_um2,13009.1
 renfrew_eq_eco_trial,core_area_um2,37000.5
 renfrew_eq_eco_trial,die_area_um2,38717
 renfrew_eq_eco_trial,excepted_endpoints,2161
 renfrew_eq_eco_trial,exceptions,9
-renfrew_eq_eco_trial,hold_slack_ns,0.007993
+renfrew_eq_eco_trial,hold_slack_ns,0.00871
 renfrew_eq_eco_trial,max_delays_ns,0.7
 renfrew_eq_eco_trial,period_ns,0.888889
-renfrew_eq_eco_trial,power_mw,131.09
-renfrew_eq_eco_trial,setup_slack_ns,0.008258
-renfrew_eq_eco_trial,synth_cells,89280
+renfrew_eq_eco_trial,power_mw,131.253
+renfrew_eq_eco_trial,setup_slack_ns,0.012854
+renfrew_eq_eco_trial,synth_cells,89585
 renfrew_eq_eco_trial,timed_endpoints,46063
-renfrew_eq_eco_trial,wire_length_um,427659
+renfrew_eq_eco_trial,wire_length_um,428605

@@ -8,7 +8,8 @@ odb = "build/eco_trial/6_final.odb"
 gds = "build/eco_trial/6_final.gds"
 
 # a round keeps the logic but for its sizes and buffers, every start cell in its place, and the pins, their
-# order and the outline; the cells that it adds are listed under except, once a trial has named them
+# order and the outline. Run 24's trial (23 cells added, none moved or removed) passed every item with no
+# except entry: added buffers are allowed under logic, and placement counts only moved or removed start cells.
 [frozen]
 start = "build/eco_trial/5_2_route.odb"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
