@@ -16,7 +16,9 @@ five places, each of which rebuilds from synthesis or from the power grid:
   whole rows for which no strap edge crosses or comes within 40 nm of a stack landing of its own
   net, and openings closer than 80 nm are joined. The search stopped at 16 rows (8.64 um). The
   finish stage's patch (``flow/grid_patch.tcl``) is gone. Derived in the specification's power
-  section.
+  section. A grid with no M8 strap over the macros was tried first, on the grid stage alone, and
+  rejected: each supply net fell into pieces joined only outside the block, and the stage's
+  connectivity check failed on both nets.
 - The extraction, ECO and finish stages read the parasitics before the constraints, as sign-off
   does, and the ECO stage reads the constraints and parasitics again after a round that changed the
   netlist (commit e1404ae). Both stages report worst setup and hold per corner (commit d0daafd).
