@@ -247,7 +247,8 @@ CI
 --
 
 ``.ci/run`` from a clean clone of commit 3de2545 with an empty HOME passed in 748 s (12.5 minutes),
-beside the ECO trial's route and two DRC draws, so not on an idle machine.
+beside the ECO trial's route and two DRC draws, so not on an idle machine; from a clean clone of commit
+0eeb860 on the idle machine it passed in 687 s (11.5 minutes).
 
 ECO trial
 ---------
