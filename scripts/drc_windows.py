@@ -26,6 +26,7 @@ Prints each draw's windows, the union, and each window that no draw held, with i
 box in um and the draws that held it.
 """
 import argparse
+import concurrent.futures
 import glob
 import math
 import os
@@ -55,6 +56,28 @@ TAP_UM = 0.5
 # and bottom edges, this many of each, more than a tap holds
 BOUNDING_SHAPES = 300
 TAP_SHAPES = 100
+
+
+def judge(path):
+    """A window file's reading, in a worker process: its die and what its shapes say of its window."""
+    try:
+        die, shapes = read_window(path)
+    except (OSError, RuntimeError, ValueError) as error:
+        return {"error": str(error)}
+    found = {"die": (die.left, die.bottom, die.right, die.top), "shapes": len(shapes)}
+    if not shapes:
+        found["kind"] = "empty"
+    elif only_tap(shapes):
+        found["kind"] = "tap"
+        found["tap"] = (min(box.left for box in shapes), min(box.bottom for box in shapes),
+                        max(box.right for box in shapes), max(box.top for box in shapes))
+    else:
+        grid = Grid(die)
+        found["kind"] = "shapes"
+        found["fit"], found["median"] = grid.fits(shapes), grid.place(shapes)
+        found["reach"] = {place: reach(grid.box(*place), shapes) for place in found["fit"] + found["median"]
+                          if len(found["fit"]) == 1 or len(found["median"]) == 1}
+    return found
 
 
 def read_window(path):
@@ -236,6 +259,7 @@ def main():
     parser.add_argument("outs", nargs="+", metavar="OUT")
     parser.add_argument("--gds", help="the final GDS, to tell whether a window that no draw held has any drawn shape")
     parser.add_argument("--list", help="file for one line per window")
+    parser.add_argument("--jobs", type=int, default=1, help="processes that read the window files")
     args = parser.parse_args()
 
     grid = None
@@ -246,6 +270,9 @@ def main():
     lone_taps = []
     largest_reach = 0.0
     ambiguous = []
+    every = [path for out in args.outs for path in window_files(out)]
+    with concurrent.futures.ProcessPoolExecutor(max(1, args.jobs)) as pool:
+        judged = dict(zip(every, pool.map(judge, every, chunksize=2)))
     for out in args.outs:
         files = window_files(out)
         if not files:
@@ -254,45 +281,43 @@ def main():
             continue
         draw = {}
         for path in files:
-            try:
-                die, shapes = read_window(path)
-            except (OSError, RuntimeError, ValueError) as error:
-                print(f"{path}: {error}")
+            found = judged[path]
+            if "error" in found:
+                print(f"{path}: {found['error']}")
                 faults += 1
                 continue
+            die = db.DBox(*found["die"])
             if grid is None:
                 grid = Grid(die)
-            elif max(abs(a - b) for a, b in zip((die.left, die.bottom, die.right, die.top), grid.die)) > 1e-6:
+            elif max(abs(a - b) for a, b in zip(found["die"], grid.die)) > 1e-6:
                 print(f"{path}: die {die} differs from the first window's")
                 faults += 1
                 continue
-            if not shapes:
+            if found["kind"] == "empty":
                 empties += 1
                 continue
-            if only_tap(shapes):
+            if found["kind"] == "tap":
                 tap_only += 1
-                lone_taps.append((out, path, db.DBox(min(box.left for box in shapes), min(box.bottom for box in shapes),
-                                                     max(box.right for box in shapes), max(box.top for box in shapes))))
+                lone_taps.append((out, path, db.DBox(*found["tap"])))
                 continue
-            fit = grid.fits(shapes)
-            median = grid.place(shapes)
+            fit, median = found["fit"], found["median"]
             if len(median) == 1 and median[0] not in fit:
                 print(f"{path}: its shapes' median lies in window {median[0]}, which its shapes don't fit")
                 faults += 1
                 continue
-            found = fit if len(fit) == 1 or len(median) != 1 else median
-            if len(found) == 1:
-                place = found[0]
+            places = fit if len(fit) == 1 or len(median) != 1 else median
+            if len(places) == 1:
+                place = places[0]
                 if place in draw:
                     print(f"{path}: window {place} already held by {draw[place]}")
                     faults += 1
                 else:
                     draw[place] = os.path.basename(path)
-                    largest_reach = max(largest_reach, reach(grid.box(*place), shapes))
-            elif found:
-                ambiguous.append((out, os.path.basename(path), found))
+                    largest_reach = max(largest_reach, found["reach"][place])
+            elif places:
+                ambiguous.append((out, os.path.basename(path), places))
             else:
-                print(f"{path}: no window fits its {len(shapes)} shapes")
+                print(f"{path}: no window fits its {found['shapes']} shapes")
                 faults += 1
         for place in draw:
             held.setdefault(place, []).append(out)
