@@ -4,7 +4,9 @@ Renfrew-EQ integration notes
 Renfrew-EQ is delivered as one flat hard block, ``renfrew_eq``, with an L-shaped outline that leaves
 the southwest corner to the SerDes PHY. ``make views`` builds the hand-off views from the final
 database into ``build/flow/views/``. The figures below are those of run 24 (``make signoff`` from an
-empty build folder, release 1.0.1 at commit 2b98c5d) unless another run is named. Release 1.0.1
+empty build folder at commit 2b98c5d) unless another run is named; run 25, the same from an empty
+build folder at commit af84979, which is release 1.0.1, gave the same databases and views (record
+25). Release 1.0.1
 changes no function, outline or pin of release 1.0 (run 23); it was placed and routed again, so its
 layout figures differ (record 24 sets them side by side).
 
@@ -486,6 +488,7 @@ What is open
   hold buffers, 5 of 91,885 kept wires changed by the router) and run 24's own round (one hold
   buffer, 69 nets routed again, 2 of 92,162 kept wires changed); release 1.0.1's trial of 23 cells
   (1 of 92,130 kept wires changed) passed its own sign-off with the layout frozen.
-- Sign-off's DRC runs on a draw of 85 of the die's 425 windows. Twelve draws on release 1.0.1's GDS
-  passed and held 281 windows; 88 windows with layout, mostly over the macros and along the die's
-  south and north edges, were held by none (record 24 lists them), and 56 hold nothing.
+- Sign-off's DRC runs on a draw of 85 of the die's 425 windows. 47 draws on release 1.0.1's layout
+  passed and held 374 windows (record 25). Six windows with layout were held by none: two rows of
+  decap cells at the south edge beside the elastic RAMs and four over the snapshot RAMs (the macro
+  grid's straps and stacks), listed by position in record 25; 45 notch windows hold no drawn shape.

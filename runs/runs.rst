@@ -64,6 +64,7 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 24    0895cf5  global rt   92,302           -15.2     -0.03        met         0         no     30,897     r24_release_1_0_1.rst
 24    0895cf5  detail rt   92,302           +12.8     0            +4.2        0         0      30,897     r24_release_1_0_1.rst
 24    0895cf5  sign-off    92,303           +12.8     0            +7.3        0         0      30,897     r24_release_1_0_1.rst
+25    af84979  sign-off    92,303           +12.8     0            +7.3        0         0      30,897     r25_release_1_0_1_from_empty.rst
 20    cc92d9a  DRC seed 2  92,017           \-        \-           \-          \-        2      30,897     r22_m8_width_patch.rst
 21    977ce5f  ECO trial   92,024           +8.3      0            +8.0        \-        0      30,897     r21_eco_trial_route.rst
 22    c0320a2  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r22_m8_width_patch.rst
@@ -127,3 +128,10 @@ built again. Its first global route (commit e1404ae) ended at -119.0 ps, a hold 
 setup path, and was stopped; the second, with the hold repair keeping setup (commit 0895cf5), ended at
 -15.2 ps, and the run went on from there. Its sign-off row is the whole sign-off run; the release
 commit is 2b98c5d, at which every stage of the build is up to date.
+
+Run 25 is ``make signoff`` from an empty build folder at commit af84979, which keeps 2b98c5d's RTL,
+constraints, flow and sign-off configuration (record 25). It gave run 24's databases, DEF and views
+byte for byte, but the global-route database (one internal list one entry shorter, the detailed
+route after it equal) and the write dates in the SPEF and GDS files; its sign-off row is the whole
+sign-off run, and the release run on its build passed. af84979 is release 1.0.1. The DRC draws of
+records 24 and 25 ran on run 24's GDS, whose layout equals run 25's.
