@@ -111,7 +111,8 @@ How the files are placed. ``scripts/drc_windows.py`` (commits 4c7d6bc and bc1040
 window file in the one window that each of its shapes comes within 0.61 um of, the shapes of one tap
 cell aside; the largest gap between a window and a shape of its file is 0.607 um on all 47 draws. A
 file that several windows fit goes by record 24's median rule, and otherwise is listed. On record
-24's twelve draws this holds 292 windows against 281 and leaves no file unplaced, against 18. A file
+24's twelve draws, without ``--gds``, this holds 292 windows against 281 and lists no file as
+ambiguous, against 18 (its four files with a tap alone are counted apart). A file
 that holds a tap cell alone comes from a window with no drawn shape; given the GDS, it holds each such
 window whose centre lies nearest that tap, since their files are the same, and none where a window
 lies as near to two taps. The script failed as it should on a planted folder whose one file joins two
