@@ -104,8 +104,8 @@ once the deck had begun on its first window, when all 85 window files are cut (a
 placed as below by a scratch reading, and the files discarded. A preview counts for nothing here.
 Seeds were then taken one at a time, each the preview that held most of the windows with drawn shapes
 that no draw yet held, until no preview added one. Record 24's previews (seeds 5 to 39) were read with
-the old placement, which could not place the sparse files over the macros: that, and not the draw, is
-why they seemed never to reach those windows.
+the old placement, which could not place the sparse files over the macros; that is the likely reason
+why they seemed never to reach those windows (they were not previewed again).
 
 How the files are placed. ``scripts/drc_windows.py`` (commits 4c7d6bc and bc1040d) now places a
 window file in the one window that each of its shapes comes within 0.61 um of, the shapes of one tap
