@@ -8,6 +8,7 @@ BENCH_LOGS = $(FULL_SIGNOFF_OUT)/bench
 
 include flow/flow.mk
 include flow/eco_trial.mk
+include trials/trials.mk
 include flow/views.mk
 include checks/checks.mk
 include checks/views.mk
@@ -37,12 +38,17 @@ probes-bad:
 sweep:
 	scripts/sweep_offsets.sh -j 8 build/sweep
 
-# the reference model's own checks; the constant-modulus EVM check fails (a listed miss of the specification)
+# the reference model's own checks, most of the time going to the constant-modulus check at all 128 timing
+# offsets of the sweep; the constant-modulus checks fail on release 1.0.1's engine (a listed miss of the
+# specification), and MODEL_PARAMS builds an engine trial, e.g. -GENGINE_SLOT=527 -GREGRESSOR_BITS=1
+SELFTEST_OUT ?= build/selftest
+MODEL_PARAMS ?=
+
 model-selftest:
-	mkdir -p build/selftest
-	verilator --binary -Wno-fatal -Mdir build/selftest --top-module model_selftest_tb \
-	  model/model_selftest_tb.v model/renfrew_eq_model.v > build/selftest/build.log 2>&1 || { tail -20 build/selftest/build.log; exit 1; }
-	build/selftest/Vmodel_selftest_tb | tee build/selftest/selftest.log; grep -q 'SELFTEST PASS' build/selftest/selftest.log
+	mkdir -p $(SELFTEST_OUT)
+	verilator --binary -j 4 -Wno-fatal -Mdir $(SELFTEST_OUT) --top-module model_selftest_tb $(MODEL_PARAMS) \
+	  model/model_selftest_tb.v model/renfrew_eq_model.v > $(SELFTEST_OUT)/build.log 2>&1 || { tail -20 $(SELFTEST_OUT)/build.log; exit 1; }
+	$(SELFTEST_OUT)/Vmodel_selftest_tb | tee $(SELFTEST_OUT)/selftest.log; grep -q 'SELFTEST PASS' $(SELFTEST_OUT)/selftest.log
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out $(SIGNOFF_OUT)/mutants

@@ -283,7 +283,8 @@ missing.
 The model's self-test passes 23 of its 24 checks at commit ebd795f. The check that fails belongs to
 no row above. It asks for a constant-modulus EVM below 15% at the end of a 90,000-cycle run on a
 dispersive channel and reads 15.5%. That run makes 75 tap loads now that the engine takes 1,040
-cycles per set.
+cycles per set. The self-test now has 27 checks, and the two added for row T1 below fail on release
+1.0.1's engine as well.
 
 Mutants
 =======
@@ -548,3 +549,53 @@ reason.
        run 18's placement, and that path ends the worst setup path (+8.3 ps at SS). It is left as it
        is.
      - passed
+
+Release 1.1 plan
+================
+
+The plan for a tap update at twice its rate was reviewed against the requirements and release
+1.0.1 (rows T1 to T5). Its trials stopped at T2, so release 1.0.1 stands and rows T3 to T5 were not
+reached (*Renfrew-EQ specification*, Tap-update convergence).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 27 8
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - T1
+     - The self-test's seeds lock early (3 windows at 0.3 symbol). A lock after 11 windows, which the
+       specification allows for, leaves an engine at twice the rate about 85 loads by 90,000 cycles.
+     - The rate is judged at the latest lock of the 128-position sweep. Seven offsets lock after 11
+       windows, and the self-test runs at 76/128 symbol, the worst of them, and at all 128.
+     - ``make model-selftest``: ``test=cma_slowest`` and ``test=cma_sweep``. On release 1.0.1's
+       engine they fail (17.0% and 106 misses), as ``test=cma`` does. With ``MODEL_PARAMS`` set to
+       a sign engine all 27 checks pass. The trials were also read at the seven offsets with seeds 1
+       to 6.
+     - open
+   * - T2
+     - Twice the multiply-accumulates would leave the band of 53 +- 0.5% on the frozen outline.
+     - Trial synthesis first, each engine with its EVM from the model.
+     - ``make engine-trial``: the sign engine at twice the rate reads 50.62% and the one at four
+       times the rate 52.24%, below the band. The whole sample and its top three bits miss 15% at
+       the latest lock (15.7% and 15.1%). No trial meets both.
+     - open
+   * - T3
+     - The added multiply-accumulates would spill north beside ``output_stage`` and the butterfly.
+     - A placement region for the second filter pair beside snapshot RAM 0.
+     - not reached
+     - open
+   * - T4
+     - The added current switches beside snapshot RAM 0, where the top's IR share is built on
+       release 1.0.1's drop.
+     - Hold the drop to that share and to 2.5%.
+     - not reached
+     - open
+   * - T5
+     - A frozen-layout check against a release database cannot run in a clean build.
+     - Hold pins and die with the pin-order and floorplan checks.
+     - not reached
+     - open

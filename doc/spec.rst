@@ -1157,7 +1157,9 @@ roll-off 0.3, 22 LSB per part, 1 LSB rms of noise per converter) through a chann
 of 0.10 + 0.08j half a symbol early, 0.22 - 0.12j half a symbol late and 0.05 + 0.03j a symbol late,
 a polarization rotation of 0.3 rad and a carrier phase of 0.4 rad. The EVM is taken over the last
 8,192 outputs, after the phase is removed with the fourth power, against the mean magnitude of the
-parts. The model's self-test checks it (``test=cma``).
+parts. The model's self-test checks it at a timing offset of 0.3 symbol (``test=cma``), at the
+offset whose timing locks latest (``test=cma_slowest``) and at each of the 128 offsets k/128 symbol
+of the sweep (``test=cma_sweep``).
 
 *Joint Equalization and Timing Recovery for Coherent Fiber Optic Receivers* (section Joint
 Equalization and Timing Recovery) adapts the taps only after the timing phase and frequency are
@@ -1169,18 +1171,185 @@ Timing Phase Recovery Scheme for Digital Equalization of Chromatic Dispersion an
 Dispersion* shows that each timing phase gives the equalizer a different ISI channel (section
 Timing phase and ISI channel) and that the best phase moves with PMD (section Introduction), so
 the taps must converge again after the loop moves the phase, not only once. Neither document gives
-a figure. The 90,000 cycles leave at least 45,000 cycles (40 us) of tracking after the latest lock
-seen on the model (11 windows), and the model meets 15% at the update rate that the engine had
-before it was serialized by filter.
+a figure. The latest lock seen on the model, after 11 windows in cycle 45,206, leaves about 44,800
+cycles (40 us) of tracking within the 90,000 cycles.
 
-The serialized engine misses the requirement. The self-test of commit ed176d5 (Verilator 5.046,
-seed 1) reads 15.5% at 90,000 cycles, and 14.1% to 15.5% over seeds 1 to 6, two of them above 15%.
-The model with ``ENGINE_SLOT`` = 272, the update rate before the serialization, reads 12.8%, and
-12.1% to 12.8% over the same seeds. The cause is the update rate. A set loads every 1,041 cycles
-instead of about every 273, so the run makes 75 loads instead of 284. The serialized engine
-reaches the 13.3% that the earlier rate gives at 90,000 cycles only after about 150,000 (132
-loads). The table follows the EVM of the last 8,192 outputs in one 250,000-cycle run of each
-setting (seed 1), read every 2,048 outputs, with the last reading at or before each cycle given.
+The engine of release 1.0.1 misses the requirement. It works on one filter per cycle with the full
+product of the weighted output and the input sample, so a set loads every 1,041 cycles. On the model
+it reads 14.1% to 15.5% at 0.3 symbol over seeds 1 to 6 and 16.6% to 17.4% at 76/128 symbol, and 106
+of the 128 offsets miss (seed 1). The self-test fails ``test=cma``, ``test=cma_slowest`` and
+``test=cma_sweep``, and passes its 24 other checks.
+
+The timing offset sets the cycle in which the timing locks, and with it the number of loads before
+cycle 90,000. Over the 128 offsets of the sweep (seed 1) the timing locks after 2 to 11 windows.
+Seven offsets, 71/128 to 77/128 symbol, lock latest, after 11 windows in cycle 45,206, and of these
+76/128 symbol (0.59375) reads the highest EVM with the whole sample at twice the present rate, so
+``test=cma_slowest`` runs there. Seeds 1 to 6 change the data and the noise but not the lock, which
+comes after 3 windows (cycle 12,438) at 0.3 symbol and after 11 windows at 76/128 symbol in every
+one of them. Each of the seven offsets is a case of the latest lock, so the trials below are also
+read at all seven with seeds 1 to 6 (42 runs).
+
+Engine trials
+~~~~~~~~~~~~~
+
+Four engines were tried for a release 1.1. Each was modelled, and two were synthesized on the frozen
+outline, whose starting utilization must stay in the band of 53 +- 0.5% (16,221 to 16,530 um2 of
+synthesized cells and macros over the 30,897.1 um2 of the L-shaped core). The engine at twice the rate works on the two filters that feed one
+output polarization in the same cycle, since they share that polarization's error term and weighted
+output, so a set loads every 528 cycles (slot 527). The engine at four times the rate works on all
+four filters in the same cycle (slot 270). The gradient takes the input sample z whole, its top three
+bits (z floored to a multiple of 16), or its sign alone scaled by 32 (+32 for z >= 0 and -32
+otherwise, per part), with the weighted output g unchanged. With the sign, every term of the gradient
+is one of +-(g\ :sub:`I` + g\ :sub:`Q`) and +-(g\ :sub:`I` - g\ :sub:`Q`) times 32, so the engine
+needs no multiplier for it.
+
+.. list-table:: Engine trials, EVM (%) at 90,000 cycles after ``align_start``
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - case
+     - release 1.0.1 (slot 1,040, whole sample)
+     - slot 527, whole sample
+     - slot 527, top three bits
+     - slot 527, sign
+     - slot 270, sign
+   * - offset 0.3 symbol, seeds 1 to 6
+     - 14.1 to 15.5
+     - 12.9 to 14.0
+     - 11.8 to 13.4
+     - 11.0 to 11.4
+     - 9.8 to 10.8
+   * - offset 76/128 symbol, seeds 1 to 6
+     - 16.6 to 17.4
+     - 14.5 to 15.7
+     - 13.5 to 14.7
+     - 12.0 to 12.4
+     - 10.5 to 11.4
+   * - worst of the 42 runs that lock latest
+     - 17.8
+     - 15.7
+     - 15.1
+     - 12.9
+     - 11.6
+   * - worst of the 128 offsets, seed 1
+     - 17.6
+     - 15.4
+     - 14.6
+     - 12.8
+     - 11.6
+   * - offsets of the 128 that miss, seed 1
+     - 106
+     - 4
+     - 0
+     - 0
+     - 0
+   * - offset 76/128 symbol at 18 LSB, seeds 1 to 6
+     - 20.0 to 21.0
+     - 18.5 to 19.7
+     - 18.4 to 19.1
+     - 12.9 to 13.8
+     - 11.2 to 11.9
+   * - loads by 90,000 cycles, offset 0.3 and 76/128 symbol
+     - 75, 43
+     - 147, 85
+     - 147, 85
+     - 147, 85
+     - 286, 165
+   * - synthesized cells and macros (um2)
+     - 16,324.6
+     - not synthesized
+     - not synthesized
+     - 15,640.5
+     - 16,139.3
+   * - starting utilization on the frozen outline
+     - 52.84%
+     - 
+     - 
+     - 50.62%
+     - 52.24%
+
+The rate alone does not meet the requirement. The whole sample at twice the rate reads up to 15.7%
+at the latest lock, and the top three bits up to 15.1% (76/128 symbol is below 15% with them, but
+75/128 symbol with seed 5 is not). The sign of the sample meets it at both rates with 2.1 and 3.4
+points to spare in every case, and keeps below 15% at 18 LSB, where every other gradient reads
+above 18%. The sign gives the larger step per load because it does not scale the weighted output
+down by the magnitude of the sample, and its update, bounded by g alone, stays stable. On the model
+its EVM does not drift up once the taps have settled (250,000-cycle runs below).
+
+Neither sign engine fits the band. Without its multipliers the design with the engine at twice the
+rate is 684 um2 smaller than release 1.0.1 and reads 50.62%. The engine at four times the rate takes
+its error path, its weighted outputs and its accumulate for all four filters in every cycle and still
+reads 52.24%, 82 um2 below the band. Its RTL was written to measure the area (``trials/``) and has not been
+simulated. The band and the outline stay as they are, and the whole sample and its top three bits,
+which would add the multipliers back, miss 15% at the latest lock. No trial meets both, so release
+1.0.1 stands with the convergence requirement missed. The twice-the-rate sign engine is kept as a
+patch with its RTL, model setting and bench (``make engine-trial`` synthesizes it and reads its
+starting utilization, ``make engine-trial-bench`` runs its bench against the model).
+
+The tap-centroid correction reads the sign engine's taps differently. In the model's open-loop test
+of tap energy against a fixed timing offset, the sign gradient leaves no early or late lean at
++-16/64 symbol (0.108 with the whole sample), and 0.034 at +-8/64 symbol against 0.048. The
+correction's checks pass, but beyond about 8/64 symbol the taps carry much less timing signal.
+
+.. list-table:: EVM (%) against cycles after ``align_start``, slot 527
+   :header-rows: 1
+   :widths: 22 10 10 10 10 10 10 10 12
+
+   * - gradient, offset
+     - 30,000
+     - 45,000
+     - 60,000
+     - 90,000
+     - 120,000
+     - 180,000
+     - 240,000
+     - loads by 90,000
+   * - sign of the sample, 0.3
+     - 16.0
+     - 12.5
+     - 11.5
+     - 10.9
+     - 10.0
+     - 10.1
+     - 9.7
+     - 144
+   * - sign of the sample, 76/128
+     - no reading
+     - no reading
+     - 16.1
+     - 12.2
+     - 10.7
+     - 10.3
+     - 10.1
+     - 81
+   * - whole sample, 0.3
+     - 17.8
+     - 15.2
+     - 14.0
+     - 13.5
+     - 12.4
+     - 12.0
+     - 11.6
+     - 144
+   * - whole sample, 76/128
+     - no reading
+     - no reading
+     - 18.0
+     - 15.0
+     - 13.5
+     - 12.7
+     - 11.8
+     - 81
+
+Release 1.0.1's engine was first measured at 0.3 symbol alone. The self-test of commit ed176d5 (Verilator 5.046, seed 1) read 15.5% at 90,000 cycles,
+and 14.1% to 15.5% over seeds 1 to 6, two of them above 15%. The model with ``ENGINE_SLOT`` = 272,
+the update rate before the serialization, read 12.8%, and 12.1% to 12.8% over the same seeds. The
+cause was the update rate. A set loaded every 1,041 cycles instead of about every 273, so the run
+made 75 loads instead of 284. The serialized engine reaches the 13.3% that the earlier rate gives at
+90,000 cycles only after about 150,000 (132 loads). The two tables below are of the whole sample.
+The first follows the EVM of the last 8,192 outputs in one 250,000-cycle run of each setting
+(seed 1), read every 2,048 outputs, with the last reading at or before each cycle given, and the
+loads made by that reading.
 
 .. list-table:: EVM (%) against cycles after ``align_start``
    :header-rows: 1
@@ -1291,20 +1460,22 @@ below show it.
      - 64.2
 
 No reset value of ``CMA`` therefore restores the requirement without losing the input range that
-the reset values hold, and ``r2`` also sets the output ring. The update rate is set by the engine's
-logic (one filter per cycle over 256-symbol snapshots), so meeting the requirement needs a change
-to the engine's RTL, which has not been made. The model with ``ENGINE_SLOT`` = 528, about half of
-the present slot, reads 13.1% to 13.8% over seeds 1 to 6, and 18.1%, 11.2% and 10.6% at 18, 25 and
-27 LSB (seed 1), so an engine at twice the present rate would meet the requirement at the reset
-values. Until the engine changes, the self-test's check fails with the figure above.
+the reset values hold, and ``r2`` also sets the output ring, so meeting it needs a change of the
+engine.
 
-The figures come from the model built with ``verilator --binary -Wno-fatal -Mdir build/selftest
---top-module model_selftest_tb model/model_selftest_tb.v model/renfrew_eq_model.v`` and run as
-``build/selftest/Vmodel_selftest_tb +test=cma`` (``make model-selftest`` runs every check).
-``-GENGINE_SLOT=272`` gives the earlier update rate, ``-GMAX_CYCLES=250000`` with
-``+cma_cycles=250000`` a longer run, ``+trace`` the EVM against cycles and loads, and ``+cma``,
-``+seed`` and ``+amplitude`` the register word, the seed and the input level. A longer run draws
-other noise than the 90,000-cycle run, so it reads 15.2% where the check reads 15.5%.
+The figures come from the model built with Verilator 5.046 as ``make model-selftest`` builds it,
+``verilator --binary -j 4 -Wno-fatal -Mdir build/selftest --top-module model_selftest_tb
+model/model_selftest_tb.v model/renfrew_eq_model.v``, which gives the engine of release 1.0.1.
+``-GENGINE_SLOT`` sets the slot (527 and 270 for the trials, 272 for the rate before the
+serialization) and ``-GREGRESSOR_BITS`` the gradient's sample (7 whole, 3 the top three bits, 1 the
+sign), and ``make model-selftest MODEL_PARAMS="..."`` passes both. Each figure at 90,000 cycles is
+one run of ``build/selftest/Vmodel_selftest_tb +test=cma`` with ``+seed``, ``+offset`` (0.3 unless
+given) and ``+amplitude`` (22 unless given). ``+test=cma_slowest`` runs at 76/128 symbol, and
+``+test=cma_sweep`` runs the 128 offsets and prints the lock, the loads and the EVM of each. The
+250,000-cycle runs are built with ``-GMAX_CYCLES=250000`` and run with ``+cma_cycles=250000
++trace``, which prints the EVM against cycles and loads, and ``+cma`` sets the register word. A
+longer run draws other noise than the 90,000-cycle run, and its last reading before cycle 90,000
+is in cycle 88,223, so it reads 10.9% where the check reads 11.0% (sign, slot 527, 0.3 symbol).
 
 Modes and mode switches
 =======================

@@ -2,7 +2,8 @@
 module model_selftest_tb #(
   parameter TAPS = 3,
   parameter MAX_CYCLES = 100000,
-  parameter ENGINE_SLOT = 1040
+  parameter ENGINE_SLOT = 1040,
+  parameter REGRESSOR_BITS = 7
 ) ();
 
   localparam PULSE_SPAN = 10;
@@ -11,7 +12,11 @@ module model_selftest_tb #(
   localparam MAX_SYMBOLS = MAX_CYCLES + 100;
   localparam TWO_PI = 6.283185307179586;
 
-  renfrew_eq_model #(.TAPS(TAPS), .MAX_CYCLES(MAX_CYCLES), .ENGINE_SLOT(ENGINE_SLOT)) u_model ();
+  // latest timing lock of the sweep, in 1/128 symbol
+  localparam CMA_SLOWEST_POSITION = 76;
+
+  renfrew_eq_model #(.TAPS(TAPS), .MAX_CYCLES(MAX_CYCLES), .ENGINE_SLOT(ENGINE_SLOT), .REGRESSOR_BITS(REGRESSOR_BITS))
+    u_model ();
 
   // configuration words
   reg [31:0] cfg_ctrl;
@@ -704,22 +709,21 @@ module model_selftest_tb #(
   endtask
 
   // constant-modulus convergence on a mildly dispersive channel
-  task test_cma;
+  integer cma_cycles;
+
+  task cma_run(input real offset);
     integer count;
-    integer cycles;
     begin
-      $display("-- cma on a dispersive channel");
       default_config;
       default_signal;
       set_channel(1);
       if (bad)
         cfg_ctrl = 32'h1;
-      cycles = 90000;
-      if ($value$plusargs("cma_cycles=%d", cycles)) ;
-      closed_loop(2.0, 0.3, cycles);
+      cma_cycles = 90000;
+      if ($value$plusargs("cma_cycles=%d", cma_cycles)) ;
+      closed_loop(2.0, offset, cma_cycles);
       count = u_model.symbol_count();
       if (first_output >= 0 && count > 9000) begin
-        measure_quality(0, 256, cost_start, evm_start);
         measure_quality(count - 8192, 8192, cost_end, evm_end);
         // the same figure as the check's, over the 8,192 outputs up to each cycle
         if ($test$plusargs("trace"))
@@ -732,9 +736,18 @@ module model_selftest_tb #(
       end else begin
         cost_start = 0.0;
         cost_end = 1.0;
+        evm_start = 0.0;
+        evm_end = 1.0;
       end
-      $display("lock after %0d windows, loads %0d, engine runs %0d, snapshot errors %0d", lock_windows, u_model.loads,
-               u_model.engine_jobs, u_model.consistency_errors);
+    end
+  endtask
+
+  task test_cma(input real offset);
+    begin
+      $display("-- cma on a dispersive channel, timing offset %f", offset);
+      cma_run(offset);
+      $display("lock after %0d windows at cycle %0d, loads %0d, engine runs %0d, snapshot errors %0d", lock_windows,
+               u_model.lock_cycle, u_model.loads, u_model.engine_jobs, u_model.consistency_errors);
       for (k = 0; k < 4 * TAPS; k = k + 1)
         $display("tap %0d %0d: %0d %0d", k / TAPS, k % TAPS, u_model.active_re[k], u_model.active_im[k]);
       $display("FIGURE cma_cost_first_256 %f", cost_start);
@@ -744,6 +757,46 @@ module model_selftest_tb #(
       check(cost_end < 0.5 * cost_start, "cma cost halves");
       check(evm_end < 0.5 * evm_start && evm_end < 0.15, "evm halves and falls below 15 percent");
       $display("FIGURE snapshot_overwrites %0d", u_model.consistency_errors);
+    end
+  endtask
+
+  // every timing position of the sweep, k/128 symbol
+  task test_cma_sweep;
+    integer position;
+    integer misses;
+    integer latest_windows;
+    integer latest_cycle;
+    real worst_evm;
+    real worst_ratio;
+    real ratio;
+    begin
+      $display("-- cma on a dispersive channel at 128 timing offsets");
+      misses = 0;
+      latest_windows = 0;
+      latest_cycle = 0;
+      worst_evm = 0.0;
+      worst_ratio = 0.0;
+      for (position = 0; position < 128; position = position + 1) begin
+        cma_run(position / 128.0);
+        $display("position %0d: lock after %0d windows at cycle %0d, loads %0d, evm first 256 %f, last 8192 %f",
+                 position, lock_windows, u_model.lock_cycle, u_model.loads, evm_start, evm_end);
+        if (!(evm_end < 0.5 * evm_start && evm_end < 0.15))
+          misses = misses + 1;
+        if (evm_end > worst_evm)
+          worst_evm = evm_end;
+        ratio = (evm_start > 0.0) ? evm_end / evm_start : 1.0;
+        if (ratio > worst_ratio)
+          worst_ratio = ratio;
+        if (u_model.lock_cycle > latest_cycle) begin
+          latest_cycle = u_model.lock_cycle;
+          latest_windows = lock_windows;
+        end
+      end
+      $display("FIGURE cma_sweep_evm_worst %f", worst_evm);
+      $display("FIGURE cma_sweep_evm_ratio_worst %f", worst_ratio);
+      $display("FIGURE cma_sweep_lock_latest %0d windows at cycle %0d", latest_windows, latest_cycle);
+      $display("FIGURE cma_sweep_misses %0d", misses);
+      check(misses == 0, "evm halves and falls below 15 percent at all 128 offsets");
     end
   endtask
 
@@ -868,6 +921,7 @@ module model_selftest_tb #(
   task run_tests;
     integer step;
     integer steps;
+    real offset;
     begin
       if (test_name == "all" || test_name == "repeat")
         test_repeat;
@@ -887,8 +941,15 @@ module model_selftest_tb #(
           test_rate(-200.0, 0.55 + step * 1.0 / steps);
         end
       end
-      if (test_name == "all" || test_name == "cma")
-        test_cma;
+      if (test_name == "all" || test_name == "cma") begin
+        offset = 0.3;
+        if ($value$plusargs("offset=%f", offset)) ;
+        test_cma(offset);
+      end
+      if (test_name == "all" || test_name == "cma_slowest")
+        test_cma(CMA_SLOWEST_POSITION / 128.0);
+      if (test_name == "all" || test_name == "cma_sweep")
+        test_cma_sweep;
       if (test_name == "all" || test_name == "centroid_sign")
         test_centroid_sign;
       if (test_name == "all" || test_name == "centroid")

@@ -1,8 +1,11 @@
 module renfrew_eq_model #(
   parameter TAPS = 3,
   parameter MAX_CYCLES = 100000,
-  // 272 gives the update rate of the engine before it was serialized by filter
-  parameter ENGINE_SLOT = 1040
+  // 272 gives the update rate of the engine before it was serialized by filter, 527 that of the engine
+  // trials of release 1.1
+  parameter ENGINE_SLOT = 1040,
+  // 7 takes the input sample itself; 3 keeps its top three bits and 1 its sign, scaled by 32
+  parameter REGRESSOR_BITS = 7
 ) ();
 
   localparam MAX_SAMPLES = 2 * MAX_CYCLES + 64;
@@ -628,6 +631,13 @@ module renfrew_eq_model #(
             for (tap = 0; tap < TAPS; tap = tap + 1) begin
               z_i = z[(2 * source) * 6 + a - tap];
               z_q = z[(2 * source + 1) * 6 + a - tap];
+              if (REGRESSOR_BITS == 1) begin
+                z_i = (z_i < 0) ? -32 : 32;
+                z_q = (z_q < 0) ? -32 : 32;
+              end else if (REGRESSOR_BITS < 7) begin
+                z_i = (z_i >>> (7 - REGRESSOR_BITS)) <<< (7 - REGRESSOR_BITS);
+                z_q = (z_q >>> (7 - REGRESSOR_BITS)) <<< (7 - REGRESSOR_BITS);
+              end
               index = f * TAPS + tap;
               gradient_re[index] = sat64(gradient_re[index] + w_i * z_i + w_q * z_q, -64'sd2147483648, 64'sd2147483647);
               gradient_im[index] = sat64(gradient_im[index] + w_q * z_i - w_i * z_q, -64'sd2147483648, 64'sd2147483647);

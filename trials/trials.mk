@@ -1,0 +1,29 @@
+# engine trials of release 1.1, each a patch on this checkout's sources: sign_regressor is the engine at twice
+# the rate with the sign of the sample, with its model setting, bench and convergence check; sign_four_filters
+# is the engine at four times the rate, written to measure its area and not simulated
+ENGINE_TRIAL ?= sign_regressor
+ENGINE_TRIAL_BUILD = build/engine_trial/$(ENGINE_TRIAL)
+ENGINE_TRIAL_SOURCES = Makefile design.json rtl sram sim model tb flow constraints checks scripts signoff doc tests trials
+
+.PHONY: engine-trial engine-trial-sources engine-trial-bench
+engine-trial-sources:
+	rm -rf $(ENGINE_TRIAL_BUILD)/src
+	mkdir -p $(ENGINE_TRIAL_BUILD)/src
+	cp -r $(ENGINE_TRIAL_SOURCES) $(ENGINE_TRIAL_BUILD)/src/
+	patch -s -d $(ENGINE_TRIAL_BUILD)/src -p1 < trials/engine_$(ENGINE_TRIAL).patch
+	chmod +x $(ENGINE_TRIAL_BUILD)/src/checks/*.sh $(ENGINE_TRIAL_BUILD)/src/scripts/*.sh
+
+# synthesis and the frozen outline; the starting utilization must lie in the floorplan check's band of 53 +- 0.5%
+engine-trial: engine-trial-sources
+	$(MAKE) --no-print-directory -C $(ENGINE_TRIAL_BUILD)/src floorplan FLOW_BUILD=$(abspath $(ENGINE_TRIAL_BUILD))/flow
+	@grep -h "Chip area" $(ENGINE_TRIAL_BUILD)/flow/reports/1_synth_stat.txt
+	@line=$$(grep -h "^starting utilization over the L" $(ENGINE_TRIAL_BUILD)/flow/logs/floorplan.log); \
+	  [ -n "$$line" ] || { echo "engine trial $(ENGINE_TRIAL): no starting utilization in the floorplan log"; exit 1; }; \
+	  echo "$$line"; \
+	  echo "$$line" | awk '{ value = $$6 + 0.0; if (value < 52.5 || value > 53.5) { print "engine trial $(ENGINE_TRIAL): outside the band of 53 +- 0.5%"; exit 1 } }'
+
+# the bench against the trial's model, and the convergence of its rtl at the latest timing lock
+engine-trial-bench: engine-trial-sources
+	cd $(ENGINE_TRIAL_BUILD)/src && signoff run signoff/renfrew_eq.toml --only lock,design,bench -j 4 \
+	  --out $(abspath $(ENGINE_TRIAL_BUILD))/signoff
+	$(MAKE) --no-print-directory -C $(ENGINE_TRIAL_BUILD)/src check-convergence check-convergence-bad
