@@ -22,8 +22,9 @@ engine-trial: engine-trial-sources
 	  echo "$$line"; \
 	  echo "$$line" | awk '{ value = $$6 + 0.0; if (value < 52.5 || value > 53.5) { print "engine trial $(ENGINE_TRIAL): outside the band of 53 +- 0.5%"; exit 1 } }'
 
-# the bench against the trial's model, and the convergence of its rtl at the latest timing lock
+# the bench and the probes against the trial's model, and the convergence of its rtl at the latest timing lock
 engine-trial-bench: engine-trial-sources
 	cd $(ENGINE_TRIAL_BUILD)/src && signoff run signoff/renfrew_eq.toml --only lock,design,bench -j 4 \
 	  --out $(abspath $(ENGINE_TRIAL_BUILD))/signoff
+	cd $(ENGINE_TRIAL_BUILD)/src && scripts/probe_bench.sh -j 4 $(abspath $(ENGINE_TRIAL_BUILD))/probes
 	$(MAKE) --no-print-directory -C $(ENGINE_TRIAL_BUILD)/src check-convergence check-convergence-bad
