@@ -509,7 +509,8 @@ Findings after the freeze
 -------------------------
 
 Two faults found in the frozen RTL were fixed there, each with the failing check or report as the
-reason.
+reason (F1 and F2). A third, found by an engine trial of release 1.1, cannot arise in release 1.0.1
+and is fixed in the trials' RTL (F3).
 
 .. list-table::
    :header-rows: 1
@@ -549,6 +550,17 @@ reason.
        run 18's placement, and that path ends the worst setup path (+8.3 ps at SS). It is left as it
        is.
      - passed
+   * - F3
+     - The four-filter engine trial's ``histogram`` run mismatched the model from the fourth load on
+       (2,426 symbols). A snapshot that completed with the engine busy, in the cycle of the load
+       request that it raised while an earlier written set was still unloaded, also survived that
+       load's clear, so the set written two cycles later loaded at once. In release 1.0.1 every
+       snapshot after the entry to tracking completes with the engine busy and each written set is
+       loaded first, so the case cannot arise there.
+     - A completion in the request cycle survives the clear only if it did not raise the request.
+       The fix is in both trials' RTL, and release 1.0.1's RTL keeps its rule.
+     - ``make engine-trial-bench`` for both trials: 20 of 20, with no mismatch in ``histogram``.
+     - passed
 
 Release 1.1 plan
 ================
@@ -579,14 +591,17 @@ reached (*Renfrew-EQ specification*, Tap-update convergence).
    * - T2
      - Twice the multiply-accumulates would leave the band of 53 +- 0.5% on the frozen outline.
      - Trial synthesis first, each engine with its EVM from the model.
-     - ``make engine-trial``: the sign engine at twice the rate reads 50.62% and the one at four
-       times the rate 52.24%, below the band. The whole sample and its top three bits miss 15% at
-       the latest lock (15.7% and 15.1%). No trial meets both.
+     - ``make engine-trial``: the sign engine at twice the rate reads 50.96% and the one at four
+       times the rate 52.30%, below the band (52.50% before the fix of row F3, within the variation
+       of synthesis). The whole sample and its top three bits miss 15% at the latest lock (15.7% and
+       15.1%). No trial meets both.
      - open
    * - T3
      - The added multiply-accumulates would spill north beside ``output_stage`` and the butterfly.
      - A placement region for the second filter pair beside snapshot RAM 0.
-     - not reached
+     - Not reached for a release. ``make engine-trial-placed`` on the four-filter trial gives
+       ``tap_update`` -8.8 ps of placed slack at SS against -44 ps, and the floorplan check reports
+       296 of the region's 396 members outside it, because global placement does not hold the region.
      - open
    * - T4
      - The added current switches beside snapshot RAM 0, where the top's IR share is built on

@@ -1194,7 +1194,8 @@ Engine trials
 
 Four engines were tried for a release 1.1. Each was modelled, and two were synthesized on the frozen
 outline, whose starting utilization must stay in the band of 53 +- 0.5% (16,221 to 16,530 um2 of
-synthesized cells and macros over the 30,897.1 um2 of the L-shaped core). The engine at twice the rate works on the two filters that feed one
+synthesized cells and macros over the 30,897.1 um2 of the L-shaped core). The engine at twice the
+rate works on the two filters that feed one
 output polarization in the same cycle, since they share that polarization's error term and weighted
 output, so a set loads every 528 cycles (slot 527). The engine at four times the rate works on all
 four filters in the same cycle (slot 270). The gradient takes the input sample z whole, its top three
@@ -1259,14 +1260,14 @@ needs no multiplier for it.
      - 16,324.6
      - not synthesized
      - not synthesized
-     - 15,640.5
-     - 16,139.3
+     - 15,744.3
+     - 16,158.0
    * - starting utilization on the frozen outline
      - 52.84%
      - 
      - 
-     - 50.62%
-     - 52.24%
+     - 50.96%
+     - 52.30%
 
 The rate alone does not meet the requirement. The whole sample at twice the rate reads up to 15.7%
 at the latest lock, and the top three bits up to 15.1% (76/128 symbol is below 15% with them, but
@@ -1277,14 +1278,26 @@ down by the magnitude of the sample, and its update, bounded by g alone, stays s
 its EVM does not drift up once the taps have settled (250,000-cycle runs below).
 
 Neither sign engine fits the band. Without its multipliers the design with the engine at twice the
-rate is 684 um2 smaller than release 1.0.1 and reads 50.62%. The engine at four times the rate takes
-its error path, its weighted outputs and its accumulate for all four filters in every cycle and still
-reads 52.24%, 82 um2 below the band. Its RTL was written to measure the area (``trials/``) and has not been
-simulated. The band and the outline stay as they are, and the whole sample and its top three bits,
-which would add the multipliers back, miss 15% at the latest lock. No trial meets both, so release
-1.0.1 stands with the convergence requirement missed. The twice-the-rate sign engine is kept as a
-patch with its RTL, model setting and bench (``make engine-trial`` synthesizes it and reads its
-starting utilization, ``make engine-trial-bench`` runs its bench against the model).
+rate is 580 um2 smaller than release 1.0.1 and reads 50.96%. The engine at four times the rate has an
+error path for each polarization and all four filters at the head in every cycle, and reads 52.30%,
+63 um2 below the band. Its first version read 52.50%, 1.5 um2 inside, until the fix of the load rule
+below, one register, moved its synthesis by 64 um2 the other way and that of the twice-the-rate
+engine by 104 um2 up, so the band's edge lies within the variation of synthesis. Both sign engines
+pass their bench against the model set to them (20 of 20), the probes and the convergence check of
+their RTL at 76/128 symbol, which reads 12.02% (85 loads) and 10.88% (165 loads). The band and the
+outline stay as they are, and the whole sample and its top three bits, which would add the
+multipliers back, miss 15% at the latest lock. No trial meets both, so release 1.0.1 stands with the
+convergence requirement missed. The trials are kept as patches with their RTL, model setting, bench
+and convergence check (``trials/``). ``make engine-trial`` synthesizes a trial and reads its starting
+utilization, ``make engine-trial-bench`` runs its bench, probes and convergence check, and ``make
+engine-trial-placed`` places it.
+
+The four-filter engine's bench found a fault in the load rule of release 1.0.1's RTL. A snapshot that
+completed while the engine was busy, in the cycle of the load request that it raised, counted for
+that load and again for the next, so the set written two cycles later loaded at once. The rule above
+counts it once, and both trials' RTL follow it. In release 1.0.1 the fault cannot occur, since after
+the entry to tracking every snapshot completes with the engine busy and each written set is loaded
+before the next snapshot completes.
 
 The tap-centroid correction reads the sign engine's taps differently. In the model's open-loop test
 of tap energy against a fixed timing offset, the sign gradient leaves no early or late lean at

@@ -5,7 +5,7 @@ ENGINE_TRIAL ?= sign_regressor
 ENGINE_TRIAL_BUILD = build/engine_trial/$(ENGINE_TRIAL)
 ENGINE_TRIAL_SOURCES = Makefile design.json rtl sram sim model tb flow constraints checks scripts signoff doc tests trials
 
-.PHONY: engine-trial engine-trial-sources engine-trial-bench
+.PHONY: engine-trial engine-trial-sources engine-trial-bench engine-trial-placed engine-trial-signoff
 engine-trial-sources:
 	rm -rf $(ENGINE_TRIAL_BUILD)/src
 	mkdir -p $(ENGINE_TRIAL_BUILD)/src
@@ -28,3 +28,16 @@ engine-trial-bench: engine-trial-sources
 	  --out $(abspath $(ENGINE_TRIAL_BUILD))/signoff
 	cd $(ENGINE_TRIAL_BUILD)/src && scripts/probe_bench.sh -j 4 $(abspath $(ENGINE_TRIAL_BUILD))/probes
 	$(MAKE) --no-print-directory -C $(ENGINE_TRIAL_BUILD)/src check-convergence check-convergence-bad
+
+# the trial through placement: the units' placed slack and the floorplan check on the placed database
+engine-trial-placed: engine-trial-sources
+	$(MAKE) --no-print-directory -C $(ENGINE_TRIAL_BUILD)/src placed FLOW_BUILD=$(abspath $(ENGINE_TRIAL_BUILD))/flow
+	cat $(ENGINE_TRIAL_BUILD)/flow/reports/3_4_placed.units.rpt
+	cd $(ENGINE_TRIAL_BUILD)/src && FLOW_BUILD=$(abspath $(ENGINE_TRIAL_BUILD))/flow \
+	  CHECK_ODB=$(abspath $(ENGINE_TRIAL_BUILD))/flow/3_4_placed.odb openroad -no_init -exit flow/check_floorplan.tcl
+
+# the trial through the whole flow to a sign-off run of its own, which reads the trial's flow folder as build/flow
+engine-trial-signoff: engine-trial-sources
+	mkdir -p $(ENGINE_TRIAL_BUILD)/src/build
+	ln -sfn $(abspath $(ENGINE_TRIAL_BUILD))/flow $(ENGINE_TRIAL_BUILD)/src/build/flow
+	$(MAKE) --no-print-directory -C $(ENGINE_TRIAL_BUILD)/src full_signoff FLOW_BUILD=$(abspath $(ENGINE_TRIAL_BUILD))/flow
