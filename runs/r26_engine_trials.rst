@@ -56,38 +56,99 @@ whatever their area.
 .. code-block:: text
 
    sign_regressor
-      Chip area for module '\renfrew_eq': 15541.561100
-   starting utilization over the L 50.62% against 53%
+      Chip area for module '\renfrew_eq': 15645.385280
+   starting utilization over the L 50.96% against 53%
    engine trial sign_regressor: outside the band of 53 +- 0.5%
    sign_four_filters
-      Chip area for module '\renfrew_eq': 16040.342900
-   starting utilization over the L 52.24% against 53%
+      Chip area for module '\renfrew_eq': 16059.078200
+   starting utilization over the L 52.30% against 53%
    engine trial sign_four_filters: outside the band of 53 +- 0.5%
 
 =====================================  ============  ==============  =================
 trial                                  release       sign, 2x rate   sign, 4x rate
 =====================================  ============  ==============  =================
-synthesized cells and macros (um2)     16,324.6      15,640.5        16,139.3
-starting utilization                   52.84%        50.62%          52.24%
-against the band's lower edge (um2)    +103.6        -580.5          -81.7
+synthesized cells and macros (um2)     16,324.6      15,744.3        16,158.0
+starting utilization                   52.84%        50.96%          52.30%
+against the band's lower edge (um2)    +103.6        -476.7          -63.0
+cells after synthesis                  89,595        85,462          88,689
 =====================================  ============  ==============  =================
 
 The sign of the sample removes the engine's multipliers: every term is +-(g_I + g_Q) or +-(g_I - g_Q)
 times 32, selected by the signs of the two parts. The engine at twice the rate keeps one error path
-and one pair of accumulate heads and is 684 um2 smaller than release 1.0.1. The engine at four times
-the rate has an error path for each polarization and all four filters at the head in every cycle,
-and is still 82 um2 short. Its RTL (``trials/engine_sign_four_filters.patch``) was written to
-measure the area and has not been simulated. A complete version would need two more stages of sign
-delay to meet the accumulate, and, as in the twice-the-rate engine, its own weight registers for each
-filter, about 25 to 30 um2 more by estimate, which still leaves it below the band.
+and one pair of accumulate heads and is 580 um2 smaller than release 1.0.1. The engine at four times
+the rate has an error path for each polarization, all four filters at the head in every cycle, and
+its own weight registers for each filter, and is 63 um2 short. Before the fix of the load rule
+(below), one register, the same engines read 50.62% (15,640.5 um2) and 52.50% (16,222.5 um2, 1.5 um2
+inside the band), so the band's edge lies within the variation that a small change gives synthesis.
 
-The twice-the-rate sign engine was taken further, since it is the one whose function is complete
-(``trials/engine_sign_regressor.patch``: RTL, model setting, bench cadence and a convergence check).
-Its bench passes 20 of 20 items against the model set to the same engine, the probes pass, and its
-RTL at 76/128 symbol reads 12.02% at 90,000 cycles, equal to the model over 44,836 symbols.
+Load rule
+---------
+
+The four-filter engine's ``histogram`` run first failed at its fourth load, 2,426 symbols unequal to
+the model. In that run a snapshot can take longer than the engine's 271 cycles, so it completes with
+the engine idle and its set stays unloaded until the next snapshot completes. The next
+completion came in the cycle of the load request that it raised, and the rule kept it for the next
+load as well, so the set written two cycles later loaded at once:
+
+.. code-block:: text
+
+   RTL snapshot complete cycle 6443 busy 1 idle_after 0 waiting 0 count 268
+   RTL write cycle 6444 taps 807f807f1b7f7f7f807f7f7f807f807f807f807f807f807f
+   RTL load cycle 6444
+   RTL engine start cycle 6445 ram 1
+   RTL load cycle 6446
+   BENCH FAIL model mismatch at symbol 1580, cycle 6451: eq_data 06c6681c at stream cycle 5873, model fa3ae822 at stream cycle 5873
+
+A completion in the request cycle now survives the load's clear only if it did not raise the
+request. Both trials carry the fix and pass 20 of 20 bench items, the 12 probe runs and their
+convergence check (``make engine-trial-bench``). The trace lines come from a copy of the RTL with
+displays added, which is not kept. Release 1.0.1's RTL keeps its rule, since there every snapshot
+after the entry to tracking completes with the engine busy.
+
+=====================================  ==============  =================
+``make engine-trial-bench``            sign, 2x rate   sign, 4x rate
+=====================================  ==============  =================
+bench items                            20 of 20        20 of 20
+probe runs                             12 pass         12 pass
+EVM at 76/128 symbol, RTL              12.02%          10.88%
+loads by 90,000 cycles                 85              165
+=====================================  ==============  =================
+
+Mutants and coverage of the four-filter trial
+---------------------------------------------
+
+On the four-filter trial's sources, sign-off's mutation run caught 28 of 30 mutants and 20 of 20 in
+control logic (one more proved equivalent), and its coverage run read 99.6% of lines and 97.0% of
+branches, release 1.0.1's figures. A first mutation run caught 27 of 30. Its survivor 27
+(``shift_select[20]`` stuck at 1 in a tap's window) showed only for steps of -16 to -2 or 16 and above
+that still fit 9 bits, and no run made one, so the trial's ``histogram`` run now holds XI at +2 for
+its first snapshot and -2 for its second, which makes every step of xx and xy exactly +-32 in both
+signs; the mutant then mismatches the model at symbol 531. Two survivors stand:
+
+- Survivor 16 sets bit 28 of the word written to snapshot RAM 1 (the low bit of converter 0's mid
+  sample). The sign engine reads only the samples' sign bits and the output parts, so the bit never
+  reaches a register or a port, and the mutant is equivalent. 48 of the word's 88 bits are written
+  and never read.
+- Survivor 19 drops the shift-0 and shift-1 terms of window bit 0. The bits under them hold the
+  rounding constant of the run's first cycles, which is 0 at a shift of 0 and has bit 1 clear at a
+  shift of 1, so the mutant shows only when ``CMA.mu_shift`` changes during a run. In that case the
+  design rounds with the old shift's constant and shifts by the new one, while the model takes both
+  from the new shift, so a test that caught the mutant would also fail on the design. Release 1.0.1
+  has the same disagreement, and the interface gives no rule for a ``CMA`` write against an engine
+  run.
+
+Placement of the four-filter trial
+----------------------------------
+
+``make engine-trial-placed`` took the four-filter trial through placement, with a placement region
+for its second filters (xy and yy) and their own weight registers beside snapshot RAM 0 (396
+members). ``tap_update``'s worst placed slack at SS is -8.8 ps against the bar of -44 ps. Global
+placement does not hold the region: 296 of its 396 members lie outside it, and the floorplan check
+reports them. With the region made exclusive 297 were outside, and a group in the
+region made global placement diverge (GPL-0305). Both were scratch runs and are not kept.
 
 Not done
 --------
 
-Layout, timing, power and IR drop of an engine trial were not run, since no trial fits the band
-(review rows T3 to T5). The band and the outline are unchanged.
+No trial was routed, and timing after the tree, power and IR drop were not run (review rows T3 to
+T5). The band and the outline are unchanged.

@@ -65,8 +65,9 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 24    0895cf5  detail rt   92,302           +12.8     0            +4.2        0         0      30,897     r24_release_1_0_1.rst
 24    0895cf5  sign-off    92,303           +12.8     0            +7.3        0         0      30,897     r24_release_1_0_1.rst
 25    af84979  sign-off    92,303           +12.8     0            +7.3        0         0      30,897     r25_release_1_0_1_from_empty.rst
-26    0971d00  synthesis   84,545 synth     \-        \-           \-          \-        \-     15,641     r26_engine_trials.rst
-26    0971d00  synthesis   88,607 synth     \-        \-           \-          \-        \-     16,139     r26_engine_trials.rst
+26    84dc7f9  synthesis   85,462 synth     \-        \-           \-          \-        \-     15,744     r26_engine_trials.rst
+26    84dc7f9  synthesis   88,689 synth     \-        \-           \-          \-        \-     16,158     r26_engine_trials.rst
+26    84dc7f9  placement   81,395           -8.8      -0.10        not run     not run   no     30,897     r26_engine_trials.rst
 20    cc92d9a  DRC seed 2  92,017           \-        \-           \-          \-        2      30,897     r22_m8_width_patch.rst
 21    977ce5f  ECO trial   92,024           +8.3      0            +8.0        \-        0      30,897     r21_eco_trial_route.rst
 22    c0320a2  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r22_m8_width_patch.rst
@@ -138,7 +139,8 @@ route after it equal) and the write dates in the SPEF and GDS files; its sign-of
 sign-off run, and the release run on its build passed. af84979 is release 1.0.1. The DRC draws of
 records 24 and 25 ran on run 24's GDS, whose layout equals run 25's.
 
-Run 26 is the engine trials of release 1.1 at commit 0971d00 (record 26), each a patch on the sources
-synthesized on the frozen outline. Its first row is the sign-of-the-sample engine at twice the rate
-(50.62% starting utilization), its second the one at four times the rate (52.24%); both lie below the
-band of 53 +- 0.5%, the area column gives the synthesized cells and macros, and no layout was run.
+Run 26 is the engine trials of release 1.1 at commit 84dc7f9 (record 26), each a patch on the sources.
+Its first row is the sign-of-the-sample engine at twice the rate (50.96% starting utilization) and its
+second the one at four times the rate (52.30%), both below the band of 53 +- 0.5%, with the
+synthesized cells and macros in the area column. Its third row is the four-filter trial's placement,
+whose worst path is in ``tap_update``.
