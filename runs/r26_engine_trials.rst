@@ -144,8 +144,9 @@ Placement of the four-filter trial
 for its second filters (xy and yy) and their own weight registers beside snapshot RAM 0 (396
 members). ``tap_update``'s worst placed slack at SS is -8.8 ps against the bar of -44 ps. Global
 placement does not hold the region: 296 of its 396 members lie outside it, and the floorplan check
-reports them. With the region made exclusive 297 were outside, and a group in the
-region made global placement diverge (GPL-0305). Both were scratch runs and are not kept.
+reports them. With the region made exclusive 297 were outside, and with the members in a group of the
+region global placement diverged (GPL-0305) in three runs: timing-driven on this region and on one of
+30.7 by 40.5 um, and without timing on this region. These were scratch runs and are not kept.
 
 Not done
 --------
