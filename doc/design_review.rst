@@ -607,7 +607,10 @@ reached (*Renfrew-EQ specification*, Tap-update convergence).
      - The added current switches beside snapshot RAM 0, where the top's IR share is built on
        release 1.0.1's drop.
      - Hold the drop to that share and to 2.5%.
-     - not reached
+     - Not reached for a release. The four-filter trial's own sign-off run (``make
+       engine-trial-signoff``) fails the IR drop, 16.5 mV (2.62%) on VDD and 19.8 mV (3.14%) on VSS,
+       at release 1.0.1's own worst point in the west arm, where its clock tree placed leaf buffers.
+       Beside the snapshot RAMs the drop is lower than release 1.0.1's.
      - open
    * - T5
      - A frozen-layout check against a release database cannot run in a clean build.

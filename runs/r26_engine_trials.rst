@@ -148,8 +148,45 @@ reports them. With the region made exclusive 297 were outside, and with the memb
 region global placement diverged (GPL-0305) in three runs: timing-driven on this region and on one of
 30.7 by 40.5 um, and without timing on this region. These were scratch runs and are not kept.
 
+Sign-off of the four-filter trial
+---------------------------------
+
+``make engine-trial-signoff`` took the four-filter trial through the whole flow (the patch before the
+``histogram`` stimulus above) to a sign-off run of its own, 26 checks passed. Timing is met in both
+modes at every corner, and the IR drop fails on both rails. The record check fails only because the
+trial's copy holds no ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1005 s
+           fail drop/VDD: 2.6211 % (at most 2.5), 16.5 mV at clkbuf_leaf_98_clk_core_regs (28.08, 105.03)
+           fail drop/VSS: 3.1371 % (at most 2.5), 19.8 mV at clkbuf_leaf_5_clk_core_regs (31.104, 104.76)
+   SIGNOFF FAIL renfrew_eq (not signed off): 26 passed; failed: ir, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+=====================================  ======================  =====================================
+figure                                 release 1.0.1 (run 24)  four-filter trial
+=====================================  ======================  =====================================
+setup, ``func``, SS                    +12.8 ps                +7.6 ps
+hold, ``func``, FF                     +7.3 ps                 +9.4 ps
+placed cells at sign-off               92,303                  90,640
+power with the workload                131.3 mW                130.6 mW
+IR drop, VDD                           12.1 mV (1.93%)         16.5 mV (2.62%)
+IR drop, VSS                           13.2 mV (2.10%)         19.8 mV (3.14%)
+worst drop south-east of x = 140 um    7.4 mV VDD, 9.0 mV VSS  6.8 mV VDD, 8.8 mV VSS
+DRC, default draw                      passed                  passed
+mutants                                29 of 30, 20 of 20      27 of 30, 20 of 20 (survivor 27 before
+                                                               its test)
+=====================================  ======================  =====================================
+
+The drop beside the snapshot RAMs, where review row T4 expected the engine's added current, is
+lower than release 1.0.1's. Both rails' worst points are release 1.0.1's own, in the west arm at
+about (28 to 31, 105) um, where the trial's clock tree placed leaf buffers: the drop there rests on
+where placement puts the clock's leaves, not on the engine. The power falls by 0.7 mW. The figures
+south-east of x = 140 um come from sign-off's voltage files of both runs (every cell pin at or east
+of x = 140 um and at or below y = 90 um).
+
 Not done
 --------
 
-No trial was routed, and timing after the tree, power and IR drop were not run (review rows T3 to
-T5). The band and the outline are unchanged.
+No trial meets the band, so none was closed: the four-filter trial's IR drop, its placement region
+(review rows T3 and T4) and a build from empty (T5) remain. The band and the outline are unchanged.

@@ -68,6 +68,7 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 26    84dc7f9  synthesis   85,462 synth     \-        \-           \-          \-        \-     15,744     r26_engine_trials.rst
 26    84dc7f9  synthesis   88,689 synth     \-        \-           \-          \-        \-     16,158     r26_engine_trials.rst
 26    84dc7f9  placement   81,395           -8.8      -0.10        not run     not run   no     30,897     r26_engine_trials.rst
+26    84dc7f9  sign-off    90,640           +7.6      0            +9.4        0         0      30,897     r26_engine_trials.rst
 20    cc92d9a  DRC seed 2  92,017           \-        \-           \-          \-        2      30,897     r22_m8_width_patch.rst
 21    977ce5f  ECO trial   92,024           +8.3      0            +8.0        \-        0      30,897     r21_eco_trial_route.rst
 22    c0320a2  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r22_m8_width_patch.rst
@@ -143,4 +144,5 @@ Run 26 is the engine trials of release 1.1 at commit 84dc7f9 (record 26), each a
 Its first row is the sign-of-the-sample engine at twice the rate (50.96% starting utilization) and its
 second the one at four times the rate (52.30%), both below the band of 53 +- 0.5%, with the
 synthesized cells and macros in the area column. Its third row is the four-filter trial's placement,
-whose worst path is in ``tap_update``.
+whose worst path is in ``tap_update``, and its fourth that trial's own sign-off run, which met timing
+and failed the IR drop on both rails.
