@@ -14,7 +14,7 @@ include checks/checks.mk
 include checks/views.mk
 EARLY_ODB = build/flow/3_4_placed.odb
 
-.PHONY: ci bench probes probes-bad sweep mutants overflow-mask overflow-mask-bad coverage model-selftest early check \
+.PHONY: ci bench probes probes-bad cma-change-bad sweep mutants overflow-mask overflow-mask-bad coverage model-selftest early check \
   check-bad exceptions signoff full_signoff clean
 
 # checks on sources
@@ -33,6 +33,16 @@ probes-bad:
 	sed -f tests/cases/detector_hist_double_count.sed rtl/detector_hist.v > build/probes_bad/detector_hist.v
 	@[ "$$(diff rtl/detector_hist.v build/probes_bad/detector_hist.v | grep -c '^> ')" -eq 1 ] || { echo "tests/cases/detector_hist_double_count.sed no longer matches rtl/detector_hist.v"; exit 1; }
 	@$(call check_fails,scripts/probe_bench.sh -j $(PROBE_JOBS) -r build/probes_bad/detector_hist.v -t histogram build/probes_bad/run,build/probes_bad/probes.log,'FAIL BENCH FAIL probe R3: histogram bank [01] is evaluated with')
+
+# the CMA change in tracking on a tap_update whose engine run goes on computing and writes its set when
+# adapt clears
+CMA_CHANGE_BAD_OUT ?= build/cma_change_bad
+
+cma-change-bad:
+	mkdir -p $(CMA_CHANGE_BAD_OUT)
+	sed -f tests/cases/tap_update_adapt_kept.sed rtl/tap_update.v > $(CMA_CHANGE_BAD_OUT)/tap_update.v
+	@[ "$$(diff rtl/tap_update.v $(CMA_CHANGE_BAD_OUT)/tap_update.v | grep -c '^> ')" -eq 2 ] || { echo "tests/cases/tap_update_adapt_kept.sed no longer matches rtl/tap_update.v"; exit 1; }
+	@$(call check_fails,scripts/probe_bench.sh -j $(PROBE_JOBS) -r $(CMA_CHANGE_BAD_OUT)/tap_update.v -t modes $(CMA_CHANGE_BAD_OUT)/run,$(CMA_CHANGE_BAD_OUT)/probes.log,'FAIL BENCH FAIL model mismatch at symbol')
 
 # the workload at every one of the 128 timing positions
 sweep:
@@ -105,7 +115,7 @@ exceptions: placed
 
 # CI in two branches side by side, each in order: the checks on sources, and the flow to placement with the
 # checks on the placed database (the longer branch, about 15 minutes of it synthesis and placement)
-CI_SOURCES = bench probes align-assert align-assert-bad mutants overflow-mask overflow-mask-bad coverage
+CI_SOURCES = bench probes cma-change-bad align-assert align-assert-bad mutants overflow-mask overflow-mask-bad coverage
 CI_PLACED = early check check-bad exceptions pin-order
 
 .PHONY: ci-sources ci-placed

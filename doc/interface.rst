@@ -485,6 +485,16 @@ Where requests meet
        resumes after ``CTRL.force_acq`` before the engine has read its snapshot to the end, the new
        capture can reach the RAM under read. It takes the port, and the gradient of that engine run
        mixes two snapshots. This outcome is not covered by the reference model.
+   * - ``CTRL.adapt`` cleared during an engine run
+     - the run stops computing and writes no set. Its slot passes as with ``adapt`` clear, so loads go
+       on and reload the shadow set as it stands.
+   * - ``CMA`` write during an engine run with ``CTRL.adapt`` set
+     - the run reads ``r2`` and ``mu_shift`` at different points (*Renfrew-EQ specification*, Tap
+       update), so its set can rest on both the old and the new value. This outcome is not covered by
+       the reference model. To change ``CMA`` in tracking, clear ``adapt``, write ``CMA`` and set
+       ``adapt`` again. The run in progress when ``adapt`` clears writes nothing, the taps keep the
+       last set computed with the old values, and the first run that starts with ``adapt`` set uses
+       the new values alone.
    * - histogram bank swap with updates in flight
      - updates issued before the swap finish in the old bank, those after go to the new bank. The
        evaluation of the old bank starts after its last update is written, and it clears each word as

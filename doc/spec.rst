@@ -959,7 +959,14 @@ With ``CTRL.adapt`` clear the engine keeps the same schedule without reading or 
 shadow set keeps what the bus wrote, and cycle w only marks the engine's slot. A run computes only
 if ``adapt`` is set from its first read on, so a run that is in progress when ``adapt`` is set counts
 as one with ``adapt`` clear. The accumulators have no reset and take their start values early in a
-run, so a run joined later would write a tap set that rests on their power-up values.
+run, so a run joined later would write a tap set that rests on their power-up values. A run during
+which ``adapt`` clears stops computing and writes no set, and its slot passes as with ``adapt`` clear.
+
+The engine reads ``CMA.r2`` for each symbol as it computes it, the rounding constant of
+``CMA.mu_shift`` as the accumulators take their start values, and the shift and clamp in the last
+pass. A ``CMA`` write that reaches the core during a run that computes can therefore give that run's
+set from both the old and the new value. *Renfrew-EQ interface*, section Where requests meet, gives
+the order of writes that changes ``CMA`` in tracking without that mix.
 
 The shadow set loads into the active set with the first tracking symbol in the delay-line stage
 (t+4) in a cycle d for which both of these hold since the previous load:

@@ -11,6 +11,8 @@ module renfrew_eq_model #(
   localparam MAX_SAMPLES = 2 * MAX_CYCLES + 64;
   localparam CYCLE_SLOTS = MAX_CYCLES + 64;
   localparam MAX_WINDOWS = 1024;
+  localparam MAX_CONFIG_WRITES = 16;
+  localparam MAX_RUNS = 1024;
   localparam CENTRE = (TAPS - 1) / 2;
   localparam ONE = 65536;
   localparam P_RESET = 3 * ONE;
@@ -45,6 +47,11 @@ module renfrew_eq_model #(
   reg [3:0]  qshift;
   reg [15:0] lock_threshold;
   reg [7:0]  centroid_step;
+
+  // configuration writes within a stream, seven words each in the order of set_config
+  integer    config_write_total;
+  integer    config_write_cycle [0:MAX_CONFIG_WRITES-1];
+  reg [31:0] config_write_word [0:7*MAX_CONFIG_WRITES-1];
 
   // sample stream and coefficient table
   reg signed [7:0] sample_mem [0:4*MAX_SAMPLES-1];
@@ -123,6 +130,9 @@ module renfrew_eq_model #(
   reg signed [63:0] gradient_re [0:4*TAPS-1];
   reg signed [63:0] gradient_im [0:4*TAPS-1];
   integer     engine_jobs;
+  reg         job_adapt;
+  integer     engine_starts;
+  integer     engine_start_trace [0:MAX_RUNS-1];
   integer     consistency_errors;
 
   // self-test hooks
@@ -293,12 +303,47 @@ module renfrew_eq_model #(
     end
   endfunction
 
-  // configuration
+  // configuration at the start of a stream, which also drops the writes scheduled for the last one
   task set_config(input [31:0] ctrl, input [31:0] nco, input [31:0] loop_gain, input [31:0] dm,
                   input [31:0] cma, input [31:0] hist, input [31:0] centroid);
     begin
       ensure_init;
       apply_config(ctrl, nco, loop_gain, dm, cma, hist, centroid);
+      config_write_total = 0;
+    end
+  endtask
+
+  // The whole configuration as one write reaches the core, from cycle when of the stream on. A write
+  // that clears enable or changes the histogram window acts only from the next run, because the model
+  // reads those fields when a run starts.
+  task schedule_config(input integer when, input [31:0] ctrl, input [31:0] nco, input [31:0] loop_gain,
+                       input [31:0] dm, input [31:0] cma, input [31:0] hist, input [31:0] centroid);
+    begin
+      ensure_init;
+      if (config_write_total < MAX_CONFIG_WRITES) begin
+        config_write_cycle[config_write_total] = when;
+        config_write_word[7 * config_write_total] = ctrl;
+        config_write_word[7 * config_write_total + 1] = nco;
+        config_write_word[7 * config_write_total + 2] = loop_gain;
+        config_write_word[7 * config_write_total + 3] = dm;
+        config_write_word[7 * config_write_total + 4] = cma;
+        config_write_word[7 * config_write_total + 5] = hist;
+        config_write_word[7 * config_write_total + 6] = centroid;
+        config_write_total = config_write_total + 1;
+      end else begin
+        $fatal(1, "model: more than %0d configuration writes in one stream", MAX_CONFIG_WRITES);
+      end
+    end
+  endtask
+
+  task apply_config_writes(input integer now);
+    integer item;
+    begin
+      for (item = 0; item < config_write_total; item = item + 1)
+        if (config_write_cycle[item] == now)
+          apply_config(config_write_word[7 * item], config_write_word[7 * item + 1], config_write_word[7 * item + 2],
+                       config_write_word[7 * item + 3], config_write_word[7 * item + 4], config_write_word[7 * item + 5],
+                       config_write_word[7 * item + 6]);
     end
   endtask
 
@@ -412,6 +457,8 @@ module renfrew_eq_model #(
       snapshot_done_cycle = -1;
       job_count = 0;
       engine_jobs = 0;
+      job_adapt = 1'b0;
+      engine_starts = 0;
       consistency_errors = 0;
       dm_error_sum = 0;
       dm_error_power = 0;
@@ -651,7 +698,7 @@ module renfrew_eq_model #(
   task engine_write;
     reg signed [63:0] step;
     begin
-      if (adapt) begin
+      if (job_adapt) begin
         for (i = 0; i < 4 * TAPS; i = i + 1) begin
           if (mu_shift == 0)
             step = gradient_re[i];
@@ -671,8 +718,18 @@ module renfrew_eq_model #(
   // engine events in cycle now: first read, shadow write ENGINE_SLOT cycles later
   task engine_stage(input integer now);
     begin
-      if (job_count > 0 && now == job_start[0])
+      if (job_count > 0 && now == job_start[0]) begin
+        job_adapt = adapt;
+        if (engine_starts < MAX_RUNS)
+          engine_start_trace[engine_starts] = now;
+        engine_starts = engine_starts + 1;
         engine_gradient(job_ram[0]);
+      end
+
+      // a run computes only while adapt stays set from its first read through its slot
+      if (job_count > 0 && now >= job_start[0] && !adapt)
+        job_adapt = 1'b0;
+
       if (job_count > 0 && now == job_start[0] + ENGINE_SLOT) begin
         engine_write;
         shadow_written = 1'b1;
@@ -862,6 +919,7 @@ module renfrew_eq_model #(
         limit = 0;
       // cycle -1 is the align_start cycle, in which PS(0) is decided from the restart state
       for (cycle = -1; cycle < limit; cycle = cycle + 1) begin
+        apply_config_writes(cycle);
         if (bias_pending && bias_cycle == cycle) begin
           bias = bias_next;
           bias_pending = 1'b0;
@@ -967,6 +1025,16 @@ module renfrew_eq_model #(
     end
   endfunction
 
+  // first read of engine run index, counted from the first run of the stream, or -1
+  function integer engine_run_start(input integer index);
+    begin
+      if (index >= 0 && index < engine_starts && index < MAX_RUNS)
+        engine_run_start = engine_start_trace[index];
+      else
+        engine_run_start = -1;
+    end
+  endfunction
+
   function integer drop_count();
     begin
       drop_count = drops;
@@ -1000,6 +1068,7 @@ module renfrew_eq_model #(
         preset_re[3 * TAPS + CENTRE] = 64;
         for (i = 0; i < 4 * MAX_SAMPLES; i = i + 1)
           sample_mem[i] = 0;
+        config_write_total = 0;
         init_key = INIT_KEY;
         core_reset;
         align_restart;

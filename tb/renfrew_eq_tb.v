@@ -577,6 +577,12 @@ module renfrew_eq_tb;
   // reference model, fed from the first data block after the release marker
   integer model_span;
 
+  // configuration writes that the model applies within the stream, at stream cycles
+  integer    config_writes;
+  integer    config_write_cycle [0:2];
+  reg [31:0] config_write_ctrl [0:2];
+  reg [31:0] config_write_cma [0:2];
+
   task run_model;
     integer converter;
     integer sample;
@@ -588,6 +594,9 @@ module renfrew_eq_tb;
         for (item = 0; item < 4 * TAPS; item = item + 1)
           model.set_shadow_tap(item / TAPS, item % TAPS, tap_written[item]);
       model.set_config(cfg_ctrl, cfg_nco_step, cfg_loop_gain, cfg_dm_r, cfg_cma, cfg_hist, cfg_centroid);
+      for (item = 0; item < config_writes; item = item + 1)
+        model.schedule_config(config_write_cycle[item], config_write_ctrl[item], cfg_nco_step, cfg_loop_gain, cfg_dm_r,
+                              config_write_cma[item], cfg_hist, cfg_centroid);
       for (converter = 0; converter < 4; converter = converter + 1)
         for (sample = 0; sample < available; sample = sample + 1)
           model.put_sample(converter, sample, stream_value(converter, stream_start + sample));
@@ -2580,9 +2589,11 @@ module renfrew_eq_tb;
     integer outputs_then;
     begin
       start_run;
+      plan_cma_change;
       start_traffic;
       loss_expected = 0;
       begin_tracking(16000);
+      apply_cma_change;
       poll_until(core_cycle + 5000);
 
       // tracking to acquisition and back
@@ -2762,6 +2773,153 @@ module renfrew_eq_tb;
     end
   endtask
 
+  // CMA is changed in tracking in the order that software must use: CTRL.adapt cleared in the middle of
+  // engine run 1, CMA written in the middle of run 2 and adapt set in the middle of run 3, so run 4 is
+  // the first to compute with the new values. Each write completes about half a run away from every
+  // first read and slot, where its crossing latency cannot change the outcome.
+  localparam integer CLEAR_RUN = 1;
+  localparam integer LOADS_AFTER = 4;
+  localparam integer WRITE_MARGIN = 200;
+  localparam integer WRITE_ADVANCE = 8;
+  localparam integer END_MARGIN = 300;
+  // r2 of 3,072 moves the ring out to about +-39 per part, and mu_shift 17 halves the step. With this
+  // ring a step of 15 or more lets the cross filters grow on the bench's channel until decisions fail.
+  localparam [31:0] CHANGED_CMA = 32'h00110C00;
+
+  reg [31:0] plain_data [0:MAX_OUTPUTS-1];
+  reg [31:0] held_data [0:MAX_OUTPUTS-1];
+  integer    plain_count;
+  integer    held_count;
+  integer    engine_runs;
+
+  // distance from a stream cycle to the nearest first read or slot of the model's engine runs
+  function integer engine_distance;
+    input integer when;
+    integer run;
+    integer start;
+    integer distance;
+    begin
+      engine_distance = 1000000;
+      for (run = 0; run < engine_runs; run = run + 1) begin
+        start = model.engine_run_start(run);
+        distance = (when > start) ? when - start : start - when;
+        if (distance < engine_distance)
+          engine_distance = distance;
+        distance = (when > start + ENGINE_CYCLES) ? when - start - ENGINE_CYCLES : start + ENGINE_CYCLES - when;
+        if (distance < engine_distance)
+          engine_distance = distance;
+      end
+    end
+  endfunction
+
+  integer cma_new_slot;
+  integer cma_end_cycle;
+  integer cma_loads_before;
+  integer cma_loads_after;
+
+  // after start_run, from the model's run without writes
+  task plan_cma_change;
+    integer item;
+    integer counted;
+    integer plain_differ;
+    integer held_differ;
+    begin
+      // the engine keeps its schedule with adapt clear, so the model run without writes places them
+      engine_runs = 0;
+      while (model.engine_run_start(engine_runs) >= 0)
+        engine_runs = engine_runs + 1;
+      if (engine_runs < CLEAR_RUN + 3 + LOADS_AFTER) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the model makes %0d engine runs in the stream, %0d needed", engine_runs, CLEAR_RUN + 3 + LOADS_AFTER);
+      end
+      for (item = 0; item < 3; item = item + 1)
+        config_write_cycle[item] = model.engine_run_start(CLEAR_RUN + item) + ENGINE_CYCLES / 2;
+      cma_new_slot = model.engine_run_start(CLEAR_RUN + 3) + ENGINE_CYCLES;
+      cma_end_cycle = model.engine_run_start(CLEAR_RUN + 2 + LOADS_AFTER) + ENGINE_CYCLES + END_MARGIN;
+      plain_count = model_count;
+      for (item = 0; item < model_count; item = item + 1)
+        plain_data[item] = model_data[item];
+
+      // the same writes with CMA unchanged, then the procedure itself, which the design is compared with
+      config_writes = 3;
+      config_write_ctrl[0] = cfg_ctrl & ~32'd2;
+      config_write_ctrl[1] = cfg_ctrl & ~32'd2;
+      config_write_ctrl[2] = cfg_ctrl;
+      for (item = 0; item < 3; item = item + 1)
+        config_write_cma[item] = cfg_cma;
+      run_model;
+      held_count = model_count;
+      for (item = 0; item < model_count; item = item + 1)
+        held_data[item] = model_data[item];
+      config_write_cma[1] = CHANGED_CMA;
+      config_write_cma[2] = CHANGED_CMA;
+      run_model;
+
+      // the symbols that the new CMA moves
+      counted = 0;
+      plain_differ = 0;
+      held_differ = 0;
+      for (item = 0; item < model_count; item = item + 1) begin
+        if (model_cycle[item] > cma_new_slot && model_cycle[item] < cma_end_cycle) begin
+          counted = counted + 1;
+          if (item >= plain_count || plain_data[item] != model_data[item])
+            plain_differ = plain_differ + 1;
+          if (item >= held_count || held_data[item] != model_data[item])
+            held_differ = held_differ + 1;
+        end
+      end
+      cma_loads_before = model.load_count_at(config_write_cycle[0]);
+      cma_loads_after = model.load_count_at(cma_end_cycle) - model.load_count_at(cma_new_slot);
+      $display("check: %0d of %0d symbols after the first set with the new CMA differ from the model without the writes, %0d from the model with CMA unchanged",
+               plain_differ, counted, held_differ);
+      if (plain_differ == 0 || held_differ == 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the CMA change moves no symbol of the model");
+      end
+    end
+  endtask
+
+  // the three writes on the bus, in tracking, and the stream compared through the loads after them
+  task apply_cma_change;
+    integer item;
+    integer target;
+    integer arrival;
+    integer nearest;
+    begin
+      while (!release_known)
+        @(posedge clk_core);
+
+      for (item = 0; item < 3; item = item + 1) begin
+        target = config_write_cycle[item] + release_offset - WRITE_ADVANCE;
+        poll_until(target - 60);
+        while (core_cycle < target)
+          @(posedge clk_core);
+        if (item == 1)
+          write_register(ADDR_CMA, config_write_cma[item]);
+        else
+          write_register(ADDR_CTRL, config_write_ctrl[item]);
+        arrival = core_cycle - release_offset;
+        nearest = engine_distance(arrival);
+        $display("check: %0s write completed at cycle %0d, stream cycle %0d against %0d in the model, %0d cycles from the nearest first read or slot",
+                 (item == 0) ? "CTRL adapt clear" : (item == 1) ? "CMA" : "CTRL adapt set",
+                 core_cycle, arrival, config_write_cycle[item], nearest);
+        if (nearest < WRITE_MARGIN) begin
+          errors = errors + 1;
+          $display("BENCH FAIL write %0d completed within %0d cycles of an engine first read or slot", item, WRITE_MARGIN);
+        end
+      end
+
+      poll_until(cma_end_cycle + release_offset);
+      expect_register(ADDR_CMA, CHANGED_CMA, MASK_CMA);
+      $display("check: %0d loads before adapt cleared, %0d from the first set with the new CMA to stream cycle %0d",
+               cma_loads_before, cma_loads_after, cma_end_cycle);
+      if (cma_loads_after < LOADS_AFTER) begin
+        errors = errors + 1;
+        $display("BENCH FAIL %0d loads compared after the CMA change, %0d expected", cma_loads_after, LOADS_AFTER);
+      end
+    end
+  endtask
+
   // each run is a process of its own
   integer test_select = 0;
   reg     test_done = 1'b0;
@@ -2861,6 +3019,7 @@ module renfrew_eq_tb;
     preset_taps = 1'b0;
     shape_tracking = 1'b0;
     model_span = 0;
+    config_writes = 0;
     identity_taps;
 
     choose_settings;
@@ -2924,7 +3083,7 @@ module renfrew_eq_tb;
       skew_blocks[2] = 24;
       skew_blocks[3] = 24;
       idle_burst_rate = 0;
-      run_cycles = 24000;
+      run_cycles = 31000;
     end else if (test_name == "phase_step") begin
       // with the taps held the equalizer cannot absorb the step, so the output shows the timing error
       cfg_ctrl = 32'h00000001;
