@@ -510,7 +510,8 @@ Findings after the freeze
 
 Two faults found in the frozen RTL were fixed there, each with the failing check or report as the
 reason (F1 and F2). A third, found by an engine trial of release 1.1, cannot arise in release 1.0.1
-and is fixed in the trials' RTL (F3).
+and is fixed in the trials' RTL (F3). A fourth was a rule missing from the interface, which the
+documents, the model and the bench now give, with the RTL unchanged (F4).
 
 .. list-table::
    :header-rows: 1
@@ -560,6 +561,25 @@ and is fixed in the trials' RTL (F3).
      - A completion in the request cycle survives the clear only if it did not raise the request.
        The fix is in both trials' RTL, and release 1.0.1's RTL keeps its rule.
      - ``make engine-trial-bench`` for both trials: 20 of 20, with no mismatch in ``histogram``.
+     - passed
+   * - F4
+     - A ``CMA`` write that changed ``mu_shift`` during an engine run made the RTL and the model
+       disagree, since the RTL takes the rounding constant early in the run and the shift in its last
+       pass, while the model took both at the slot. It showed as a survivor of the four-filter
+       trial's mutation run. *Renfrew-EQ interface* gave no rule for a ``CMA`` write in tracking, and
+       the bench wrote ``CMA`` once a stream.
+     - The specification says when a run reads ``r2`` and ``mu_shift`` and that a run during which
+       ``adapt`` clears writes no set. The interface gives the order that changes ``CMA`` in tracking
+       (``adapt`` cleared, ``CMA`` written, ``adapt`` set) and states that a write during a run that
+       computes is not covered by the reference model. The model applies configuration writes within
+       a stream and follows the run rule.
+     - ``modes`` clears ``adapt`` in its first tracking episode in engine run 1, writes ``CMA`` =
+       0x00110C00 in run 2 and sets ``adapt`` in run 3, each write about 520 cycles from any first
+       read or slot, and matches the model over 13,911 symbols, four loads after the first set with the
+       new values included. 3,422 of the 3,422 symbols after that set differ from the model without
+       the writes. ``make cma-change-bad`` runs ``modes`` on a ``tap_update`` whose run goes on
+       computing when ``adapt`` clears (``tests/cases/tap_update_adapt_kept.sed``), and it fails at
+       symbol 2,342, just after run 1's slot.
      - passed
 
 Release 1.1 plan

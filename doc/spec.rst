@@ -957,10 +957,11 @@ first read is in r = s + 1. A snapshot that completes in cycle w counts as one t
 idle, so it is read from w + 1 and capture goes on. A snapshot that waits is also read from w + 1.
 With ``CTRL.adapt`` clear the engine keeps the same schedule without reading or computing, the
 shadow set keeps what the bus wrote, and cycle w only marks the engine's slot. A run computes only
-if ``adapt`` is set from its first read on, so a run that is in progress when ``adapt`` is set counts
-as one with ``adapt`` clear. The accumulators have no reset and take their start values early in a
-run, so a run joined later would write a tap set that rests on their power-up values. A run during
-which ``adapt`` clears stops computing and writes no set, and its slot passes as with ``adapt`` clear.
+if ``adapt`` is set in every cycle from r - 1 to w - 2, so a run that is in progress when ``adapt`` is
+set counts as one with ``adapt`` clear. The accumulators have no reset and take their start values
+early in a run, so a run joined later would write a tap set that rests on their power-up values. A
+run during which ``adapt`` clears stops computing and writes no set, and its slot passes as with
+``adapt`` clear.
 
 The engine reads ``CMA.r2`` for each symbol as it computes it, the rounding constant of
 ``CMA.mu_shift`` as the accumulators take their start values, and the shift and clamp in the last

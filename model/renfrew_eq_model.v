@@ -131,6 +131,7 @@ module renfrew_eq_model #(
   reg signed [63:0] gradient_im [0:4*TAPS-1];
   integer     engine_jobs;
   reg         job_adapt;
+  reg         adapt_previous;
   integer     engine_starts;
   integer     engine_start_trace [0:MAX_RUNS-1];
   integer     consistency_errors;
@@ -719,15 +720,15 @@ module renfrew_eq_model #(
   task engine_stage(input integer now);
     begin
       if (job_count > 0 && now == job_start[0]) begin
-        job_adapt = adapt;
+        job_adapt = adapt & adapt_previous;
         if (engine_starts < MAX_RUNS)
           engine_start_trace[engine_starts] = now;
         engine_starts = engine_starts + 1;
         engine_gradient(job_ram[0]);
       end
 
-      // a run computes only while adapt stays set from its first read through its slot
-      if (job_count > 0 && now >= job_start[0] && !adapt)
+      // a run computes only with adapt set from cycle r - 1 to w - 2
+      if (job_count > 0 && now > job_start[0] && now <= job_start[0] + ENGINE_SLOT - 2 && !adapt)
         job_adapt = 1'b0;
 
       if (job_count > 0 && now == job_start[0] + ENGINE_SLOT) begin
@@ -919,6 +920,7 @@ module renfrew_eq_model #(
         limit = 0;
       // cycle -1 is the align_start cycle, in which PS(0) is decided from the restart state
       for (cycle = -1; cycle < limit; cycle = cycle + 1) begin
+        adapt_previous = adapt;
         apply_config_writes(cycle);
         if (bias_pending && bias_cycle == cycle) begin
           bias = bias_next;
