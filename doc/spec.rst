@@ -1837,6 +1837,12 @@ class plus 10 ps, rounded up to 5 ps, which gives 35 ps at the reset synchronize
 scan inputs' first flops. The 10 ps allow for the port and clock wires of another run, which one run
 does not measure.
 
+Run 25's databases (release 1.0.1), timed the same way by ``scripts/shift_hold_margins.tcl``, give
+largest differences of 19.1 ps at the reset synchronizers and 63.0 ps at the first flops (medians
+10.1 and 32.1 ps), within run 16's differences plus the 10 ps (30.2 and 71.4 ps). Their least slack
+with sign-off's parasitics is 27.9 ps at the reset synchronizers, which is sign-off's removal slack
+in ``shift`` at FF, and 42.4 ps at the first flops.
+
 Before the stage read the clock gates' view and M7's wire values, five of the 16 first flops (those
 behind clock gates) went untimed in ``shift``, the reference register was clocked 27.8 ps later than
 sign-off's, and the largest differences were 35.5 ps at the reset synchronizers and 68.2 ps at the

@@ -69,6 +69,7 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 26    84dc7f9  synthesis   88,689 synth     \-        \-           \-          \-        \-     16,158     r26_engine_trials.rst
 26    84dc7f9  placement   81,395           -8.8      -0.10        not run     not run   no     30,897     r26_engine_trials.rst
 26    84dc7f9  sign-off    90,640           +7.6      0            +9.4        0         0      30,897     r26_engine_trials.rst
+27    034fbf2  sign-off    92,303           +12.8     0            +7.3        0         0      30,897     r27_cma_change.rst
 20    cc92d9a  DRC seed 2  92,017           \-        \-           \-          \-        2      30,897     r22_m8_width_patch.rst
 21    977ce5f  ECO trial   92,024           +8.3      0            +8.0        \-        0      30,897     r21_eco_trial_route.rst
 22    c0320a2  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r22_m8_width_patch.rst
@@ -146,3 +147,8 @@ second the one at four times the rate (52.30%), both below the band of 53 +- 0.5
 synthesized cells and macros in the area column. Its third row is the four-filter trial's placement,
 whose worst path is in ``tap_update``, and its fourth that trial's own sign-off run, which met timing
 and failed the IR drop on both rails.
+
+Run 27 is ``make signoff`` at commit 034fbf2 on a copy of run 25's build folder (record 27). The
+bench's ``modes`` run now changes ``CMA`` in tracking in the order that the interface gives, against
+the model, and the RTL, constraints and flow are release 1.0.1's, so every flow stage was up to date.
+The whole sign-off run passed with every recorded figure equal to run 25's.
