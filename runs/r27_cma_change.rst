@@ -121,8 +121,12 @@ A third global route, ``make do-global_route`` on a copy of run 25's shift-hold 
 (15.6 minutes), wrote a third database, 94,841,146 bytes against run 25's 94,841,170. Its log equals
 run 25's line for line, times aside, and its list above holds 2,747 entries with 109 repeats, as run
 25's does. It departs from run 25's earlier, at byte 35,749,073, where one 4-byte value reads 178
-against 104. The stage therefore does not repeat its database byte for byte at 8 threads, while its
-reported figures repeat.
+against 104. The detailed route on it (34 minutes, 29.3 GB, 0 violations, its log equal to run 25's
+line for line) wrote a database of the same size as run 25's, 6 bytes different, values of the same
+kind (104, 145 and 178 exchanged). The DEF written from each of the two is the same byte for byte,
+dates aside, so the routed layout is equal. The global-route stage therefore does not repeat its
+database byte for byte at 8 threads, and the difference reaches internal lists of the routed database
+but no component, net, wire or via.
 
 Shift-hold margins
 ------------------
