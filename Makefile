@@ -8,7 +8,6 @@ BENCH_LOGS = $(FULL_SIGNOFF_OUT)/bench
 
 include flow/flow.mk
 include flow/eco_trial.mk
-include trials/trials.mk
 include flow/views.mk
 include checks/checks.mk
 include checks/views.mk

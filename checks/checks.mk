@@ -24,9 +24,9 @@ check_fails = mkdir -p $(dir $(2)) && { $(1); } > $(2) 2>&1; status=$$?; grep -v
 
 .PHONY: own-checks own-checks-bad
 own-checks: check-scan-shift check-reset-outputs check-gray-buses check-clock-trees check-utilization \
-  check-slvt-share check-deskew check-shift-exceptions
+  check-slvt-share check-deskew check-shift-exceptions check-convergence
 own-checks-bad: check-scan-shift-bad check-reset-outputs-bad check-gray-buses-bad check-clock-trees-bad \
-  check-utilization-bad check-slvt-share-bad check-deskew-bad check-shift-exceptions-bad
+  check-utilization-bad check-slvt-share-bad check-deskew-bad check-shift-exceptions-bad check-convergence-bad
 
 # scan shift through every chain
 .PHONY: check-scan-shift check-scan-shift-bad
@@ -132,3 +132,15 @@ align-assert:
 # lane_align reads a word while the synchronized write pointer still equals the read pointer
 align-assert-bad:
 	@$(call check_fails,checks/align_assert.sh -j $(ALIGN_JOBS) -p tests/cases/lane_align_early_read.sed $(CHECKS_WORK)/bad/align_assert,$(CHECKS_WORK)/bad/align_assert.log,'Assertion failed in .*u_lane_align\.reader')
+
+# tap-update convergence of the rtl, compared with the model throughout, in a bench run of its own because
+# sign-off's bench takes twelve runs at most
+CONVERGENCE_JOBS ?= 4
+
+.PHONY: check-convergence check-convergence-bad
+check-convergence:
+	@$(call check_passes,checks/convergence.sh -j $(CONVERGENCE_JOBS) $(CHECKS_WORK)/convergence,$(CHECKS_WORK)/convergence.log)
+
+# the same run with CTRL.adapt clear, so that the taps stay at their reset values
+check-convergence-bad:
+	@$(call check_fails,checks/convergence.sh -j $(CONVERGENCE_JOBS) -a +ctrl=1 $(CHECKS_WORK)/bad/convergence,$(CHECKS_WORK)/bad/convergence.log,'^BENCH FAIL convergence: EVM')

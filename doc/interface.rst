@@ -465,7 +465,7 @@ Where requests meet
      - the bus value is kept for the tap it names, and the engine's values for all other taps.
    * - bus write to a shadow tap before or after the engine's shadow write
      - the later of the two in core cycles is kept. With ``CTRL.adapt`` set, the engine overwrites
-       every shadow tap every 1,041 cycles in tracking, so taps are set from the bus with ``adapt``
+       every shadow tap every 271 cycles in tracking, so taps are set from the bus with ``adapt``
        clear.
    * - bus writes to several taps against a load
      - the order is free. A load can fall between two ``TAP`` writes, so the active set may hold part

@@ -936,21 +936,26 @@ each polarization P with output parts y\ :sub:`I`, y\ :sub:`Q`:
 
    \varepsilon &= (y_I^2 + y_Q^2 - r_2) \ggg 4 \\
    g &= \bigl((\varepsilon\, y_I) \ggg 6,\ (\varepsilon\, y_Q) \ggg 6\bigr) \\
-   G_{P,Q,k} &\leftarrow G_{P,Q,k} + g \cdot \overline{z_Q[a_n - k]}
+   G_{P,Q,k} &\leftarrow G_{P,Q,k} + 32\, g \cdot \overline{\sigma(z_Q[a_n - k])}
 
 for both filters that feed P (Q = X, Y) and every k, as complex sums. r\ :sub:`2` is ``CMA.r2``.
-Since \|g\| is at most 6,144, \|G\| stays below 2\ :sup:`28` and needs no saturation. Each new tap
-is sat\ :sub:`8`\ (active tap - rnd(G, ``CMA.mu_shift``)) per part, where rnd(G, 0) is G itself.
-The active tap is the one that the active set holds in cycle w - 1, the last cycle before the
-shadow set takes the new set.
+The gradient takes the input sample by its sign alone (a signed-regressor constant-modulus update):
+σ(z) = σ(z\ :sub:`I`) + j σ(z\ :sub:`Q`) with σ(v) = +1 for v >= 0 and -1 for v < 0, and the
+factor 32, the power of two next above the mean magnitude of a part at the nominal input level,
+keeps the step near that of the full product. Each term is then one of +-(g\ :sub:`I` +
+g\ :sub:`Q`) and +-(g\ :sub:`I` - g\ :sub:`Q`) times 32 per part, so the engine needs no
+multiplier for it. Since \|g\| is at most 6,144 per part, a term is below 2\ :sup:`19` per part,
+\|G\| stays below 2\ :sup:`27` and needs no saturation, and the low five bits of G are those of the
+rounding constant. Each new tap is sat\ :sub:`8`\ (active tap - rnd(G, ``CMA.mu_shift``)) per part,
+where rnd(G, 0) is G itself. The active tap is the one that the active set holds in cycle w - 1, the
+last cycle before the shadow set takes the new set.
 
-The engine works on one filter per cycle, xx, xy, yx and yy in turn, with the ``TAPS`` complex
-multiply-accumulates of that filter, so it takes four cycles per symbol. Counted from its first read
-in cycle r, it reads word 0 in cycle r, word 1 in r + 2 and word n in r + 4n - 4, the last in
-r + 1016. After the last symbol one pass over the four filters adds the carries of the split
-accumulators and one more applies the shift and the clamp, and the engine's clock stops in r + 1038.
-The shadow set holds the new set from cycle w = r + 1040, ``ENGINE_CYCLES`` after the first read, and
-the engine is free from w + 1.
+The engine works on all four filters in the same cycle, with an error path for each polarization,
+so it takes one cycle per symbol. Counted from its first read in cycle r, it reads word n in cycle
+r + n, the last in r + 255. After the last symbol one cycle adds the carries of the split
+accumulators, and a pass of four cycles applies the shift and the clamp to one filter per cycle, so
+the engine's clock stops in r + 268. The shadow set holds the new set from cycle w = r + 270,
+``ENGINE_CYCLES`` after the first read, and the engine is free from w + 1.
 
 If a snapshot's last word is in the polarization-sum register in cycle s and the engine is idle, its
 first read is in r = s + 1. A snapshot that completes in cycle w counts as one that finds the engine
@@ -1129,7 +1134,7 @@ Tap-update cadence
 
 At 1.125 GBd, with one output per cycle, the output of the symbol that loads a set in cycle d is in
 the polarization-sum register in cycle d + 4, so the set's snapshot takes cycles d + 4 to d + 259.
-The engine needs 1,041 cycles per snapshot, so in steady state it sets the pace, and each set gives
+The engine needs 271 cycles per snapshot, so in steady state it sets the pace, and each set gives
 one snapshot, which then waits for the engine.
 
 .. list-table:: Steady state
@@ -1143,17 +1148,17 @@ one snapshot, which then waits for the engine.
    * - snapshot of set k in the polarization-sum register
      - d + 4 to d + 259, then it waits
    * - engine reads the snapshot of set k-1
-     - d to d + 1016
+     - d to d + 255
    * - set k+1 in the shadow set
-     - d + 1040
+     - d + 270
    * - load of set k+1, engine starts on the snapshot of set k
-     - d + 1041
+     - d + 271
 
 At the entry to tracking the engine is idle. The first set's first snapshot goes to the engine at
-once, its second snapshot waits, and the first new set loads 1,301 cycles after the entry. From then
-on a new set loads every 1,041 cycles (925 ns), about 1.08 million times a second. Each new set is
+once, its second snapshot waits, and the first new set loads 531 cycles after the entry. From then
+on a new set loads every 271 cycles (241 ns), about 4.15 million times a second. Each new set is
 the active set less a gradient measured on the set before it, so the gradient is one set old. At
-1.10 GBd a snapshot takes about 262 cycles, well within the engine's 1,041.
+1.10 GBd a snapshot takes about 262 cycles, within the engine's 271.
 
 Tap-update convergence
 ----------------------

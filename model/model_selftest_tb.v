@@ -2,8 +2,8 @@
 module model_selftest_tb #(
   parameter TAPS = 3,
   parameter MAX_CYCLES = 100000,
-  parameter ENGINE_SLOT = 1040,
-  parameter REGRESSOR_BITS = 7
+  parameter ENGINE_SLOT = 270,
+  parameter REGRESSOR_BITS = 1
 ) ();
 
   localparam PULSE_SPAN = 10;

@@ -3,9 +3,9 @@ module renfrew_eq_model #(
   parameter MAX_CYCLES = 100000,
   // 272 gives the update rate of the engine before it was serialized by filter, 527 that of the engine
   // trials of release 1.1
-  parameter ENGINE_SLOT = 1040,
+  parameter ENGINE_SLOT = 270,
   // 7 takes the input sample itself; 3 keeps its top three bits and 1 its sign, scaled by 32
-  parameter REGRESSOR_BITS = 7
+  parameter REGRESSOR_BITS = 1
 ) ();
 
   localparam MAX_SAMPLES = 2 * MAX_CYCLES + 64;

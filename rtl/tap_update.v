@@ -24,15 +24,14 @@ module tap_update #(
     localparam CENTRE = (TAPS - 1) / 2;
     localparam OFFSET = (CENTRE % 2 == 1) ? 0 : 1;
     localparam DEPTH = TAPS + OFFSET;
-    localparam SLOT = 33 * VALUES;
 
     // engine schedule, in cycles from the first read request
-    localparam LAST_READ = 1016;
-    localparam FIRST_ACCUMULATE = 14;
-    localparam CARRY_PASS = 1030;
-    localparam CONVERT_PASS = 1034;
-    localparam PARK = 1038;
-    localparam ENGINE_CYCLES = 1040;
+    localparam LAST_READ = 255;
+    localparam FIRST_ACCUMULATE = 9;
+    localparam CARRY_PASS = 263;
+    localparam CONVERT_PASS = 264;
+    localparam PARK = 268;
+    localparam ENGINE_CYCLES = 270;
 
     // radix-4 Booth digits of an 8-bit value, {negative, double, single} per digit
     function [11:0] booth_recode;
@@ -100,7 +99,7 @@ module tap_update #(
     reg waiting;
     reg waiting_ram;
     reg run_ram;
-    reg [10:0] engine_count;
+    reg [9:0] engine_count;
 
     assign capture_write = y_valid & (y_first | capture_on) & ~in_start;
     assign capture_target = y_first ? ~capture_ram : capture_ram;
@@ -128,19 +127,19 @@ module tap_update #(
     always @(posedge clk) begin
         if (!rst_n || in_start) begin
             engine_busy <= 1'b0;
-            engine_count <= 11'd0;
+            engine_count <= 10'd0;
             run_ram <= 1'b0;
         end else if (engine_ending && waiting) begin
-            engine_count <= 11'd0;
+            engine_count <= 10'd0;
             run_ram <= waiting_ram;
         end else if (complete_idle) begin
             engine_busy <= 1'b1;
-            engine_count <= 11'd0;
+            engine_count <= 10'd0;
             run_ram <= capture_target;
         end else if (engine_ending) begin
             engine_busy <= 1'b0;
         end else if (engine_busy) begin
-            engine_count <= engine_count + 11'd1;
+            engine_count <= engine_count + 10'd1;
         end
     end
 
@@ -188,20 +187,23 @@ module tap_update #(
     end
 
     // load request to the butterfly
-    // tap_load comes one cycle after the loading symbol's delay-line cycle, so a slot or completion in that
-    // cycle belongs to the next load and survives the clear
+    // tap_load comes one cycle after the loading symbol's delay-line cycle, so a slot in that cycle belongs to the
+    // next load and survives the clear; a completion there does too, unless it raised the request for this load
     reg written;
     reg snapshot_done;
     reg slot_previous;
     reg complete_previous;
+    reg request_previous;
 
     always @(posedge clk) begin
         if (!rst_n || in_start) begin
             slot_previous <= 1'b0;
             complete_previous <= 1'b0;
+            request_previous <= 1'b0;
         end else begin
             slot_previous <= engine_slot;
             complete_previous <= complete_busy;
+            request_previous <= load_request;
         end
     end
 
@@ -219,7 +221,7 @@ module tap_update #(
             snapshot_done <= 1'b0;
         else if (complete_busy)
             snapshot_done <= 1'b1;
-        else if (tap_load && !complete_previous)
+        else if (tap_load && !(complete_previous && !request_previous))
             snapshot_done <= 1'b0;
     end
 
@@ -237,10 +239,10 @@ module tap_update #(
     wire [255:0] ram_rdata;
     integer ram;
 
-    // word 0 is read at count 0, word 1 at 2 and word n at 4n - 4
-    assign read_due = (engine_count == 11'd2) | ((engine_count[1:0] == 2'd0) & (engine_count <= LAST_READ));
+    // word n is read at count n
+    assign read_due = (engine_count <= LAST_READ);
     assign read_request = engine_busy & computing & read_due;
-    assign read_address = engine_count[9:2] + {7'd0, |engine_count};
+    assign read_address = engine_count[7:0];
 
     always @(posedge clk) begin
         for (ram = 0; ram < 2; ram = ram + 1) begin
@@ -288,7 +290,8 @@ module tap_update #(
 
     // engine phases, registered ahead of the cycle they select
     reg head_start;
-    reg weight_quiet;
+    reg weights_quiet;
+    reg terms_quiet;
     reg head_convert;
     reg [31:0] shift_select;
     reg [31:0] shift_keep;
@@ -299,8 +302,9 @@ module tap_update #(
     assign keep_mask = (40'd1 << (mu_shift + 6'd8)) - 40'd1;
 
     always @(posedge clk) begin
-        head_start <= (engine_count >= FIRST_ACCUMULATE - 2) & (engine_count < FIRST_ACCUMULATE + 2);
-        weight_quiet <= (engine_count >= CARRY_PASS - 4) & (engine_count < CONVERT_PASS - 4);
+        head_start <= (engine_count == FIRST_ACCUMULATE - 2);
+        weights_quiet <= (engine_count >= CARRY_PASS - 2) & (engine_count < PARK - 2);
+        terms_quiet <= (engine_count >= CARRY_PASS - 1) & (engine_count < PARK - 1);
         head_convert <= (engine_count >= CONVERT_PASS - 1) & (engine_count < PARK - 1);
         shift_select <= 32'd1 << mu_shift;
         shift_keep <= keep_mask[31:0];
@@ -320,252 +324,247 @@ module tap_update #(
         .gated_clk   (engine_clock)
     );
 
-    // read data, then the input samples of words n, n-1 and n-2 per converter
+    // read data, valid two cycles after its read
     wire [87:0] read_word;
-    reg [55:0] word;
-    reg [4*DEPTH*7-1:0] line;
-    wire [4*DEPTH*7-1:0] line_next;
-    wire line_shift;
+    wire [7:0] read_signs;
+
+    assign read_word = run_ram ? ram_rdata[215:128] : ram_rdata[87:0];
+
     genvar converter;
     genvar position;
 
-    assign read_word = run_ram ? ram_rdata[215:128] : ram_rdata[87:0];
-    assign line_shift = (engine_count[1:0] == 2'd2) | (engine_count == 11'd3);
+    generate
+        for (converter = 0; converter < 4; converter = converter + 1) begin : g_read_sign
+            assign read_signs[converter] = read_word[7*converter+6];
+            assign read_signs[4+converter] = read_word[28+7*converter+6];
+        end
+    endgenerate
 
-    always @(posedge engine_clock) begin
-        word <= read_word[55:0];
-    end
-
-    // output parts and their digits, loaded with the word and shifted out one per cycle in the order X_I, X_Q, Y_I, Y_Q
-    // words 0 and 1 are read two cycles apart, so their parts come out of step, but no term ahead of the first
-    // accumulation is kept
-    reg part_load;
+    // output parts and their digits, then the sample signs of words n, n-1 and n-2 per converter
+    // the signs wait three cycles so that the line holds a symbol's samples when its terms are added
     reg [31:0] parts;
     reg [47:0] part_digits;
-
-    always @(posedge clk) begin
-        part_load <= (engine_count[1:0] == 2'd1);
-    end
+    reg [7:0] word_signs [0:3];
+    reg [4*DEPTH-1:0] line;
+    wire [4*DEPTH-1:0] line_next;
 
     always @(posedge engine_clock) begin
-        if (part_load) begin
-            parts <= read_word[87:56];
-            part_digits <= {booth_recode(read_word[87:80]), booth_recode(read_word[79:72]), booth_recode(read_word[71:64]), booth_recode(read_word[63:56])};
-        end else begin
-            parts <= {parts[23:0], 8'd0};
-            part_digits <= {part_digits[35:0], 12'd0};
-        end
+        parts <= read_word[87:56];
+        part_digits <= {booth_recode(read_word[87:80]), booth_recode(read_word[79:72]), booth_recode(read_word[71:64]), booth_recode(read_word[63:56])};
+        word_signs[0] <= read_signs;
+        word_signs[1] <= word_signs[0];
+        word_signs[2] <= word_signs[1];
+        word_signs[3] <= word_signs[2];
+        line <= line_next;
     end
 
     generate
         for (converter = 0; converter < 4; converter = converter + 1) begin : g_line
             for (position = 0; position < DEPTH; position = position + 1) begin : g_position
                 if (position == 0) begin : g_mid
-                    assign line_next[(converter*DEPTH+position)*7 +: 7] = word[28+7*converter +: 7];
+                    assign line_next[converter*DEPTH+position] = word_signs[3][4+converter];
                 end else if (position == 1) begin : g_ontime
-                    assign line_next[(converter*DEPTH+position)*7 +: 7] = word[7*converter +: 7];
+                    assign line_next[converter*DEPTH+position] = word_signs[3][converter];
                 end else begin : g_shift
-                    assign line_next[(converter*DEPTH+position)*7 +: 7] = line[(converter*DEPTH+position-2)*7 +: 7];
+                    assign line_next[converter*DEPTH+position] = line[converter*DEPTH+position-2];
                 end
             end
         end
     endgenerate
 
-    always @(posedge engine_clock) begin
-        if (line_shift)
-            line <= line_next;
-    end
-
-    // squares of the output parts, one per cycle in the order X_I, X_Q, Y_I, Y_Q
-    wire [7:0] output_part;
-    wire [21:0] part_square;
-    reg [7:0] square_part;
-    reg [7:0] error_part;
-    reg [11:0] weight_digits;
-    reg [14:0] square;
-    reg [14:0] square_previous;
-
-    assign output_part = parts[31:24];
-    assign part_square = booth_multiply(part_digits[47:36], {{6{output_part[7]}}, output_part});
-
-    always @(posedge engine_clock) begin
-        square <= part_square[14:0];
-        square_previous <= square;
-        square_part <= output_part;
-        error_part <= square_part;
-        weight_digits <= booth_recode(error_part);
-    end
-
-    // modulus error of a polarization, held for its two parts
-    reg signed [12:0] modulus_error;
-    wire signed [17:0] modulus_difference;
-
-    assign modulus_difference = {3'd0, square_previous} + {3'd0, square} - {2'd0, radius};
-
-    always @(posedge engine_clock) begin
-        if (engine_count[0])
-            modulus_error <= modulus_difference >>> 4;
-    end
-
-    // weighted output w = eps * y / 64, at most 6144 in magnitude since |eps * y| <= 3072 * 128
-    // each weight and each recoded sample also has a copy, held inverted so that synthesis keeps it apart, which
-    // halves the fan-out of the product operands
-    reg signed [13:0] weight_first;
-    reg signed [13:0] weight_real;
-    reg signed [13:0] weight_imag;
-    reg [13:0] weight_real_inverted;
-    reg [13:0] weight_imag_inverted;
-    wire [21:0] weight_full;
-    wire [13:0] weight_scaled;
-
-    assign weight_full = booth_multiply(weight_digits, {modulus_error[12], modulus_error});
-    assign weight_scaled = weight_full[19:6];
-
-    // zero weights give zero terms in the carry pass, which adds the pending carries
-    always @(posedge engine_clock) begin
-        weight_first <= weight_scaled;
-        if (weight_quiet) begin
-            weight_real <= 14'd0;
-            weight_imag <= 14'd0;
-            weight_real_inverted <= 14'h3fff;
-            weight_imag_inverted <= 14'h3fff;
-        end else if (engine_count[0]) begin
-            weight_real <= weight_first;
-            weight_imag <= weight_scaled;
-            weight_real_inverted <= ~weight_first;
-            weight_imag_inverted <= ~weight_scaled;
-        end
-    end
-
-    // recoded input samples z[a_n - k] of one polarization per cycle, X then Y
-    wire source_y;
-    reg [24*TAPS-1:0] operands_next;
-    reg [24*TAPS-1:0] operands;
-    reg [24*TAPS-1:0] operands_inverted;
-    integer k;
-
-    assign source_y = ~engine_count[0];
-
-    always @(*) begin
-        for (k = 0; k < TAPS; k = k + 1) begin
-            if (source_y) begin
-                operands_next[24*k +: 12] = booth_recode({line[(2*DEPTH+OFFSET+k)*7+6], line[(2*DEPTH+OFFSET+k)*7 +: 7]});
-                operands_next[24*k+12 +: 12] = booth_recode({line[(3*DEPTH+OFFSET+k)*7+6], line[(3*DEPTH+OFFSET+k)*7 +: 7]});
-            end else begin
-                operands_next[24*k +: 12] = booth_recode({line[(0*DEPTH+OFFSET+k)*7+6], line[(0*DEPTH+OFFSET+k)*7 +: 7]});
-                operands_next[24*k+12 +: 12] = booth_recode({line[(1*DEPTH+OFFSET+k)*7+6], line[(1*DEPTH+OFFSET+k)*7 +: 7]});
-            end
-        end
-    end
-
-    always @(posedge engine_clock) begin
-        operands <= operands_next;
-        operands_inverted <= ~operands_next;
-    end
-
-    // w * conj(z) for the taps of one filter, products in 20 bits and terms in 21 from the bound on w
-    reg [80*TAPS-1:0] products;
-    reg [42*TAPS-1:0] terms;
-    genvar tap;
+    // error path of each polarization, X in the high half of the parts
+    // every term is +-(g_I + g_Q) or +-(g_I - g_Q), zero in the carry and convert passes; each filter has its own
+    // copy, those of the second filter of a polarization held inverted so that synthesis keeps them apart
+    wire [14:0] weight_sum [0:3];
+    wire [14:0] weight_difference [0:3];
+    genvar polarization;
 
     generate
-        for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_product
-            wire [11:0] sample_real = operands[24*tap +: 12];
-            wire [11:0] sample_imag = operands[24*tap+12 +: 12];
-            wire [11:0] sample_real_copy = ~operands_inverted[24*tap +: 12];
-            wire [11:0] sample_imag_copy = ~operands_inverted[24*tap+12 +: 12];
-            wire [21:0] real_real = booth_multiply(sample_real, weight_real);
-            wire [21:0] imag_imag = booth_multiply(sample_imag_copy, ~weight_imag_inverted);
-            wire [21:0] imag_real = booth_multiply(sample_real_copy, weight_imag);
-            wire [21:0] real_imag = booth_multiply(sample_imag, ~weight_real_inverted);
-            wire signed [19:0] product_real_real = products[80*tap +: 20];
-            wire signed [19:0] product_imag_imag = products[80*tap+20 +: 20];
-            wire signed [19:0] product_imag_real = products[80*tap+40 +: 20];
-            wire signed [19:0] product_real_imag = products[80*tap+60 +: 20];
+        for (polarization = 0; polarization < 2; polarization = polarization + 1) begin : g_error
+            wire [7:0] part_real = parts[31-16*polarization -: 8];
+            wire [7:0] part_imag = parts[23-16*polarization -: 8];
+            wire [11:0] digits_real = part_digits[47-24*polarization -: 12];
+            wire [11:0] digits_imag = part_digits[35-24*polarization -: 12];
+            wire [21:0] square_full_real = booth_multiply(digits_real, {{6{part_real[7]}}, part_real});
+            wire [21:0] square_full_imag = booth_multiply(digits_imag, {{6{part_imag[7]}}, part_imag});
+            reg [14:0] square_real;
+            reg [14:0] square_imag;
+            reg [7:0] error_real;
+            reg [7:0] error_imag;
 
             always @(posedge engine_clock) begin
-                products[80*tap +: 80] <= {real_imag[19:0], imag_real[19:0], imag_imag[19:0], real_real[19:0]};
+                square_real <= square_full_real[14:0];
+                square_imag <= square_full_imag[14:0];
+                error_real <= part_real;
+                error_imag <= part_imag;
             end
 
+            // modulus error
+            reg signed [12:0] modulus_error;
+            reg [11:0] weight_digits_real;
+            reg [11:0] weight_digits_imag;
+            wire signed [17:0] modulus_difference = {3'd0, square_real} + {3'd0, square_imag} - {2'd0, radius};
+
             always @(posedge engine_clock) begin
-                terms[42*tap +: 21] <= product_real_real + product_imag_imag;
-                terms[42*tap+21 +: 21] <= product_imag_real - product_real_imag;
+                modulus_error <= modulus_difference[16:4];
+                weight_digits_real <= booth_recode(error_real);
+                weight_digits_imag <= booth_recode(error_imag);
             end
+
+            // weighted output g = eps * y / 64, at most 6144 in magnitude since |eps * y| <= 3072 * 128
+            wire [21:0] weight_full_real = booth_multiply(weight_digits_real, {modulus_error[12], modulus_error});
+            wire [21:0] weight_full_imag = booth_multiply(weight_digits_imag, {modulus_error[12], modulus_error});
+            reg signed [13:0] weight_real;
+            reg signed [13:0] weight_imag;
+
+            always @(posedge engine_clock) begin
+                weight_real <= weight_full_real[19:6];
+                weight_imag <= weight_full_imag[19:6];
+            end
+
+            // sums and differences
+            wire [14:0] sum_next = weights_quiet ? 15'd0 : {weight_real[13], weight_real} + {weight_imag[13], weight_imag};
+            wire [14:0] difference_next = weights_quiet ? 15'd0 : {weight_real[13], weight_real} - {weight_imag[13], weight_imag};
+            reg [14:0] sum_first;
+            reg [14:0] difference_first;
+            reg [14:0] sum_second_inverted;
+            reg [14:0] difference_second_inverted;
+
+            always @(posedge engine_clock) begin
+                sum_first <= sum_next;
+                difference_first <= difference_next;
+                sum_second_inverted <= ~sum_next;
+                difference_second_inverted <= ~difference_next;
+            end
+
+            assign weight_sum[2*polarization] = sum_first;
+            assign weight_difference[2*polarization] = difference_first;
+            assign weight_sum[2*polarization+1] = ~sum_second_inverted;
+            assign weight_difference[2*polarization+1] = ~difference_second_inverted;
         end
     endgenerate
 
-    // accumulators of the four filters in a ring, the head filter updated each cycle
-    // each value holds its high and low halves and the carry out of the low half, added one pass later
+    // accumulators of the four filters, all updated each cycle, filter f in slot f
+    // each value holds bits 31:5 of its sum as a high half, a low part and the carry out of the low part, added
+    // one pass later; bits 4:0 are the rounding constant's, since every term is a multiple of 32
     // the first symbol starts from the rounding constant, so the convert pass only shifts and clamps
     // a step clamped to [-256, 255] saturates an 8-bit tap exactly as the full value would
-    reg [4*SLOT-1:0] ring;
-    wire [SLOT-1:0] head;
-    wire [SLOT-1:0] head_next;
-    genvar value;
+    localparam WIDTH = 28;
+    localparam SLOT = WIDTH * VALUES;
 
-    assign head = ring[SLOT-1:0];
+    reg [4*SLOT-1:0] ring;
+    reg [4:0] round_low;
+    wire [4*SLOT-1:0] ring_next;
+    wire [SLOT-1:0] head_converted;
+    genvar filter;
+    genvar tap;
+    genvar part;
 
     generate
-        for (value = 0; value < VALUES; value = value + 1) begin : g_head
-            wire [15:0] high = head[33*value+17 +: 16];
-            wire [15:0] low = head[33*value+1 +: 16];
-            wire carry = head[33*value];
-            wire [20:0] term = terms[21*value +: 21];
-            wire [16:0] sum_low = {1'b0, low} + {1'b0, term[15:0]};
-            wire [15:0] sum_high = high + {{11{term[20]}}, term[20:16]} + {15'd0, carry};
-            wire [31:0] total = {high, low};
-            wire [31:0] agree = ~(total ^ {32{high[15]}});
-            wire fits = &(agree | shift_keep);
-            reg [8:0] window;
-            wire [8:0] step;
+        for (filter = 0; filter < 4; filter = filter + 1) begin : g_filter_sum
+            for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_tap
+                wire sign_real = line[(2*(filter%2)*DEPTH)+OFFSET+tap];
+                wire sign_imag = line[((2*(filter%2)+1)*DEPTH)+OFFSET+tap];
+                wire same = ~(sign_real ^ sign_imag);
 
-            // bits 8:0 of the total shifted right by mu_shift, sign filled
-            always @(*) begin : select_window
-                integer index;
-                integer amount;
+                for (part = 0; part < 2; part = part + 1) begin : g_part
+                    localparam BASE = WIDTH * (VALUES * filter + 2 * tap + part);
+                    wire [15:0] high = ring[BASE+12 +: 16];
+                    wire [10:0] low = ring[BASE+1 +: 11];
+                    wire carry = ring[BASE];
+                    wire [14:0] magnitude;
+                    wire negate;
+                    wire [14:0] term;
+                    wire [11:0] sum_low;
+                    wire [15:0] sum_high;
 
-                window = 9'd0;
-                for (index = 0; index < 9; index = index + 1) begin
-                    for (amount = 0; amount < 32; amount = amount + 1)
-                        window[index] = window[index] | (shift_select[amount] & total[(index + amount > 31) ? 31 : index + amount]);
+                    // w * conj(sign(z)): real part +-(g_I + g_Q) or +-(g_I - g_Q), imaginary part the other
+                    if (part == 0) begin : g_real
+                        assign magnitude = same ? weight_sum[filter] : weight_difference[filter];
+                        assign negate = sign_real & ~terms_quiet;
+                    end else begin : g_imag
+                        assign magnitude = same ? weight_difference[filter] : weight_sum[filter];
+                        assign negate = ~sign_imag & ~terms_quiet;
+                    end
+
+                    assign term = magnitude ^ {15{negate}};
+                    assign sum_low = {1'b0, low} + {1'b0, term[10:0]} + {11'd0, negate};
+                    assign sum_high = high + {{12{term[14]}}, term[14:11]} + {15'd0, carry};
+                    assign ring_next[BASE +: WIDTH] = {sum_high, sum_low[10:0], sum_low[11]};
                 end
             end
-
-            assign step = fits ? window : (high[15] ? 9'h100 : 9'h0ff);
-
-            // only the step bits of a converted value are read again
-            assign head_next[33*value +: 33] = {sum_high, sum_low[15:9], head_convert ? step : sum_low[8:0], sum_low[16]};
         end
     endgenerate
 
-    // a filter takes the rounding constant as it moves up to the head for its first symbol, so the add has no select
-    // in front; the constant comes from mu_shift directly, which gives the value that the head would have registered
+    // the filter in slot 0 is converted in the convert pass: bits 8:0 of its total shifted right by mu_shift,
+    // sign filled; the ring turns by one filter a cycle, so four cycles convert the four filters in place
+    generate
+        for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_convert
+            for (part = 0; part < 2; part = part + 1) begin : g_part
+                localparam BASE = WIDTH * (2 * tap + part);
+                wire [15:0] high = ring[BASE+12 +: 16];
+                wire [10:0] low = ring[BASE+1 +: 11];
+                wire [31:0] total = {high, low, round_low};
+                wire [31:0] agree = ~(total ^ {32{high[15]}});
+                wire fits = &(agree | shift_keep);
+                reg [8:0] window;
+                wire [8:0] step;
+
+                always @(*) begin : select_window
+                    integer index;
+                    integer amount;
+
+                    window = 9'd0;
+                    for (index = 0; index < 9; index = index + 1) begin
+                        for (amount = 0; amount < 32; amount = amount + 1)
+                            window[index] = window[index] | (shift_select[amount] & total[(index + amount > 31) ? 31 : index + amount]);
+                    end
+                end
+
+                assign step = fits ? window : (high[15] ? 9'h100 : 9'h0ff);
+
+                // only the step bits of a converted value are read again
+                assign head_converted[BASE +: WIDTH] = {high, low[10:9], step, 1'b0};
+            end
+        end
+    endgenerate
+
+    // every filter takes the rounding constant before its first symbol, so the add has no select in front; the
+    // constant comes from mu_shift directly, which gives the value that the ring would have registered
     wire [31:0] round_constant;
-    wire [SLOT-1:0] start_value;
+    wire [4*SLOT-1:0] start_value;
+    genvar value;
 
     assign round_constant = (32'd1 << mu_shift) >> 1;
 
     generate
-        for (value = 0; value < VALUES; value = value + 1) begin : g_start
-            assign start_value[33*value +: 33] = {round_constant, 1'b0};
+        for (value = 0; value < 4 * VALUES; value = value + 1) begin : g_start
+            assign start_value[WIDTH*value +: WIDTH] = {round_constant[31:5], 1'b0};
         end
     endgenerate
 
     always @(posedge engine_clock) begin
-        ring[4*SLOT-1:SLOT] <= {head_next, ring[4*SLOT-1:2*SLOT]};
-        ring[SLOT-1:0] <= head_start ? start_value : ring[2*SLOT-1:SLOT];
+        if (head_start)
+            round_low <= round_constant[4:0];
+    end
+
+    always @(posedge engine_clock) begin
+        if (head_start)
+            ring <= start_value;
+        else if (head_convert)
+            ring <= {head_converted, ring[4*SLOT-1:SLOT]};
+        else
+            ring <= ring_next;
     end
 
     // new taps from the active set in the write cycle, with the ring parked and filter f in slot f
-    genvar filter;
-    genvar part;
 
     generate
         for (filter = 0; filter < 4; filter = filter + 1) begin : g_filter
             for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_tap
                 for (part = 0; part < 2; part = part + 1) begin : g_part
                     wire signed [7:0] current = active_taps[16*(filter*TAPS+tap)+8*part +: 8];
-                    wire signed [8:0] step = ring[SLOT*filter+33*(2*tap+part)+1 +: 9];
+                    wire signed [8:0] step = ring[SLOT*filter+WIDTH*(2*tap+part)+1 +: 9];
                     wire signed [9:0] difference = current - step;
                     wire [7:0] saturated;
 

@@ -3,11 +3,11 @@
 module renfrew_eq_tb;
 
   localparam integer TAPS = 3;
-  localparam integer MAX_SAMPLES = 131072;
-  localparam integer MAX_BLOCKS = 14563;
+  localparam integer MAX_SAMPLES = 196608;
+  localparam integer MAX_BLOCKS = 21846;
   localparam integer MAX_MARKERS = 1024;
-  localparam integer MAX_SYMBOLS = 70000;
-  localparam integer MAX_OUTPUTS = 70000;
+  localparam integer MAX_SYMBOLS = 100000;
+  localparam integer MAX_OUTPUTS = 100000;
   localparam integer MAX_HIST = 4096;
   localparam integer SYMBOL_OFFSET = 16;
   localparam integer PULSE_SPAN = 8;
@@ -438,33 +438,74 @@ module renfrew_eq_tb;
     end
   endfunction
 
-  // channel: T/2-spaced complex taps at offsets -1, 0, +1 for the four paths
-  real channel_re [0:11];
-  real channel_im [0:11];
+  // channel: T/2-spaced complex taps at offsets -1 to +2 for the four paths, then a rotation of the
+  // polarizations and a carrier phase
+  real channel_re [0:15];
+  real channel_im [0:15];
+  real rotation;
+  real carrier;
+  real noise_rms;
+  reg  convergence_channel;
 
   task build_channel;
     integer tap;
+    integer path;
     begin
-      for (tap = 0; tap < 12; tap = tap + 1) begin
+      for (tap = 0; tap < 16; tap = tap + 1) begin
         channel_re[tap] = 0.0;
         channel_im[tap] = 0.0;
       end
-      // xx
-      channel_re[0] = 0.08;
-      channel_im[0] = -0.05;
-      channel_re[1] = 1.0;
-      channel_re[2] = 0.12;
-      channel_im[2] = 0.06;
-      // xy and yx
-      channel_re[4] = 0.10;
-      channel_im[4] = 0.05;
-      channel_re[7] = -0.08;
-      channel_im[7] = 0.04;
-      // yy
-      channel_im[9] = -0.05;
-      channel_re[10] = 1.0;
-      channel_re[11] = 0.10;
-      channel_im[11] = -0.08;
+      rotation = 0.0;
+      carrier = 0.0;
+      noise_rms = 0.0;
+      if (convergence_channel) begin
+        // xx and yy alike
+        for (path = 0; path < 4; path = path + 3) begin
+          channel_re[4 * path] = 0.10;
+          channel_im[4 * path] = 0.08;
+          channel_re[4 * path + 1] = 1.0;
+          channel_re[4 * path + 2] = 0.22;
+          channel_im[4 * path + 2] = -0.12;
+          channel_re[4 * path + 3] = 0.05;
+          channel_im[4 * path + 3] = 0.03;
+        end
+        rotation = 0.3;
+        carrier = 0.4;
+        noise_rms = 1.0;
+      end else begin
+        // xx
+        channel_re[0] = 0.08;
+        channel_im[0] = -0.05;
+        channel_re[1] = 1.0;
+        channel_re[2] = 0.12;
+        channel_im[2] = 0.06;
+        // xy and yx
+        channel_re[5] = 0.10;
+        channel_im[5] = 0.05;
+        channel_re[9] = -0.08;
+        channel_im[9] = 0.04;
+        // yy
+        channel_im[12] = -0.05;
+        channel_re[13] = 1.0;
+        channel_re[14] = 0.10;
+        channel_im[14] = -0.08;
+      end
+    end
+  endtask
+
+  // converter noise, Gaussian by the Box-Muller method from a generator of its own
+  reg [31:0] noise_state;
+
+  task draw_noise;
+    output real value;
+    real first;
+    real second;
+    begin
+      noise_state = next_random(noise_state);
+      first = (noise_state + 1.0) / 4294967297.0;
+      noise_state = next_random(noise_state);
+      second = noise_state / 4294967296.0;
+      value = $sqrt(-2.0 * $ln(first)) * $cos(6.28318530717959 * second);
     end
   endtask
 
@@ -506,11 +547,18 @@ module renfrew_eq_tb;
     real    a_im;
     real    weight;
     real    amplitude;
+    real    part [0:3];
+    real    rotation_cos;
+    real    rotation_sin;
+    real    carrier_cos;
+    real    carrier_sin;
+    real    noise;
     integer component;
     integer peak;
     begin
       amplitude = 22.0;
       peak = 0;
+      noise_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
       symbol_count = $rtoi(sample_count / samples_per_symbol) + 2 * SYMBOL_OFFSET;
       if (symbol_count > MAX_SYMBOLS)
         symbol_count = MAX_SYMBOLS;
@@ -520,6 +568,10 @@ module renfrew_eq_tb;
       end
       build_pulse;
       build_channel;
+      rotation_cos = $cos(rotation);
+      rotation_sin = $sin(rotation);
+      carrier_cos = $cos(carrier);
+      carrier_sin = $sin(carrier);
       for (sample = 0; sample < sample_count; sample = sample + 1) begin
         if (pattern == 1) begin
           // a tone at half the symbol rate, period four samples
@@ -550,21 +602,35 @@ module renfrew_eq_tb;
                 a_re = quadrant_i(tx_y[symbol]);
                 a_im = quadrant_q(tx_y[symbol]);
               end
-              for (tap = 0; tap < 3; tap = tap + 1) begin
-                if (channel_re[3 * path + tap] != 0.0 || channel_im[3 * path + tap] != 0.0) begin
+              for (tap = 0; tap < 4; tap = tap + 1) begin
+                if (channel_re[4 * path + tap] != 0.0 || channel_im[4 * path + tap] != 0.0) begin
                   weight = pulse_at(position - symbol - 0.5 * (tap - 1));
                   out_re[path / 2] = out_re[path / 2] + weight *
-                    (a_re * channel_re[3 * path + tap] - a_im * channel_im[3 * path + tap]);
+                    (a_re * channel_re[4 * path + tap] - a_im * channel_im[4 * path + tap]);
                   out_im[path / 2] = out_im[path / 2] + weight *
-                    (a_re * channel_im[3 * path + tap] + a_im * channel_re[3 * path + tap]);
+                    (a_re * channel_im[4 * path + tap] + a_im * channel_re[4 * path + tap]);
                 end
               end
             end
           end
-          put_stream(0, sample, quantize(amplitude * out_re[0]));
-          put_stream(1, sample, quantize(amplitude * out_im[0]));
-          put_stream(2, sample, quantize(amplitude * out_re[1]));
-          put_stream(3, sample, quantize(amplitude * out_im[1]));
+
+          // polarization rotation, then the carrier phase on both polarizations
+          part[0] = rotation_cos * out_re[0] + rotation_sin * out_re[1];
+          part[1] = rotation_cos * out_im[0] + rotation_sin * out_im[1];
+          part[2] = rotation_cos * out_re[1] - rotation_sin * out_re[0];
+          part[3] = rotation_cos * out_im[1] - rotation_sin * out_im[0];
+          for (component = 0; component < 4; component = component + 2) begin
+            a_re = carrier_cos * part[component] - carrier_sin * part[component + 1];
+            a_im = carrier_sin * part[component] + carrier_cos * part[component + 1];
+            part[component] = a_re;
+            part[component + 1] = a_im;
+          end
+          for (component = 0; component < 4; component = component + 1) begin
+            noise = 0.0;
+            if (noise_rms > 0.0)
+              draw_noise(noise);
+            put_stream(component, sample, quantize(amplitude * part[component] + noise_rms * noise));
+          end
         end
         for (component = 0; component < 4; component = component + 1)
           if (stream_value(component, sample) > peak || -stream_value(component, sample) > peak)
@@ -2232,22 +2298,23 @@ module renfrew_eq_tb;
 
   // CTRL.adapt set while an engine run is under way. That run counts as one with adapt clear, so the
   // shadow set keeps the taps written from the bus, and no new set can load until a run that starts
-  // with adapt set has had its 1,040 cycles.
-  localparam integer ENGINE_CYCLES = 1040;
+  // with adapt set has had its 270 cycles.
+  localparam integer ENGINE_CYCLES = 270;
   localparam integer LOAD_TO_RUN = 260;
-  localparam integer LOAD_PERIOD = 1041;
-  localparam integer JOIN_COUNT = 520;
+  localparam integer LOAD_PERIOD = ENGINE_CYCLES + 1;
+  localparam integer JOIN_COUNT = LOAD_PERIOD / 2;
 
   task adapt_joins_run;
     integer run_start;
     integer start;
+    integer last_read;
     integer item;
     integer reads;
     reg [31:0] data;
     reg        held;
     begin
       // Runs start 260 cycles after the entry load, five cycles ahead of the first output, and then
-      // every 1,041 cycles. adapt reaches the core in the middle of one, long after its accumulators
+      // every 271 cycles. adapt reaches the core in the middle of one, long after its accumulators
       // took their start values. mu_shift 4 makes any tap set computed from them differ from the
       // written one.
       run_start = entry_cycle - 5 + LOAD_TO_RUN;
@@ -2260,11 +2327,13 @@ module renfrew_eq_tb;
       start = core_cycle;
       $display("adapt: set at cycle %0d, about %0d cycles into an engine run", core_cycle, core_cycle + 4 - run_start);
 
-      // every tap read that starts in the next 1,000 cycles returns the written set
+      // the first set computed with adapt loads after the next run, so every tap read that starts
+      // before then returns the written set
+      last_read = run_start + 2 * LOAD_PERIOD - 40;
       held = 1'b1;
       reads = 0;
-      while (core_cycle < start + ENGINE_CYCLES - 40 && held) begin
-        for (item = 0; item < 4 * TAPS && held && core_cycle < start + ENGINE_CYCLES - 40; item = item + 1) begin
+      while (core_cycle < last_read && held) begin
+        for (item = 0; item < 4 * TAPS && held && core_cycle < last_read; item = item + 1) begin
           read_register(tap_address(item / TAPS, item % TAPS), data);
           reads = reads + 1;
           if (data[15:0] != tap_written[item]) begin
@@ -2276,7 +2345,26 @@ module renfrew_eq_tb;
         end
       end
       if (held)
-        $display("check: written taps held through %0d reads in the %0d cycles after adapt joined a run", reads, ENGINE_CYCLES - 40);
+        $display("check: written taps held through %0d reads in the %0d cycles after adapt joined a run", reads, last_read - start);
+
+      // the computed set is active once its load has reached the status snapshot. mu_shift 4 takes it
+      // far from the channel, so decisions stop until the core reset that follows.
+      decisions_on = 1'b0;
+      while (core_cycle < run_start + 2 * LOAD_PERIOD + 60)
+        @(posedge clk_core);
+      held = 1'b1;
+      for (item = 0; item < 4 * TAPS; item = item + 1) begin
+        read_register(tap_address(item / TAPS, item % TAPS), data);
+        if (data[15:0] != tap_written[item])
+          held = 1'b0;
+      end
+      if (held) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the taps still read as written at cycle %0d, after the load of the first run with adapt set",
+                 core_cycle);
+      end else begin
+        $display("check: a computed tap set is active at cycle %0d", core_cycle);
+      end
       write_register(ADDR_CTRL, cfg_ctrl);
       write_register(ADDR_CMA, cfg_cma);
     end
@@ -2440,6 +2528,7 @@ module renfrew_eq_tb;
       write_register(ADDR_CENTROID, 32'h00000005);
       expect_register(ADDR_CENTROID, 32'h00000005, 32'hFFFFFFFF);
       u_ahb.idle(20);
+      decisions_on = 1'b1;
       release_core;
       loss_expected = 0;
       recover(16000, 600);
@@ -2460,10 +2549,13 @@ module renfrew_eq_tb;
     end
   endtask
 
-  // The histogram run replaces the tone from its lock on, which the model's first run places. XI
-  // is held at an even constant while the first two snapshots are captured, so that the LSB of
-  // each of its mid samples moves the gradient by a whole step, and full-scale bursts between the
-  // snapshots saturate the tracking kick both ways.
+  // The histogram run replaces the tone from its lock on, which the model's first run places. The
+  // other converters are held at 0 while the first two snapshots are captured, so that the gradient
+  // takes the sign of samples that are exactly 0, and full-scale bursts after them saturate the
+  // tracking kick both ways. XI is held at 2 for the first snapshot and at -2 for the second, whose
+  // samples start 248 stream cycles after the lock. At mu_shift 10 every step of xx and xy is then
+  // +32 or -32, below the clamp, and their imaginary parts take both signs.
+  localparam integer FIRST_SNAPSHOT_END = 248;
   localparam integer STEADY_SYMBOLS = 560;
   localparam integer BURST_SYMBOL = 600;
   localparam integer BURST_SAMPLES = 24;
@@ -2494,8 +2586,10 @@ module renfrew_eq_tb;
       first = stream_start + 2 * tracking_then - 40;
       for (sample = first; sample < sample_count; sample = sample + 1) begin
         for (converter = 0; converter < 4; converter = converter + 1) begin
-          if (sample < stream_start + 2 * (tracking_then + STEADY_SYMBOLS))
+          if (sample < stream_start + 2 * (tracking_then + FIRST_SNAPSHOT_END))
             level = (converter == 0) ? 2 : 0;
+          else if (sample < stream_start + 2 * (tracking_then + STEADY_SYMBOLS))
+            level = (converter == 0) ? -2 : 0;
           else if (sample >= stream_start + 2 * (tracking_then + BURST_SYMBOL) &&
                    sample < stream_start + 2 * (tracking_then + BURST_SYMBOL + KICK_BURSTS * KICK_BURST_SPACING) &&
                    (sample - stream_start - 2 * (tracking_then + BURST_SYMBOL)) % (2 * KICK_BURST_SPACING) < BURST_SAMPLES)
@@ -2920,6 +3014,113 @@ module renfrew_eq_tb;
     end
   endtask
 
+  // error vector magnitude of the outputs after the fourth power has removed the phase of each
+  // polarization, against the mean magnitude of its parts
+  function real output_evm;
+    input integer first;
+    input integer count;
+    integer item;
+    integer polarization;
+    real    re;
+    real    im;
+    real    square_re;
+    real    square_im;
+    real    sum_re;
+    real    sum_im;
+    real    angle;
+    real    turned_re;
+    real    turned_im;
+    real    level;
+    real    total;
+    begin
+      total = 0.0;
+      for (polarization = 0; polarization < 2; polarization = polarization + 1) begin
+        sum_re = 0.0;
+        sum_im = 0.0;
+        for (item = first; item < first + count; item = item + 1) begin
+          re = $signed(output_data[item][31 - 16 * polarization -: 8]);
+          im = $signed(output_data[item][23 - 16 * polarization -: 8]);
+          square_re = re * re - im * im;
+          square_im = 2.0 * re * im;
+          sum_re = sum_re + square_re * square_re - square_im * square_im;
+          sum_im = sum_im + 2.0 * square_re * square_im;
+        end
+        angle = ($atan2(sum_im, sum_re) - 3.14159265358979) / 4.0;
+        level = 0.0;
+        for (item = first; item < first + count; item = item + 1) begin
+          re = $signed(output_data[item][31 - 16 * polarization -: 8]);
+          im = $signed(output_data[item][23 - 16 * polarization -: 8]);
+          turned_re = $cos(angle) * re + $sin(angle) * im;
+          turned_im = $cos(angle) * im - $sin(angle) * re;
+          level = level + (turned_re < 0.0 ? -turned_re : turned_re) + (turned_im < 0.0 ? -turned_im : turned_im);
+        end
+        level = level / (2.0 * count);
+        for (item = first; item < first + count; item = item + 1) begin
+          re = $signed(output_data[item][31 - 16 * polarization -: 8]);
+          im = $signed(output_data[item][23 - 16 * polarization -: 8]);
+          turned_re = $cos(angle) * re + $sin(angle) * im;
+          turned_im = $cos(angle) * im - $sin(angle) * re;
+          turned_re = turned_re - (turned_re < 0.0 ? -level : level);
+          turned_im = turned_im - (turned_im < 0.0 ? -level : level);
+          total = total + (turned_re * turned_re + turned_im * turned_im) / (2.0 * level * level);
+        end
+      end
+      output_evm = $sqrt(total / (2.0 * count));
+    end
+  endfunction
+
+  localparam integer CONVERGENCE_CYCLES = 90000;
+  localparam integer EVM_FIRST = 256;
+  localparam integer EVM_LAST = 8192;
+  localparam real    EVM_LIMIT = 0.15;
+  // the latest lock in the reference model's sweep of this channel over 128 timing positions
+  localparam integer SLOWEST_POSITION = 76;
+
+  task test_convergence;
+    integer item;
+    integer counted;
+    real    first_evm;
+    real    last_evm;
+    begin
+      start_run;
+      start_traffic;
+      loss_expected = 0;
+      begin_tracking(lock_timeout);
+      tracking_expected = 1;
+      while (!release_known)
+        poll;
+      poll_until(release_offset + CONVERGENCE_CYCLES + 40);
+      tracking_expected = -1;
+      check_hist_errors(2);
+
+      // outputs up to the stream cycle of the requirement, all in one tracking episode
+      counted = 0;
+      for (item = 0; item < output_count && item < MAX_OUTPUTS; item = item + 1)
+        if (output_cycle[item] - release_offset < CONVERGENCE_CYCLES)
+          counted = item + 1;
+      if (counted < EVM_FIRST + EVM_LAST) begin
+        errors = errors + 1;
+        $display("BENCH FAIL convergence: %0d outputs before stream cycle %0d, %0d needed", counted,
+                 CONVERGENCE_CYCLES, EVM_FIRST + EVM_LAST);
+      end else begin
+        first_evm = output_evm(0, EVM_FIRST);
+        last_evm = output_evm(counted - EVM_LAST, EVM_LAST);
+        $display("convergence: tracking from stream cycle %0d, %0d outputs and %0d tap loads before stream cycle %0d",
+                 model_tracking_cycle, counted, model.load_count_at(CONVERGENCE_CYCLES - 1), CONVERGENCE_CYCLES);
+        $display("FIGURE evm_first_256_percent %0.2f", 100.0 * first_evm);
+        $display("FIGURE evm_last_8192_percent %0.2f", 100.0 * last_evm);
+        if (last_evm >= EVM_LIMIT || last_evm > 0.5 * first_evm) begin
+          errors = errors + 1;
+          $display("BENCH FAIL convergence: EVM %0.2f%% over the last %0d outputs, %0.2f%% over the first %0d, below %0.0f%% and at most half expected",
+                   100.0 * last_evm, EVM_LAST, 100.0 * first_evm, EVM_FIRST, 100.0 * EVM_LIMIT);
+        end else begin
+          $display("check: EVM %0.2f%% over the last %0d outputs, %0.2f%% over the first %0d", 100.0 * last_evm, EVM_LAST,
+                   100.0 * first_evm, EVM_FIRST);
+        end
+      end
+    end
+  endtask
+
   // each run is a process of its own
   integer test_select = 0;
   reg     test_done = 1'b0;
@@ -2978,6 +3179,12 @@ module renfrew_eq_tb;
     test_done = 1'b1;
   end
 
+  initial begin
+    wait (test_select == 10);
+    test_convergence;
+    test_done = 1'b1;
+  end
+
   // watchdog
   real watchdog_ns = 0.0;
 
@@ -3018,6 +3225,7 @@ module renfrew_eq_tb;
     monitor_on = 1'b1;
     preset_taps = 1'b0;
     shape_tracking = 1'b0;
+    convergence_channel = 1'b0;
     model_span = 0;
     config_writes = 0;
     identity_taps;
@@ -3063,8 +3271,8 @@ module renfrew_eq_tb;
       use_quick_lock;
       run_cycles = 30000;
     end else if (test_name == "histogram") begin
-      // log2_window 7 is clamped to windows of 256, mu_shift 10 lets one sample LSB count in a
-      // tap, and trk_kp 1 lets full-scale bursts saturate the kick
+      // log2_window 7 is clamped to windows of 256, mu_shift 10 lets the gradient of the steady
+      // samples change the taps, and trk_kp 1 lets full-scale bursts saturate the kick
       pattern = 1;
       decisions_on = 1'b0;
       shape_tracking = 1'b1;
@@ -3113,6 +3321,17 @@ module renfrew_eq_tb;
       tap_written[3 * TAPS] = 16'h0008;
       tap_written[4 * TAPS - 1] = 16'h0018;
       run_cycles = 22000;
+    end else if (test_name == "convergence") begin
+      // the specification's convergence channel at the reset values, with the outputs judged by their
+      // EVM, since the carrier phase is left in them
+      convergence_channel = 1'b1;
+      decisions_on = 1'b0;
+      if (!$value$plusargs("offset=%f", timing_offset))
+        timing_offset = SLOWEST_POSITION / 128.0;
+      if ($value$plusargs("ctrl=%h", cfg_ctrl))
+        $display("CTRL set to %h", cfg_ctrl);
+      run_cycles = CONVERGENCE_CYCLES;
+      lock_timeout = 60000;
     end else begin
       $display("BENCH FAIL unknown test %0s", test_name);
       $finish;
@@ -3145,6 +3364,8 @@ module renfrew_eq_tb;
       test_select = 7;
     else if (test_name == "centroid")
       test_select = 8;
+    else if (test_name == "convergence")
+      test_select = 10;
     else
       test_select = 9;
     wait (test_done === 1'b1);
