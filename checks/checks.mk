@@ -24,9 +24,10 @@ check_fails = mkdir -p $(dir $(2)) && { $(1); } > $(2) 2>&1; status=$$?; grep -v
 
 .PHONY: own-checks own-checks-bad
 own-checks: check-scan-shift check-reset-outputs check-gray-buses check-clock-trees check-utilization \
-  check-slvt-share check-deskew check-shift-exceptions check-convergence
+  check-slvt-share check-deskew check-shift-exceptions check-convergence check-ir-share
 own-checks-bad: check-scan-shift-bad check-reset-outputs-bad check-gray-buses-bad check-clock-trees-bad \
-  check-utilization-bad check-slvt-share-bad check-deskew-bad check-shift-exceptions-bad check-convergence-bad
+  check-utilization-bad check-slvt-share-bad check-deskew-bad check-shift-exceptions-bad check-convergence-bad \
+  check-ir-share-bad
 
 # scan shift through every chain
 .PHONY: check-scan-shift check-scan-shift-bad
@@ -144,3 +145,12 @@ check-convergence:
 # the same run with CTRL.adapt clear, so that the taps stay at their reset values
 check-convergence-bad:
 	@$(call check_fails,checks/convergence.sh -j $(CONVERGENCE_JOBS) -a +ctrl=1 $(CHECKS_WORK)/bad/convergence,$(CHECKS_WORK)/bad/convergence.log,'^BENCH FAIL convergence: EVM')
+
+# static ir drop against the block's share of release 1.0.1's integration note, from sign-off's voltage files
+.PHONY: check-ir-share check-ir-share-bad
+check-ir-share:
+	@$(call check_passes,python3 checks/ir_share.py $(SIGNOFF_OUT)/renfrew_eq/ir,$(CHECKS_WORK)/ir_share.log)
+
+# a clock leaf 13 mV below the supply
+check-ir-share-bad:
+	@$(call check_fails,python3 checks/ir_share.py tests/cases/ir_drop_high,$(CHECKS_WORK)/bad/ir_share.log,'^VDD: worst drop 13.00 mV .*MISS$$')

@@ -402,7 +402,7 @@ Power
 -----
 
 The cell rails run on M1 and M2. The block's straps are on M8 and M9 alone, and the M9 straps are the
-block's supply pins. The M9 straps are 1.6 um wide at a pitch of 10.8 um, with VDD and VSS
+block's supply pins. The M9 straps are 1.6 um wide at a pitch of 7.2 um, with VDD and VSS
 alternating every half pitch, and a via stack joins each rail to each strap of its net where they
 cross. A stack keeps two cuts on each via layer, so that its landings on M3 to M8 are about 0.14 um
 wide. A stack as wide as the strap would close 15% of the M3, M5 and M7 tracks in columns, and the
@@ -467,6 +467,55 @@ macro, so the macro grid's halo is now 0.5 um on every side. Run 16 took this gr
 placement, routing and the whole sign-off: 12.1 mV (1.92%) on VDD and 13.6 mV (2.16%) on VSS, the
 worst at cells below the histogram RAMs, with the macros' pins at 3.9 to 7.4 mV. The remainder to
 the limit is 3.7 mV on VDD and 2.2 mV on VSS.
+
+That worst point, in the west arm at about (28 to 31, 105) um, read 14.5, 12.1 and 16.5 mV on VDD in
+runs 23 and 24 and in the four-filter engine's trial, so its drop rested on where clock-tree synthesis
+put its leaves. In run 25 (release 1.0.1) the two rows that share the VDD rail at y = 105.03 um hold
+18 leaf buffers of the core clock's register tree and 10 of its load cells between x = 4 and 40 um.
+Each leaf switches its whole net every cycle, so that rail segment draws about 280 uA. It enters
+through the two stacks at x = 21.06 and 31.86 um (118 and 158 uA), and the stack of two cuts a layer
+is about 50 ohm from M9 to the rail: 5.9 and 7.8 mV at the stacks' feet, and 4.3 mV more along the
+rail to the cell at x = 28.70 um (12.1 mV). The drop is therefore mostly the stacks', and grows with
+the current of the cells between two stacks of a net. The grid was built again on run 25's routed
+database with the same cell powers (sign-off's own analysis, each net alone):
+
+.. list-table:: Static IR drop on run 25's placement, by grid
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - M9 pitch, cuts per via layer
+     - VDD worst (mV)
+     - VSS worst (mV)
+     - VDD at the west arm (mV)
+     - VSS at the west arm (mV)
+   * - 10.8 um, 2 (release 1.0.1)
+     - 12.1
+     - 13.2
+     - 12.1
+     - 13.2
+   * - 10.8 um, 4
+     - 9.5
+     - 10.0
+     - 9.5
+     - 10.0
+   * - 7.2 um, 2
+     - 7.4
+     - 10.2
+     - 7.1
+     - 8.5
+   * - 7.2 um, 3
+     - 7.4
+     - 9.6
+     - 5.9
+     - 7.2
+
+At 7.2 um the same rail segment is fed by three stacks of each net (74, 115 and 108 uA) and the west
+arm reads 7.1 and 8.5 mV. The worst points move to the elastic buffers' pins (VDD) and to the macro
+tree's buffers under the histogram RAMs at the north edge (VSS). Doubling the cuts at 10.8 um closes
+more track columns (four cut columns every 5.4 um against two every 3.6 um) and leaves the west arm
+the worst point. Release 1.1 therefore takes 7.2 um with two cuts. Sign-off's limit is 2.5%, and the
+block is also held to 12.1 mV on VDD and 13.2 mV on VSS, the drops on which the integration note of
+release 1.0.1 based the top level's share (``make check-ir-share``, in ``make signoff``).
 
 Word and block formats
 ======================
@@ -543,19 +592,22 @@ travels with every update.
 Snapshot word
 -------------
 
+The engine takes each input sample by its sign alone (`Tap update`_), so a word holds only the sign
+bit (bit 6) of each of the symbol's eight samples, and its output word.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - bits
      - contents
-   * - 7c+6 : 7c (c = 0 to 3)
-     - on-time sample z[2n] of converter c
-   * - 28+7c+6 : 28+7c
-     - mid sample z[2n+1] of converter c
-   * - 87 : 56
+   * - c (c = 0 to 3)
+     - sign of the on-time sample z[2n] of converter c, 1 when negative
+   * - 4+c
+     - sign of the mid sample z[2n+1] of converter c
+   * - 39 : 8
      - the symbol's output word, packed as ``eq_data``
-   * - 127 : 88
+   * - 127 : 40
      - 0
 
 Converter c is 0 for XI, 1 for XQ, 2 for YI and 3 for YQ, and converter c comes from lane c.
@@ -885,6 +937,13 @@ cycle gives the prefiltered even and odd samples of both polarizations without m
 Each sum is rounded to s\ :sub:`f` = sat\ :sub:`8`\ (rnd(acc\ :sub:`f`, 6)) per part and goes to the
 histogram detector. The taps are chosen per symbol by its tag.
 
+The load decision (``load_now``) is made in four copies, one for each filter. Each copy is formed
+from its own copies of the ``last_tag`` and ``tap_load`` registers and drives only its filter's 48
+active-set enables and 72 operand selects, about a quarter of the 535 loads that one net would carry.
+The ``tap_load`` output is the register of the first copy. The copies are equal registers, which
+synthesis merges (``opt_merge``), so their processes carry the ``keep`` attribute, and the
+synthesized netlist holds all eight.
+
 Histogram detector
 ------------------
 
@@ -1007,11 +1066,73 @@ the loop filter from cycle d + 5 on carries it. e\ :sub:`dm` plus the bias still
 turns the correction off.
 
 Because the bias only shifts the equilibrium of the loop by a bounded amount, tap adaptation and the
-phase cannot walk each other away. The rule restores the phase only where the tap energy follows the
-timing. On a channel with a strong post-cursor the constant-modulus taps lean late at every timing
-and the bias runs to its bound. The reset step of 4 bounds it to +-256, about 1/64 symbol of DM error,
-which is enough to cancel the late offset that the floored integral path leaves (about 1.5/64 symbol)
-and limits the harm on such a channel to about 0.5/64 symbol.
+phase cannot walk each other away. The reset step of 4 bounds it to +-256, about 1/64 symbol of DM
+error, which is enough to cancel the late offset that the floored integral path leaves (about
+1.5/64 symbol).
+
+The rule reads only the sign of E\ :sub:`late` - E\ :sub:`early`, so it pulls the phase back over
+the timing offsets at which that sign follows the offset, with E\ :sub:`late` > E\ :sub:`early` when
+the phase is late and E\ :sub:`late` < E\ :sub:`early` when it is early. With the sign engine of
+release 1.1 this holds from 1/64 to 15/64 symbol on either side, and with the full-sample engine of
+release 1.0.1 from 1/64 to 31/64 symbol. The sign engine's lean stops growing at about 0.04 of the
+taps' energy between 7/64 and 11/64 symbol and falls beyond, while the full-sample engine's grows
+to about 0.12. At 16/64 symbol the sign engine's taps come out symmetric (xx holds 25, 89 and -25 at
+16/64 symbol early, seed 1), so the rule does nothing. From 17/64 to 21/64 symbol the sign is
+reversed, and the bias would drive the phase further out.
+
+.. list-table:: Sign of E\ :sub:`late` - E\ :sub:`early` at a fixed timing offset (24 runs each)
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - offset early and late (1/64 symbol)
+     - sign engine (release 1.1)
+     - full-sample engine (release 1.0.1)
+   * - 1 to 15
+     - restoring in every run, 0.007 to 0.042
+     - restoring in every run, 0.008 to 0.121
+   * - 16
+     - zero in 17 runs, reversed in 7, 0.003 at most
+     - restoring in every run, 0.103 to 0.120
+   * - 17 to 21
+     - reversed in every run, 0.006 to 0.047
+     - restoring in every run, 0.093 to 0.131
+   * - 22 to 24
+     - restoring in 4 to 17 runs
+     - restoring in every run
+   * - 25 to 31
+     - restoring in every run, as the main tap's energy moves outwards
+     - restoring in every run
+
+The figures are \|E\ :sub:`late` - E\ :sub:`early`\| over the energy of all xx and yy taps. They
+come from the model in open loop, as in the self-test's tap-energy check. The phase is held at a
+fixed offset from the ideal sampling phase, early and late, tracking starts at ``align_start`` with
+the reset values, and the last loaded set is read after 30,000 and after 90,000 cycles with seeds
+1 to 6 on the self-test's signal without echoes. From 1/64 to 15/64 symbol the bias also ends with
+the restoring sign in every run, at its bound in all but the full-sample engine's 30,000-cycle runs,
+in which all 28 loads moved it the same way. The engine of release 1.0.1 is the model built with
+``-GENGINE_SLOT=1040 -GREGRESSOR_BITS=7``.
+
+The offsets that the timing loop leaves lie well inside the sign engine's range. On the same signal,
+with the correction off (``step`` = 0), the loop settles 1.3/64 to 2.0/64 symbol late (closed loop
+for 90,000 cycles at offsets of 0.05 to 0.925 symbol in steps of 0.125, seeds 1 to 6). With the
+reset step the bias reaches +256 in 41 of those 48 runs and the phase settles between 0.24/64 symbol
+early and 0.49/64 symbol late. The self-test's centroid check coarsens the integral path, which
+leaves 8.9/64 symbol late, also inside the range, and a step of 32 brings the phase to 0.2/64 symbol
+early.
+
+The rule restores the phase only where the tap energy follows the timing. On a dispersive channel
+E\ :sub:`late` and E\ :sub:`early` balance away from the DM detector's zero, and the bias runs to a
+bound. On the channel of the convergence requirement (`Tap-update convergence`_) they balance about
+3/64 symbol late of the main path's timing (3/64 to 5/64 with the full-sample engine), and
+E\ :sub:`late` - E\ :sub:`early` falls as the phase moves later. The loop settles 5.1/64 to 5.7/64
+symbol late there, so with the sign engine the bias reaches -256 in all 48 runs and moves the phase
+0.83/64 to 0.98/64 symbol later (0.16/64 to 0.92/64 with the full-sample engine). On the self-test's
+channel with a strong post-cursor (0.55 + 0.10j half a symbol late, 0.25 a symbol late) the taps
+lean late at every offset from 15/64 symbol early to 16/64 symbol late, the loop settles about
+18/64 symbol late, and the bias again reaches -256 and moves the phase 0.39/64 to 0.45/64 symbol
+later with either engine. The requirement does not depend on it. At 0.3 and 76/128 symbol with
+seeds 1 to 6, the EVM at 90,000 cycles with the correction off differs from that with the reset
+step by 0.6 points at most.
 
 Output
 ------
@@ -1187,321 +1308,132 @@ the taps must converge again after the loop moves the phase, not only once. Neit
 a figure. The latest lock seen on the model, after 11 windows in cycle 45,206, leaves about 44,800
 cycles (40 us) of tracking within the 90,000 cycles.
 
-The engine of release 1.0.1 misses the requirement. It works on one filter per cycle with the full
-product of the weighted output and the input sample, so a set loads every 1,041 cycles. On the model
-it reads 14.1% to 15.5% at 0.3 symbol over seeds 1 to 6 and 16.6% to 17.4% at 76/128 symbol, and 106
-of the 128 offsets miss (seed 1). The self-test fails ``test=cma``, ``test=cma_slowest`` and
-``test=cma_sweep``, and passes its 24 other checks.
-
 The timing offset sets the cycle in which the timing locks, and with it the number of loads before
 cycle 90,000. Over the 128 offsets of the sweep (seed 1) the timing locks after 2 to 11 windows.
-Seven offsets, 71/128 to 77/128 symbol, lock latest, after 11 windows in cycle 45,206, and of these
-76/128 symbol (0.59375) reads the highest EVM with the whole sample at twice the present rate, so
-``test=cma_slowest`` runs there. Seeds 1 to 6 change the data and the noise but not the lock, which
-comes after 3 windows (cycle 12,438) at 0.3 symbol and after 11 windows at 76/128 symbol in every
-one of them. Each of the seven offsets is a case of the latest lock, so the trials below are also
-read at all seven with seeds 1 to 6 (42 runs).
+Seven offsets, 71/128 to 77/128 symbol, lock latest, after 11 windows in cycle 45,206, and
+``test=cma_slowest`` runs at 76/128 symbol (0.59375). Seeds 1 to 6 change the data and the noise.
+With every one of them the lock comes after 3 windows (cycle 12,438) at 0.3 symbol and after 11
+windows at 73/128 to 77/128 symbol, while 71/128 symbol locks after 10 windows with seeds 2 to 6 and
+72/128 symbol after 10 and 4 windows with seeds 3 and 6. The latest lock is therefore read at all
+seven offsets with seeds 1 to 6 (42 runs, 35 of which lock after 11 windows).
+
+The engine of release 1.1 (`Tap update`_) takes the input sample by its sign and works on all four
+filters in every cycle, so in tracking a new set loads every 271 cycles (`Tap-update cadence`_). It
+meets the requirement in every case that was run.
+
+.. list-table:: Tap-update convergence of release 1.1
+   :header-rows: 1
+   :widths: 46 28 26
+
+   * - case
+     - EVM (%) at 90,000 cycles
+     - loads by cycle 90,000
+   * - model, 0.3 symbol, seeds 1 to 6
+     - 9.83 to 10.77
+     - 286
+   * - model, 76/128 symbol, seeds 1 to 6
+     - 10.47 to 11.38
+     - 165
+   * - model, 71/128 to 77/128 symbol, seeds 1 to 6 (42 runs)
+     - 11.59 at worst (74/128 symbol, seed 1)
+     - 165, and 180 or 271 in the 7 runs that lock earlier
+   * - model, the 128 offsets of the sweep, seed 1
+     - 11.59 at worst, no offset missing
+     - 165 to 301
+   * - model, 76/128 symbol at 18 LSB, seeds 1 to 6
+     - 11.16 to 11.85
+     - 165
+   * - RTL, 76/128 symbol, seed 1
+     - 10.88
+     - 165
+
+Every one of these runs also brings the EVM below half of its value over the first 256 tracking
+outputs (to 0.30 of it at worst over the sweep), and the model's self-test passes all 27 of its
+checks. The RTL figure is that of ``make check-convergence``, one run of the testbench at 76/128
+symbol whose output equals the model's over all 44,836 symbols, with 39.26% over the first 256
+outputs. The EVM does not drift up once the taps have settled. In 250,000-cycle runs (seed 1) it
+reads 10.9% at 0.3 symbol and 11.2% at 76/128 symbol in cycle 88,223, and 9.2% and 9.0% in cycle
+239,775.
+
+The model's figures come from the self-test built as ``make model-selftest`` builds it with
+Verilator 5.046 (``verilator --binary -j 4 -Wno-fatal --top-module model_selftest_tb
+model/model_selftest_tb.v model/renfrew_eq_model.v``), whose parameters default to the engine of
+release 1.1. Each figure at 90,000 cycles is one run of ``Vmodel_selftest_tb +test=cma`` with
+``+seed``, ``+offset`` (0.3 unless given) and ``+amplitude`` (22 unless given). ``+test=cma_slowest``
+runs at 76/128 symbol, and ``+test=cma_sweep`` runs the 128 offsets and prints the lock, the loads
+and the EVM of each. The 250,000-cycle runs are built with ``-GMAX_CYCLES=250000`` and run with
+``+cma_cycles=250000 +trace``, which prints the EVM of the last 8,192 outputs every 2,048 outputs.
+
+Release 1.0.1 missed the requirement. Its engine worked on one filter per cycle with the full
+product of the weighted output and the input sample, so a set loaded every 1,041 cycles, 75 times
+by cycle 90,000 at 0.3 symbol and 43 times at 76/128 symbol. On the model it read 14.1% to 15.5% at
+0.3 symbol over seeds 1 to 6, 16.6% to 17.4% at 76/128 symbol and up to 17.8% in the 42 latest-lock
+runs, 106 of the 128 offsets missed, and the self-test failed its three convergence checks. A larger
+step did not make up for the rate, because the step per load is bounded by the stability of the
+update. At ``mu_shift`` = 15 it read 27.9% (seed 1), and an ``r2`` of 2,560 that read 11.9% at
+22 LSB read 16.1% and 25.9% at 25 and 27 LSB.
 
 Engine trials
 ~~~~~~~~~~~~~
 
-Four engines were tried for a release 1.1. Each was modelled, and two were synthesized on the frozen
-outline, whose starting utilization must stay in the band of 53 +- 0.5% (16,221 to 16,530 um2 of
-synthesized cells and macros over the 30,897.1 um2 of the L-shaped core). The engine at twice the
-rate works on the two filters that feed one
-output polarization in the same cycle, since they share that polarization's error term and weighted
-output, so a set loads every 528 cycles (slot 527). The engine at four times the rate works on all
-four filters in the same cycle (slot 270). The gradient takes the input sample z whole, its top three
-bits (z floored to a multiple of 16), or its sign alone scaled by 32 (+32 for z >= 0 and -32
-otherwise, per part), with the weighted output g unchanged. With the sign, every term of the gradient
-is one of +-(g\ :sub:`I` + g\ :sub:`Q`) and +-(g\ :sub:`I` - g\ :sub:`Q`) times 32, so the engine
-needs no multiplier for it.
+Four engines were tried on the model for release 1.1: at twice the rate, on the two filters that
+feed one polarization in the same cycle (slot 527), with the whole input sample, its top three bits
+or its sign, and at four times the rate with its sign (slot 270), which release 1.1 takes. The
+record *Run 26: engine trials of release 1.1* keeps all their figures, with the trial synthesis,
+bench, placement and sign-off of the two sign engines.
 
-.. list-table:: Engine trials, EVM (%) at 90,000 cycles after ``align_start``
+.. list-table:: Engine trials, EVM (%) at 90,000 cycles on the model
    :header-rows: 1
-   :widths: 28 14 14 14 14 16
+   :widths: 30 14 14 14 14 14
 
-   * - case
-     - release 1.0.1 (slot 1,040, whole sample)
-     - slot 527, whole sample
-     - slot 527, top three bits
-     - slot 527, sign
-     - slot 270, sign
-   * - offset 0.3 symbol, seeds 1 to 6
+   * - slot, gradient's sample
+     - 1,040, whole (release 1.0.1)
+     - 527, whole
+     - 527, top three bits
+     - 527, sign
+     - 270, sign (release 1.1)
+   * - 0.3 symbol, seeds 1 to 6
      - 14.1 to 15.5
      - 12.9 to 14.0
      - 11.8 to 13.4
      - 11.0 to 11.4
      - 9.8 to 10.8
-   * - offset 76/128 symbol, seeds 1 to 6
-     - 16.6 to 17.4
-     - 14.5 to 15.7
-     - 13.5 to 14.7
-     - 12.0 to 12.4
-     - 10.5 to 11.4
-   * - worst of the 42 runs that lock latest
+   * - worst of the 42 latest-lock runs
      - 17.8
      - 15.7
      - 15.1
      - 12.9
      - 11.6
-   * - worst of the 128 offsets, seed 1
-     - 17.6
-     - 15.4
-     - 14.6
-     - 12.8
-     - 11.6
-   * - offsets of the 128 that miss, seed 1
+   * - offsets of the 128 that miss (seed 1)
      - 106
      - 4
      - 0
      - 0
      - 0
-   * - offset 76/128 symbol at 18 LSB, seeds 1 to 6
+   * - 76/128 symbol at 18 LSB, seeds 1 to 6
      - 20.0 to 21.0
      - 18.5 to 19.7
      - 18.4 to 19.1
      - 12.9 to 13.8
      - 11.2 to 11.9
-   * - loads by 90,000 cycles, offset 0.3 and 76/128 symbol
-     - 75, 43
-     - 147, 85
-     - 147, 85
-     - 147, 85
-     - 286, 165
-   * - synthesized cells and macros (um2)
-     - 16,324.6
-     - not synthesized
-     - not synthesized
-     - 15,744.3
-     - 16,158.0
-   * - starting utilization on the frozen outline
-     - 52.84%
-     - 
-     - 
-     - 50.96%
-     - 52.30%
+   * - self-test checks passed
+     - 24 of 27
+     - 25 of 27
+     - 27 of 27
+     - 27 of 27
+     - 27 of 27
 
-The rate alone does not meet the requirement. The whole sample at twice the rate reads up to 15.7%
-at the latest lock, and the top three bits up to 15.1% (76/128 symbol is below 15% with them, but
-75/128 symbol with seed 5 is not). The sign of the sample meets it at both rates with 2.1 and 3.4
-points to spare in every case, and keeps below 15% at 18 LSB, where every other gradient reads
-above 18%. The sign gives the larger step per load because it does not scale the weighted output
-down by the magnitude of the sample, and its update, bounded by g alone, stays stable. On the model
-its EVM does not drift up once the taps have settled (250,000-cycle runs below).
+Only the sign of the sample keeps below 15% in every case. It does not scale the weighted output
+down by the magnitude of the sample, so it gives a larger step per load, and its update, bounded by
+the weighted output alone, stays stable. At four times the rate it has 3.4 points to spare at the
+latest lock against 2.1 at twice the rate, and makes 165 loads by cycle 90,000 there against 85.
 
-Neither sign engine fits the band. Without its multipliers the design with the engine at twice the
-rate is 580 um2 smaller than release 1.0.1 and reads 50.96%. The engine at four times the rate has an
-error path for each polarization and all four filters at the head in every cycle, and reads 52.30%,
-63 um2 below the band. Its first version read 52.50%, 1.5 um2 inside, until the fix of the load rule
-below, one register, moved its synthesis by 64 um2 the other way and that of the twice-the-rate
-engine by 104 um2 up, so the band's edge lies within the variation of synthesis. Both sign engines
-pass their bench against the model set to them (20 of 20), the probes and the convergence check of
-their RTL at 76/128 symbol, which reads 12.02% (85 loads) and 10.88% (165 loads). The band and the
-outline stay as they are, and the whole sample and its top three bits, which would add the
-multipliers back, miss 15% at the latest lock. No trial meets both, so release 1.0.1 stands with the
-convergence requirement missed. The trials are kept as patches with their RTL, model setting, bench
-and convergence check (``trials/``). ``make engine-trial`` synthesizes a trial and reads its starting
-utilization, ``make engine-trial-bench`` runs its bench, probes and convergence check, and ``make
-engine-trial-placed`` places it.
-
-The four-filter engine's bench found a fault in the load rule of release 1.0.1's RTL. A snapshot that
-completed while the engine was busy, in the cycle of the load request that it raised, counted for
-that load and again for the next, so the set written two cycles later loaded at once. The rule above
-counts it once, and both trials' RTL follow it. In release 1.0.1 the fault cannot occur, since after
-the entry to tracking every snapshot completes with the engine busy and each written set is loaded
-before the next snapshot completes.
-
-The tap-centroid correction reads the sign engine's taps differently. In the model's open-loop test
-of tap energy against a fixed timing offset, the sign gradient leaves no early or late lean at
-+-16/64 symbol (0.108 with the whole sample), and 0.034 at +-8/64 symbol against 0.048. The
-correction's checks pass, but beyond about 8/64 symbol the taps carry much less timing signal.
-
-.. list-table:: EVM (%) against cycles after ``align_start``, slot 527
-   :header-rows: 1
-   :widths: 22 10 10 10 10 10 10 10 12
-
-   * - gradient, offset
-     - 30,000
-     - 45,000
-     - 60,000
-     - 90,000
-     - 120,000
-     - 180,000
-     - 240,000
-     - loads by 90,000
-   * - sign of the sample, 0.3
-     - 16.0
-     - 12.5
-     - 11.5
-     - 10.9
-     - 10.0
-     - 10.1
-     - 9.7
-     - 144
-   * - sign of the sample, 76/128
-     - no reading
-     - no reading
-     - 16.1
-     - 12.2
-     - 10.7
-     - 10.3
-     - 10.1
-     - 81
-   * - whole sample, 0.3
-     - 17.8
-     - 15.2
-     - 14.0
-     - 13.5
-     - 12.4
-     - 12.0
-     - 11.6
-     - 144
-   * - whole sample, 76/128
-     - no reading
-     - no reading
-     - 18.0
-     - 15.0
-     - 13.5
-     - 12.7
-     - 11.8
-     - 81
-
-Release 1.0.1's engine was first measured at 0.3 symbol alone. The self-test of commit ed176d5 (Verilator 5.046, seed 1) read 15.5% at 90,000 cycles,
-and 14.1% to 15.5% over seeds 1 to 6, two of them above 15%. The model with ``ENGINE_SLOT`` = 272,
-the update rate before the serialization, read 12.8%, and 12.1% to 12.8% over the same seeds. The
-cause was the update rate. A set loaded every 1,041 cycles instead of about every 273, so the run
-made 75 loads instead of 284. The serialized engine reaches the 13.3% that the earlier rate gives at
-90,000 cycles only after about 150,000 (132 loads). The two tables below are of the whole sample.
-The first follows the EVM of the last 8,192 outputs in one 250,000-cycle run of each setting
-(seed 1), read every 2,048 outputs, with the last reading at or before each cycle given, and the
-loads made by that reading.
-
-.. list-table:: EVM (%) against cycles after ``align_start``
-   :header-rows: 1
-   :widths: 22 10 10 10 10 10 10 10 12
-
-   * - engine slot, ``mu_shift``
-     - 30,000
-     - 45,000
-     - 60,000
-     - 90,000
-     - 120,000
-     - 180,000
-     - 240,000
-     - loads by 90,000
-   * - 1,040, 16 (reset)
-     - 19.4
-     - 17.9
-     - 16.0
-     - 15.2
-     - 13.7
-     - 13.3
-     - 12.9
-     - 73
-   * - 272, 16
-     - 16.4
-     - 14.7
-     - 13.7
-     - 13.3
-     - 12.1
-     - 11.8
-     - 11.5
-     - 277
-   * - 1,040, 17
-     - 21.3
-     - 20.5
-     - 19.9
-     - 20.1
-     - 19.8
-     - 20.0
-     - 19.7
-     - 73
-   * - 1,040, 15
-     - 29.5
-     - 37.1
-     - 34.5
-     - 31.8
-     - 27.8
-     - 31.9
-     - 28.0
-     - 73
-   * - 272, 15
-     - 31.8
-     - 29.2
-     - 28.6
-     - 29.0
-     - 29.0
-     - 28.1
-     - 28.3
-     - 277
-   * - 1,040, 14
-     - 86.4
-     - 35.1
-     - 35.4
-     - 35.3
-     - 35.2
-     - 34.8
-     - 34.8
-     - 73
-
-A larger step cannot make up for the rate. Each set applies a gradient summed over 254 symbols and
-measured on the set before it, so the step per load is bounded by the stability of the update,
-and not by the time between loads. At ``mu_shift`` = 15 the update settles at neither rate. At
-1,040 the EVM falls faster for about 10,000 outputs and then rises again, and the reference taps end
-at 111 and 98 (112 and 104 at 272) against 85 and 87 at the reset value. At 17 the EVM stays near
-20%. The gain of the update also grows with ``CMA.r2`` and with the square of the input level, so a
-finer increase through ``r2``, or ``mu_shift`` = 15 with half the ``r2``, passes the check at 22 LSB
-only by bringing the stability limit close to the nominal signal. The 90,000-cycle runs (seed 1)
-below show it.
-
-.. list-table:: EVM (%) at 90,000 cycles against input level
-   :header-rows: 1
-   :widths: 40 15 15 15 15
-
-   * - engine slot, ``mu_shift``, ``r2``
-     - 18 LSB
-     - 22 LSB
-     - 25 LSB
-     - 27 LSB
-   * - 1,040, 16, 2,048 (reset)
-     - 19.9
-     - 15.5
-     - 12.9
-     - 12.6
-   * - 272, 16, 2,048
-     - 16.5
-     - 12.8
-     - 11.4
-     - 9.2
-   * - 1,040, 16, 2,560
-     - 17.1
-     - 11.9
-     - 16.1
-     - 25.9
-   * - 1,040, 15, 1,448
-     - 15.9
-     - 9.6
-     - 23.3
-     - 64.2
-
-No reset value of ``CMA`` therefore restores the requirement without losing the input range that
-the reset values hold, and ``r2`` also sets the output ring, so meeting it needs a change of the
-engine.
-
-The figures come from the model built with Verilator 5.046 as ``make model-selftest`` builds it,
-``verilator --binary -j 4 -Wno-fatal -Mdir build/selftest --top-module model_selftest_tb
-model/model_selftest_tb.v model/renfrew_eq_model.v``, which gives the engine of release 1.0.1.
-``-GENGINE_SLOT`` sets the slot (527 and 270 for the trials, 272 for the rate before the
-serialization) and ``-GREGRESSOR_BITS`` the gradient's sample (7 whole, 3 the top three bits, 1 the
-sign), and ``make model-selftest MODEL_PARAMS="..."`` passes both. Each figure at 90,000 cycles is
-one run of ``build/selftest/Vmodel_selftest_tb +test=cma`` with ``+seed``, ``+offset`` (0.3 unless
-given) and ``+amplitude`` (22 unless given). ``+test=cma_slowest`` runs at 76/128 symbol, and
-``+test=cma_sweep`` runs the 128 offsets and prints the lock, the loads and the EVM of each. The
-250,000-cycle runs are built with ``-GMAX_CYCLES=250000`` and run with ``+cma_cycles=250000
-+trace``, which prints the EVM against cycles and loads, and ``+cma`` sets the register word. A
-longer run draws other noise than the 90,000-cycle run, and its last reading before cycle 90,000
-is in cycle 88,223, so it reads 10.9% where the check reads 11.0% (sign, slot 527, 0.3 symbol).
+The model keeps both settings as parameters. ``ENGINE_SLOT`` is the cycle of the shadow write
+counted from a run's first read, and so sets the rate of loads (270 in release 1.1, 527 for the
+engines at twice the rate and 1,040 for release 1.0.1). ``REGRESSOR_BITS`` is the part of the input
+sample that the gradient takes (1 its sign scaled by 32, 3 its top three bits and 7 the whole
+sample). ``make model-selftest MODEL_PARAMS="-GENGINE_SLOT=1040 -GREGRESSOR_BITS=7"`` builds the
+engine of release 1.0.1. The RTL holds the engine of release 1.1 alone.
 
 Modes and mode switches
 =======================

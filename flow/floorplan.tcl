@@ -23,11 +23,11 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the frozen outline of the specification, derived once from the frozen netlist at 53% starting utilization
-set width 241.002
-set height 160.650
-set notch_width 84.348
-set notch_height 72.360
+# the outline of the specification, derived from the frozen netlist at 53% starting utilization
+set width 239.760
+set height 159.840
+set notch_width 83.916
+set notch_height 71.820
 set margin 2.16
 set site_width 0.054
 

@@ -12,9 +12,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# M9 strap pitch, from the static IR drop limit (derived in the specification); the M8 straps, which carry no
-# current that sign-off counts once every M9 strap is a supply pin, keep 21.6 um
-set strap_pitch [expr {[info exists ::env(PDN_PITCH)] ? $::env(PDN_PITCH) : 10.8}]
+# M9 strap pitch, from the static IR drop at a cluster of clock leaf buffers (derived in the specification); the
+# M8 straps, which carry no current that sign-off counts once every M9 strap is a supply pin, keep 21.6 um
+set strap_pitch [expr {[info exists ::env(PDN_PITCH)] ? $::env(PDN_PITCH) : 7.2}]
 set m8_pitch 21.6
 set strap_width 1.6
 set stack_cuts [expr {[info exists ::env(PDN_STACK_CUTS)] ? $::env(PDN_STACK_CUTS) : 2}]

@@ -21,9 +21,8 @@ module butterfly #(
     output reg                      y_valid,
     output reg                      y_first,
     output reg  [31:0]              y_data,
-    output reg  [27:0]              y_ontime,
-    output reg  [27:0]              y_mid,
-    output reg                      tap_load,
+    output reg  [7:0]               y_signs,
+    output wire                     tap_load,
     output wire [4*TAPS*16-1:0]     active_taps
 );
 
@@ -214,35 +213,55 @@ module butterfly #(
     end
 
     // active set and load decision; the loading symbol takes the shadow set as it stands in the next cycle
+    localparam FILTER_BITS = TAPS * 16;
+    localparam FILTER_DIGITS = TAPS * 24;
+
     wire symbol;
-    wire load_now;
-    reg last_tag;
+    wire [3:0] load_now;
     reg [TAP_COUNT*16-1:0] active_set;
+    genvar group;
 
-    // a request still high in the cycle after a load is spent
     assign symbol = in_valid & ~in_start;
-    assign load_now = symbol & in_tag & (~last_tag | (load_request & ~tap_load));
 
-    always @(posedge clk) begin
-        if (!rst_n || in_start)
-            last_tag <= 1'b0;
-        else if (symbol)
-            last_tag <= in_tag;
-    end
+    // load_now is made once per filter, from that filter's own copies of last_tag and tap_load, and selects only
+    // that filter's taps, so that no net drives all 535 operand selects. keep stops synthesis from merging the
+    // equal registers.
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_load
+            reg last_tag;
+            reg taken;
 
-    always @(posedge clk) begin
-        if (!rst_n)
-            active_set <= IDENTITY;
-        else if (load_now)
-            active_set <= shadow_next;
-    end
+            // a request still high in the cycle after a load is spent
+            assign load_now[group] = symbol & in_tag & (~last_tag | (load_request & ~taken));
 
-    always @(posedge clk) begin
-        if (!rst_n)
-            tap_load <= 1'b0;
-        else
-            tap_load <= load_now;
-    end
+            (* keep *)
+            always @(posedge clk) begin
+                if (!rst_n || in_start)
+                    last_tag <= 1'b0;
+                else if (symbol)
+                    last_tag <= in_tag;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (!rst_n)
+                    taken <= 1'b0;
+                else
+                    taken <= load_now[group];
+            end
+
+            if (group == 0) begin : g_port
+                assign tap_load = taken;
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n)
+                    active_set[FILTER_BITS*group +: FILTER_BITS] <= IDENTITY[FILTER_BITS*group +: FILTER_BITS];
+                else if (load_now[group])
+                    active_set[FILTER_BITS*group +: FILTER_BITS] <= shadow_next[FILTER_BITS*group +: FILTER_BITS];
+            end
+        end
+    endgenerate
 
     assign active_taps = active_set;
 
@@ -295,10 +314,10 @@ module butterfly #(
     reg [TAP_COUNT*14-1:0] samples_inverted;
     reg [TAP_COUNT*24-1:0] operand_digits;
     reg [TAP_COUNT*24-1:0] operand_inverted;
+    wire [TAP_COUNT*24-1:0] active_digits;
     wire [TAP_COUNT*24-1:0] operand_next;
     reg line_valid;
     reg line_tag;
-    reg line_first;
 
     always @(*) begin : sample_select
         integer k;
@@ -318,7 +337,14 @@ module butterfly #(
         end
     end
 
-    assign operand_next = !in_tag ? PREFILTER_DIGITS : (load_now ? load_digits : booth_set(active_set));
+    assign active_digits = booth_set(active_set);
+
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_operand
+            assign operand_next[FILTER_DIGITS*group +: FILTER_DIGITS] = !in_tag ? PREFILTER_DIGITS[FILTER_DIGITS*group +: FILTER_DIGITS] :
+                (load_now[group] ? load_digits[FILTER_DIGITS*group +: FILTER_DIGITS] : active_digits[FILTER_DIGITS*group +: FILTER_DIGITS]);
+        end
+    endgenerate
 
     // every operand also has a copy, held inverted so that synthesis keeps it apart, which takes half of its products
     always @(posedge clk) begin
@@ -332,17 +358,15 @@ module butterfly #(
         if (!rst_n) begin
             line_valid <= 1'b0;
             line_tag <= 1'b0;
-            line_first <= 1'b0;
         end else begin
             line_valid <= symbol;
             line_tag <= in_tag;
-            line_first <= load_now;
         end
     end
 
     // complex products, four real products per tap
     reg [TAP_COUNT*60-1:0] products;
-    reg [55:0] product_own;
+    reg [7:0] product_signs;
     reg product_valid;
     reg product_tag;
     reg product_first;
@@ -369,17 +393,18 @@ module butterfly #(
         end
     endgenerate
 
-    wire [55:0] line_own;
+    // signs of the symbol's own samples for the snapshot, on-time in bits 3:0 and mid in bits 7:4
+    wire [7:0] line_signs;
 
     generate
         for (converter = 0; converter < 4; converter = converter + 1) begin : g_own
-            assign line_own[7*converter +: 7] = line[(converter*DEPTH+1)*7 +: 7];
-            assign line_own[28+7*converter +: 7] = line[(converter*DEPTH)*7 +: 7];
+            assign line_signs[converter] = line[(converter*DEPTH+1)*7+6];
+            assign line_signs[4+converter] = line[(converter*DEPTH)*7+6];
         end
     endgenerate
 
     always @(posedge clk) begin
-        product_own <= line_own;
+        product_signs <= line_signs;
     end
 
     always @(posedge clk) begin
@@ -390,14 +415,14 @@ module butterfly #(
         end else begin
             product_valid <= line_valid;
             product_tag <= line_tag;
-            product_first <= line_first;
+            product_first <= tap_load;
         end
     end
 
     // partial sums over the even and the odd taps
     reg [8*19-1:0] partial_even;
     reg [8*19-1:0] partial_odd;
-    reg [55:0] partial_own;
+    reg [7:0] partial_signs;
     reg partial_valid;
     reg partial_tag;
     reg partial_first;
@@ -412,7 +437,7 @@ module butterfly #(
                 partial_odd[19*(2*filter+part) +: 19] <= group_sum(products[60*TAPS*filter +: 60*TAPS], part[0], 1'b1);
             end
         end
-        partial_own <= product_own;
+        partial_signs <= product_signs;
     end
 
     always @(posedge clk) begin
@@ -429,7 +454,7 @@ module butterfly #(
 
     // four filter sums, and their rounded values for the histogram
     reg [8*20-1:0] filter_sums;
-    reg [55:0] filter_own;
+    reg [7:0] filter_signs;
     reg filter_first;
 
     always @(posedge clk) begin : filter_load
@@ -444,7 +469,7 @@ module butterfly #(
                 sums[16*filter+8*part +: 8] <= saturate_shifted(rounded);
             end
         end
-        filter_own <= partial_own;
+        filter_signs <= partial_signs;
     end
 
     always @(posedge clk) begin
@@ -470,8 +495,7 @@ module butterfly #(
 
     always @(posedge clk) begin
         y_data <= {saturate_shifted(x_real), saturate_shifted(x_imag), saturate_shifted(y_real), saturate_shifted(y_imag)};
-        y_ontime <= filter_own[27:0];
-        y_mid <= filter_own[55:28];
+        y_signs <= filter_signs;
     end
 
     always @(posedge clk) begin

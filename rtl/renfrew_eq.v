@@ -525,8 +525,7 @@ module renfrew_eq #(
     wire                y_valid;
     wire                y_first;
     wire [31:0]         y_data;
-    wire [27:0]         y_ontime;
-    wire [27:0]         y_mid;
+    wire [7:0]          y_signs;
     wire                engine_write;
     wire [TAP_BITS-1:0] engine_taps;
     wire                load_request;
@@ -554,8 +553,7 @@ module renfrew_eq #(
         .y_valid       (y_valid),
         .y_first       (y_first),
         .y_data        (y_data),
-        .y_ontime      (y_ontime),
-        .y_mid         (y_mid),
+        .y_signs       (y_signs),
         .tap_load      (tap_load),
         .active_taps   (active_taps)
     );
@@ -590,8 +588,7 @@ module renfrew_eq #(
         .y_valid      (y_valid),
         .y_first      (y_first),
         .y_data       (y_data),
-        .y_ontime     (y_ontime),
-        .y_mid        (y_mid),
+        .y_signs      (y_signs),
         .tap_load     (tap_load),
         .active_taps  (active_taps),
         .engine_write (engine_write),

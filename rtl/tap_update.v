@@ -11,8 +11,7 @@ module tap_update #(
     input  wire                 y_valid,
     input  wire                 y_first,
     input  wire [31:0]          y_data,
-    input  wire [27:0]          y_ontime,
-    input  wire [27:0]          y_mid,
+    input  wire [7:0]           y_signs,
     input  wire                 tap_load,
     input  wire [4*TAPS*16-1:0] active_taps,
     output reg                  engine_write,
@@ -171,6 +170,18 @@ module tap_update #(
 
     assign computing = run_adapt & adapt;
 
+    // r2 and mu_shift are taken once, in the cycle before the first read, and held for the whole run, so a
+    // CMA write or a bus-domain reset that arrives during a run acts from the next run
+    reg [15:0] run_r2;
+    reg [4:0] run_mu_shift;
+
+    always @(posedge clk) begin
+        if ((engine_ending && waiting) || complete_idle) begin
+            run_r2 <= cma_r2;
+            run_mu_shift <= mu_shift;
+        end
+    end
+
     // the shadow set takes the engine's taps at the end of the slot, one cycle before the engine is free
     reg engine_slot;
 
@@ -235,7 +246,7 @@ module tap_update #(
     reg [1:0] ram_ce;
     reg [1:0] ram_we;
     reg [15:0] ram_address;
-    reg [87:0] ram_wdata;
+    reg [39:0] ram_wdata;
     wire [255:0] ram_rdata;
     integer ram;
 
@@ -267,7 +278,7 @@ module tap_update #(
 
     always @(posedge clk) begin
         if (capture_write)
-            ram_wdata <= {y_data, y_mid, y_ontime};
+            ram_wdata <= {y_data, y_signs};
     end
 
     snapshot_ram u_snapshot_ram0 (
@@ -275,7 +286,7 @@ module tap_update #(
         .ce    (ram_ce[0]),
         .we    (ram_we[0]),
         .addr  (ram_address[7:0]),
-        .wdata ({40'd0, ram_wdata}),
+        .wdata ({88'd0, ram_wdata}),
         .rdata (ram_rdata[127:0])
     );
 
@@ -284,7 +295,7 @@ module tap_update #(
         .ce    (ram_ce[1]),
         .we    (ram_we[1]),
         .addr  (ram_address[15:8]),
-        .wdata ({40'd0, ram_wdata}),
+        .wdata ({88'd0, ram_wdata}),
         .rdata (ram_rdata[255:128])
     );
 
@@ -295,20 +306,18 @@ module tap_update #(
     reg head_convert;
     reg [31:0] shift_select;
     reg [31:0] shift_keep;
-    reg [15:0] radius;
     wire [39:0] keep_mask;
 
     // the low 8 + mu_shift bits of a total are dropped or kept in its step, so only those above must agree with the sign
-    assign keep_mask = (40'd1 << (mu_shift + 6'd8)) - 40'd1;
+    assign keep_mask = (40'd1 << (run_mu_shift + 6'd8)) - 40'd1;
 
     always @(posedge clk) begin
         head_start <= (engine_count == FIRST_ACCUMULATE - 2);
         weights_quiet <= (engine_count >= CARRY_PASS - 2) & (engine_count < PARK - 2);
         terms_quiet <= (engine_count >= CARRY_PASS - 1) & (engine_count < PARK - 1);
         head_convert <= (engine_count >= CONVERT_PASS - 1) & (engine_count < PARK - 1);
-        shift_select <= 32'd1 << mu_shift;
+        shift_select <= 32'd1 << run_mu_shift;
         shift_keep <= keep_mask[31:0];
-        radius <= cma_r2;
     end
 
     // engine datapath, clocked only while a run with adaptation computes
@@ -325,20 +334,14 @@ module tap_update #(
     );
 
     // read data, valid two cycles after its read
-    wire [87:0] read_word;
+    wire [39:0] read_word;
     wire [7:0] read_signs;
 
-    assign read_word = run_ram ? ram_rdata[215:128] : ram_rdata[87:0];
+    assign read_word = run_ram ? ram_rdata[167:128] : ram_rdata[39:0];
+    assign read_signs = read_word[7:0];
 
     genvar converter;
     genvar position;
-
-    generate
-        for (converter = 0; converter < 4; converter = converter + 1) begin : g_read_sign
-            assign read_signs[converter] = read_word[7*converter+6];
-            assign read_signs[4+converter] = read_word[28+7*converter+6];
-        end
-    endgenerate
 
     // output parts and their digits, then the sample signs of words n, n-1 and n-2 per converter
     // the signs wait three cycles so that the line holds a symbol's samples when its terms are added
@@ -349,8 +352,8 @@ module tap_update #(
     wire [4*DEPTH-1:0] line_next;
 
     always @(posedge engine_clock) begin
-        parts <= read_word[87:56];
-        part_digits <= {booth_recode(read_word[87:80]), booth_recode(read_word[79:72]), booth_recode(read_word[71:64]), booth_recode(read_word[63:56])};
+        parts <= read_word[39:8];
+        part_digits <= {booth_recode(read_word[39:32]), booth_recode(read_word[31:24]), booth_recode(read_word[23:16]), booth_recode(read_word[15:8])};
         word_signs[0] <= read_signs;
         word_signs[1] <= word_signs[0];
         word_signs[2] <= word_signs[1];
@@ -403,7 +406,7 @@ module tap_update #(
             reg signed [12:0] modulus_error;
             reg [11:0] weight_digits_real;
             reg [11:0] weight_digits_imag;
-            wire signed [17:0] modulus_difference = {3'd0, square_real} + {3'd0, square_imag} - {2'd0, radius};
+            wire signed [17:0] modulus_difference = {3'd0, square_real} + {3'd0, square_imag} - {2'd0, run_r2};
 
             always @(posedge engine_clock) begin
                 modulus_error <= modulus_difference[16:4];
@@ -529,13 +532,12 @@ module tap_update #(
         end
     endgenerate
 
-    // every filter takes the rounding constant before its first symbol, so the add has no select in front; the
-    // constant comes from mu_shift directly, which gives the value that the ring would have registered
+    // every filter takes the rounding constant before its first symbol, so the add has no select in front
     wire [31:0] round_constant;
     wire [4*SLOT-1:0] start_value;
     genvar value;
 
-    assign round_constant = (32'd1 << mu_shift) >> 1;
+    assign round_constant = (32'd1 << run_mu_shift) >> 1;
 
     generate
         for (value = 0; value < 4 * VALUES; value = value + 1) begin : g_start
