@@ -179,9 +179,9 @@ takes 0.35 W by 0.45 H at the southwest corner. Utilization is the standard-cell
 the area of the L-shaped core, which is inset by 2.16 um (eight rows, 45 M4 tracks) on every side of
 the die. The L keeps 1 - 0.35 x 0.45 = 0.8425 of the box.
 
-The outline was derived once, from the netlist of the frozen RTL (commit c5635da, run 16), at 53%
-starting utilization, and is fixed from then on. The core area follows from the synthesized cell and
-macro area A\ :sub:`synth`, and W and H from the core area with the margin:
+The outline is derived from the netlist of the frozen RTL at 53% starting utilization, and is fixed
+from then on. The core area follows from the synthesized cell and macro area A\ :sub:`synth`, and W
+and H from the core area with the margin:
 
 .. math::
 
@@ -189,27 +189,41 @@ macro area A\ :sub:`synth`, and W and H from the core area with the margin:
    1.2638\,H^2 - 10.8\,H + 18.66 = A_{core}, \qquad
    W = 1.5\,H
 
-H is then rounded up to a whole row (0.27 um), W to a whole site (0.054 um), and the notch to whole
-sites and rows.
+H is then rounded up to a whole row (0.27 um), W up to a whole site (0.054 um), and the notch to the
+nearest whole sites and rows. ``scripts/outline.py`` gives the figures for a synthesized area.
 
-.. list-table:: Frozen outline
+.. list-table:: Outline
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - figure
-     - value
-   * - synthesized cell and macro area, frozen RTL (run 16)
+     - release 1.1
+     - release 1.0 and 1.0.1
+   * - frozen RTL, run
+     - commit dbfccb0, run 29
+     - commit c5635da, run 16
+   * - synthesized cell and macro area
+     - 16,213.1 um2
      - 16,346.9 um2
    * - die W x H
+     - 240.192 x 160.110 um
      - 241.002 x 160.650 um
    * - bounding box area
-     - 38,717.0 um2 (limit 38,720)
+     - 38,457.1 um2
+     - 38,717.0 um2
    * - notch W x H
+     - 84.078 x 72.090 um
      - 84.348 x 72.360 um
    * - core margin
      - 2.16 um
+     - 2.16 um
    * - area of the L-shaped core
+     - 30,685.3 um2
      - 30,897.1 um2
+
+Release 1.1 changed the tap update's engine, so its outline was derived again from its own netlist by
+the same rule. Pins keep their order, sides and spacing rules, and only their positions scale with
+the edges.
 
 The floorplan takes these figures as they stand and reports the starting utilization over the L
 against 53%. The floorplan check holds the die, the notch and the margin to this table and the
@@ -1027,11 +1041,11 @@ early in a run, so a run joined later would write a tap set that rests on their 
 run during which ``adapt`` clears stops computing and writes no set, and its slot passes as with
 ``adapt`` clear.
 
-The engine reads ``CMA.r2`` for each symbol as it computes it, the rounding constant of
-``CMA.mu_shift`` as the accumulators take their start values, and the shift and clamp in the last
-pass. A ``CMA`` write that reaches the core during a run that computes can therefore give that run's
-set from both the old and the new value. *Renfrew-EQ interface*, section Where requests meet, gives
-the order of writes that changes ``CMA`` in tracking without that mix.
+The engine registers ``CMA.r2`` and ``CMA.mu_shift`` in cycle r - 1, the cycle before its first
+read, and every step of the run uses those values: the modulus error of each symbol, the rounding
+constant that the accumulators start from, and the shift and clamp in the last pass. A ``CMA`` write
+or a reset of the bus domain alone that reaches the core during a run therefore acts from the next
+run, which in steady tracking starts at w + 1, at most 271 cycles later.
 
 The shadow set loads into the active set with the first tracking symbol in the delay-line stage
 (t+4) in a cycle d for which both of these hold since the previous load:

@@ -31,10 +31,10 @@ set notch_width [lindex $xs 1]
 set notch_height [lindex $ys 1]
 set notch_ok [expr {[lsearch -exact $points [list 0.0 0.0]] < 0}]
 figure "notch at the south-west corner" [expr {$notch_ok ? "yes" : "no"}] "yes" $notch_ok
-figure "die (um)" [format "%.3f x %.3f" $width $height] "239.760 x 159.840" \
-  [expr {abs($width - 239.760) < 0.001 && abs($height - 159.840) < 0.001}]
-figure "notch (um)" [format "%.3f x %.3f" $notch_width $notch_height] "83.916 x 71.820" \
-  [expr {abs($notch_width - 83.916) < 0.001 && abs($notch_height - 71.820) < 0.001}]
+figure "die (um)" [format "%.3f x %.3f" $width $height] "240.192 x 160.110" \
+  [expr {abs($width - 240.192) < 0.001 && abs($height - 160.110) < 0.001}]
+figure "notch (um)" [format "%.3f x %.3f" $notch_width $notch_height] "84.078 x 72.090" \
+  [expr {abs($notch_width - 84.078) < 0.001 && abs($notch_height - 72.090) < 0.001}]
 set die_area [expr {$width * $height}]
 figure "die area, bounding box (um2)" [format %.1f $die_area] "<= 38600" [expr {$die_area <= 38600.0}]
 figure "width:height" [format %.3f [expr {$width / $height}]] "1.5 +- 0.02" [expr {abs($width / $height - 1.5) <= 0.02}]

@@ -24,10 +24,10 @@ foreach inst [$block getInsts] {
 
 # outline
 # the outline of the specification, derived from the frozen netlist at 53% starting utilization
-set width 239.760
-set height 159.840
-set notch_width 83.916
-set notch_height 71.820
+set width 240.192
+set height 160.110
+set notch_width 84.078
+set notch_height 72.090
 set margin 2.16
 set site_width 0.054
 
