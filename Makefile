@@ -13,7 +13,7 @@ include checks/checks.mk
 include checks/views.mk
 EARLY_ODB = build/flow/3_4_placed.odb
 
-.PHONY: ci bench probes probes-bad cma-change-bad sweep mutants overflow-mask overflow-mask-bad coverage model-selftest early check \
+.PHONY: ci bench probes probes-bad cma-change-bad cma-held-bad sweep mutants overflow-mask overflow-mask-bad coverage model-selftest early check \
   check-bad exceptions signoff full_signoff clean
 
 # checks on sources
@@ -43,13 +43,23 @@ cma-change-bad:
 	@[ "$$(diff rtl/tap_update.v $(CMA_CHANGE_BAD_OUT)/tap_update.v | grep -c '^> ')" -eq 2 ] || { echo "tests/cases/tap_update_adapt_kept.sed no longer matches rtl/tap_update.v"; exit 1; }
 	@$(call check_fails,scripts/probe_bench.sh -j $(PROBE_JOBS) -r $(CMA_CHANGE_BAD_OUT)/tap_update.v -t modes $(CMA_CHANGE_BAD_OUT)/run,$(CMA_CHANGE_BAD_OUT)/probes.log,'FAIL BENCH FAIL model mismatch at symbol')
 
+# the same run on a tap_update whose last pass shifts by CMA.mu_shift as it stands, not by the value held
+# for the run, so that the write back in a computing run reaches that run's set
+CMA_HELD_BAD_OUT ?= build/cma_held_bad
+
+cma-held-bad:
+	mkdir -p $(CMA_HELD_BAD_OUT)
+	sed -f tests/cases/tap_update_cma_direct.sed rtl/tap_update.v > $(CMA_HELD_BAD_OUT)/tap_update.v
+	@[ "$$(diff rtl/tap_update.v $(CMA_HELD_BAD_OUT)/tap_update.v | grep -c '^> ')" -eq 2 ] || { echo "tests/cases/tap_update_cma_direct.sed no longer matches rtl/tap_update.v"; exit 1; }
+	@$(call check_fails,scripts/probe_bench.sh -j $(PROBE_JOBS) -r $(CMA_HELD_BAD_OUT)/tap_update.v -t modes $(CMA_HELD_BAD_OUT)/run,$(CMA_HELD_BAD_OUT)/probes.log,'FAIL BENCH FAIL model mismatch at symbol')
+
 # the workload at every one of the 128 timing positions
 sweep:
 	scripts/sweep_offsets.sh -j 8 build/sweep
 
-# the reference model's own checks, most of the time going to the constant-modulus check at all 128 timing
-# offsets of the sweep; the constant-modulus checks fail on release 1.0.1's engine (a listed miss of the
-# specification), and MODEL_PARAMS builds an engine trial, e.g. -GENGINE_SLOT=527 -GREGRESSOR_BITS=1
+# the reference model's own checks, 27 of them, most of the time going to the constant-modulus check at all
+# 128 timing offsets of the sweep; MODEL_PARAMS builds the model with another engine, e.g.
+# -GENGINE_SLOT=1040 -GREGRESSOR_BITS=7 for release 1.0.1's, which fails the three constant-modulus checks
 SELFTEST_OUT ?= build/selftest
 MODEL_PARAMS ?=
 
@@ -114,7 +124,7 @@ exceptions: placed
 
 # CI in two branches side by side, each in order: the checks on sources, and the flow to placement with the
 # checks on the placed database (the longer branch, about 15 minutes of it synthesis and placement)
-CI_SOURCES = bench probes cma-change-bad align-assert align-assert-bad mutants overflow-mask overflow-mask-bad coverage
+CI_SOURCES = bench probes cma-change-bad cma-held-bad model-selftest align-assert align-assert-bad mutants overflow-mask overflow-mask-bad coverage
 CI_PLACED = early check check-bad exceptions pin-order
 
 .PHONY: ci-sources ci-placed

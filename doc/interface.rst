@@ -489,12 +489,19 @@ Where requests meet
      - the run stops computing and writes no set. Its slot passes as with ``adapt`` clear, so loads go
        on and reload the shadow set as it stands.
    * - ``CMA`` write during an engine run with ``CTRL.adapt`` set
-     - the run reads ``r2`` and ``mu_shift`` at different points (*Renfrew-EQ specification*, Tap
-       update), so its set can rest on both the old and the new value. This outcome is not covered by
-       the reference model. To change ``CMA`` in tracking, clear ``adapt``, write ``CMA`` and set
-       ``adapt`` again. The run in progress when ``adapt`` clears writes nothing, the taps keep the
-       last set computed with the old values, and the first run that starts with ``adapt`` set uses
-       the new values alone.
+     - the run computes with the values that it took in the cycle before its first read
+       (*Renfrew-EQ specification*, Tap update), and the new value acts from the next run. The
+       outcome does not depend on the cycle in which the write reaches the core, so no order of
+       writes is needed. Software may still clear ``adapt``, write ``CMA`` and set ``adapt`` again,
+       so that no set is computed while it changes its settings. The run in progress when ``adapt``
+       clears then writes nothing, and the first run that starts with ``adapt`` set uses the new
+       values.
+   * - ``hresetn`` alone in tracking with ``CMA`` away from its reset value
+     - ``CMA`` returns to its reset value 0x00100800, and ``CTRL.adapt`` is set, its reset value, so
+       the engine goes on computing. The run in progress keeps the values that it took, and the reset
+       value acts from the next run, as a ``CMA`` write would. The other core fields also return to
+       their reset values (`Resets and the register port`_), so software that uses other values writes
+       them again.
    * - histogram bank swap with updates in flight
      - updates issued before the swap finish in the old bank, those after go to the new bank. The
        evaluation of the old bank starts after its last update is written, and it clears each word as

@@ -490,8 +490,8 @@ Each leaf switches its whole net every cycle, so that rail segment draws about 2
 through the two stacks at x = 21.06 and 31.86 um (118 and 158 uA), and the stack of two cuts a layer
 is about 50 ohm from M9 to the rail: 5.9 and 7.8 mV at the stacks' feet, and 4.3 mV more along the
 rail to the cell at x = 28.70 um (12.1 mV). The drop is therefore mostly the stacks', and grows with
-the current of the cells between two stacks of a net. The grid was built again on run 25's routed
-database with the same cell powers (sign-off's own analysis, each net alone):
+the current of the cells between two stacks of a net. In run 28 the grid was built again on run 25's routed
+database with the same cell powers, and sign-off's own analysis read each net:
 
 .. list-table:: Static IR drop on run 25's placement, by grid
    :header-rows: 1

@@ -134,6 +134,10 @@ module renfrew_eq_model #(
   reg         adapt_previous;
   integer     engine_starts;
   integer     engine_start_trace [0:MAX_RUNS-1];
+  reg         engine_computed_trace [0:MAX_RUNS-1];
+  // CMA as the engine registered it in cycle r - 1 of the current run
+  reg [15:0]  run_r2;
+  reg [4:0]   run_mu_shift;
   integer     consistency_errors;
 
   // self-test hooks
@@ -146,6 +150,10 @@ module renfrew_eq_model #(
   integer position_trace [0:CYCLE_SLOTS-1];
   integer integ_trace [0:CYCLE_SLOTS-1];
   integer load_trace [0:CYCLE_SLOTS-1];
+  // per load: its cycle, late minus early tap energy of the loaded set, and the bias that it gives
+  integer load_cycle_trace [0:MAX_RUNS-1];
+  integer load_balance_trace [0:MAX_RUNS-1];
+  integer load_bias_trace [0:MAX_RUNS-1];
 
   // scratch
   integer i;
@@ -459,6 +467,8 @@ module renfrew_eq_model #(
       job_count = 0;
       engine_jobs = 0;
       job_adapt = 1'b0;
+      run_r2 = cma_r2;
+      run_mu_shift = mu_shift;
       engine_starts = 0;
       consistency_errors = 0;
       dm_error_sum = 0;
@@ -535,6 +545,11 @@ module renfrew_eq_model #(
           bias_next = clamp(bias_next, -step * 64, step * 64);
           bias_pending = 1'b1;
           bias_cycle = now + 4;
+          if (loads <= MAX_RUNS) begin
+            load_cycle_trace[loads - 1] = now;
+            load_balance_trace[loads - 1] = energy_late - energy_early;
+            load_bias_trace[loads - 1] = bias_next;
+          end
         end
 
         for (tap = 0; tap < TAPS; tap = tap + 1) begin
@@ -652,7 +667,7 @@ module renfrew_eq_model #(
     integer z [0:23];
     integer radius;
     begin
-      radius = cma_r2;
+      radius = run_r2;
       for (i = 0; i < 4 * TAPS; i = i + 1) begin
         gradient_re[i] = 0;
         gradient_im[i] = 0;
@@ -701,15 +716,15 @@ module renfrew_eq_model #(
     begin
       if (job_adapt) begin
         for (i = 0; i < 4 * TAPS; i = i + 1) begin
-          if (mu_shift == 0)
+          if (run_mu_shift == 0)
             step = gradient_re[i];
           else
-            step = (gradient_re[i] + (64'sd1 <<< (mu_shift - 1))) >>> mu_shift;
+            step = (gradient_re[i] + (64'sd1 <<< (run_mu_shift - 1))) >>> run_mu_shift;
           shadow_re[i] = sat64(active_re[i] - step, -128, 127);
-          if (mu_shift == 0)
+          if (run_mu_shift == 0)
             step = gradient_im[i];
           else
-            step = (gradient_im[i] + (64'sd1 <<< (mu_shift - 1))) >>> mu_shift;
+            step = (gradient_im[i] + (64'sd1 <<< (run_mu_shift - 1))) >>> run_mu_shift;
           shadow_im[i] = sat64(active_im[i] - step, -128, 127);
         end
       end
@@ -721,8 +736,10 @@ module renfrew_eq_model #(
     begin
       if (job_count > 0 && now == job_start[0]) begin
         job_adapt = adapt & adapt_previous;
-        if (engine_starts < MAX_RUNS)
+        if (engine_starts < MAX_RUNS) begin
           engine_start_trace[engine_starts] = now;
+          engine_computed_trace[engine_starts] = job_adapt;
+        end
         engine_starts = engine_starts + 1;
         engine_gradient(job_ram[0]);
       end
@@ -732,6 +749,8 @@ module renfrew_eq_model #(
         job_adapt = 1'b0;
 
       if (job_count > 0 && now == job_start[0] + ENGINE_SLOT) begin
+        if (engine_starts <= MAX_RUNS)
+          engine_computed_trace[engine_starts - 1] = job_adapt;
         engine_write;
         shadow_written = 1'b1;
         shadow_write_cycle = now;
@@ -937,6 +956,13 @@ module renfrew_eq_model #(
             hist_stage(ps_symbol[cycle - 7], cycle);
           if (cycle >= 8 && ps_symbol[cycle - 8] >= 0 && symbol_tag[ps_symbol[cycle - 8]])
             output_stage(ps_symbol[cycle - 8], cycle);
+
+          // a run starting next cycle takes CMA as it stands after this cycle's writes, and keeps it
+          // through its slot, so a later write or bus reset acts from the run after
+          if (job_count > 0 && job_start[0] == cycle + 1) begin
+            run_r2 = cma_r2;
+            run_mu_shift = mu_shift;
+          end
         end
         nco_stage(cycle);
         loop_filter_stage(cycle);
@@ -1034,6 +1060,44 @@ module renfrew_eq_model #(
         engine_run_start = engine_start_trace[index];
       else
         engine_run_start = -1;
+    end
+  endfunction
+
+  // whether engine run index wrote a computed set at its slot
+  function integer engine_run_computed(input integer index);
+    begin
+      if (index >= 0 && index < engine_starts && index < MAX_RUNS)
+        engine_run_computed = engine_computed_trace[index];
+      else
+        engine_run_computed = 0;
+    end
+  endfunction
+
+  // tap load index: its cycle, late minus early energy of the loaded set, and the bias after it
+  function integer load_cycle(input integer index);
+    begin
+      if (index >= 0 && index < loads && index < MAX_RUNS)
+        load_cycle = load_cycle_trace[index];
+      else
+        load_cycle = -1;
+    end
+  endfunction
+
+  function integer load_balance(input integer index);
+    begin
+      if (index >= 0 && index < loads && index < MAX_RUNS)
+        load_balance = load_balance_trace[index];
+      else
+        load_balance = 0;
+    end
+  endfunction
+
+  function integer load_bias(input integer index);
+    begin
+      if (index >= 0 && index < loads && index < MAX_RUNS)
+        load_bias = load_bias_trace[index];
+      else
+        load_bias = 0;
     end
   endfunction
 

@@ -644,10 +644,13 @@ module renfrew_eq_tb;
   integer model_span;
 
   // configuration writes that the model applies within the stream, at stream cycles
+  localparam integer MAX_WRITES = 4;
+
   integer    config_writes;
-  integer    config_write_cycle [0:2];
-  reg [31:0] config_write_ctrl [0:2];
-  reg [31:0] config_write_cma [0:2];
+  integer    config_write_cycle [0:MAX_WRITES-1];
+  reg [31:0] config_write_ctrl [0:MAX_WRITES-1];
+  reg [31:0] config_write_cma [0:MAX_WRITES-1];
+  reg [31:0] config_write_hist [0:MAX_WRITES-1];
 
   task run_model;
     integer converter;
@@ -662,7 +665,7 @@ module renfrew_eq_tb;
       model.set_config(cfg_ctrl, cfg_nco_step, cfg_loop_gain, cfg_dm_r, cfg_cma, cfg_hist, cfg_centroid);
       for (item = 0; item < config_writes; item = item + 1)
         model.schedule_config(config_write_cycle[item], config_write_ctrl[item], cfg_nco_step, cfg_loop_gain, cfg_dm_r,
-                              config_write_cma[item], cfg_hist, cfg_centroid);
+                              config_write_cma[item], config_write_hist[item], cfg_centroid);
       for (converter = 0; converter < 4; converter = converter + 1)
         for (sample = 0; sample < available; sample = sample + 1)
           model.put_sample(converter, sample, stream_value(converter, stream_start + sample));
@@ -1993,12 +1996,15 @@ module renfrew_eq_tb;
     reg [31:0] data;
     begin
       start_run;
+      plan_bus_reset;
       start_traffic;
       loss_expected = 0;
       begin_tracking(16000);
-      poll_until(core_cycle + 1000);
+      apply_bus_reset;
 
       // core reset alone, in forced acquisition and mid-window
+      cfg_ctrl = 32'h00000001;
+      cfg_cma = RESET_CMA;
       write_register(ADDR_CTRL, cfg_ctrl | 32'd4);
       close_comparison("force_acq");
       wait_status(1, 0, 3000, "acquisition forced");
@@ -2826,7 +2832,83 @@ module renfrew_eq_tb;
 
   integer centroid_balance;
 
+  // the model's run without the correction, on the same stimulus: its sampling position per stream cycle
+  // and the late minus early tap energy of each set it loads
+  localparam integer MAX_LOADS = 512;
+
+  integer free_position [0:MAX_OUTPUTS-1];
+  integer free_balance [0:MAX_LOADS-1];
+  integer free_loads;
+  integer free_positive_reads;
+  integer centroid_reads;
+  integer crossed_reads;
+
+  task plan_centroid;
+    integer item;
+    integer step;
+    begin
+      step = cfg_centroid;
+      cfg_centroid = 0;
+      run_model;
+      free_loads = model.load_count_at(model_cycles);
+      for (item = 0; item < free_loads && item < MAX_LOADS; item = item + 1)
+        free_balance[item] = model.load_balance(item);
+      for (item = 0; item < model_cycles && item < MAX_OUTPUTS; item = item + 1)
+        free_position[item] = model.position_trace[item];
+      cfg_centroid = step;
+      run_model;
+      free_positive_reads = 0;
+      centroid_reads = 0;
+      crossed_reads = 0;
+    end
+  endtask
+
+  // largest and mean distance between the sampling positions with and without the correction, in
+  // 1/64 symbol, over the tracking outputs compared
+  real phase_moved_largest;
+  real phase_moved_mean;
+
+  task measure_phase_moved;
+    integer item;
+    integer first;
+    integer last;
+    integer distance;
+    integer count;
+    real    total;
+    begin
+      phase_moved_largest = 0.0;
+      total = 0.0;
+      count = 0;
+      first = model.tracking_cycle();
+      last = (compare_until < core_cycle ? compare_until : core_cycle) - release_offset;
+      for (item = first; item >= 0 && item < last && item < model_cycles && item < MAX_OUTPUTS; item = item + 1) begin
+        // one symbol is 2 * 65536 position units, so a drop taken at another cycle moves it by one symbol
+        distance = model.position_trace[item] - free_position[item];
+        while (distance > 65536)
+          distance = distance - 131072;
+        while (distance < -65536)
+          distance = distance + 131072;
+        if (distance < 0)
+          distance = -distance;
+        if (distance / 2048.0 > phase_moved_largest)
+          phase_moved_largest = distance / 2048.0;
+        total = total + distance / 2048.0;
+        count = count + 1;
+      end
+      if (count > 0)
+        phase_moved_mean = total / count;
+      else
+        phase_moved_mean = 0.0;
+    end
+  endtask
+
+  // cycles from the load of a set to the read of its taps, which is longer than a load takes to reach
+  // the status snapshot and far shorter than the 271 cycles between loads
+  localparam integer CENTROID_READ_LAG = 40;
+
   task measure_centroid;
+    integer load;
+    integer free;
     reg [31:0] early_x;
     reg [31:0] early_y;
     reg [31:0] late_x;
@@ -2838,7 +2920,16 @@ module renfrew_eq_tb;
       read_register(tap_address(3, TAPS - 1), late_y);
       centroid_balance = tap_energy(late_x[15:0]) + tap_energy(late_y[15:0]) -
                          tap_energy(early_x[15:0]) - tap_energy(early_y[15:0]);
-      $display("centroid: late minus early tap energy %0d at cycle %0d", centroid_balance, core_cycle);
+      // the set that the model without the correction loaded last before this read
+      load = model.load_count_at(core_cycle - release_offset - CENTROID_READ_LAG) - 1;
+      free = (load >= 0 && load < free_loads && load < MAX_LOADS) ? free_balance[load] : 0;
+      centroid_reads = centroid_reads + 1;
+      if (free > 0)
+        free_positive_reads = free_positive_reads + 1;
+      if (centroid_balance < 0)
+        crossed_reads = crossed_reads + 1;
+      $display("centroid: late minus early tap energy %0d at cycle %0d, %0d in the model without the correction",
+               centroid_balance, core_cycle, free);
     end
   endtask
 
@@ -2847,9 +2938,12 @@ module renfrew_eq_tb;
     integer initial_balance;
     begin
       start_run;
+      plan_centroid;
       start_traffic;
       loss_expected = 0;
       begin_tracking(16000);
+      while (!release_known)
+        poll;
       poll_until(core_cycle + 100);
       measure_centroid;
       initial_balance = centroid_balance;
@@ -2861,30 +2955,85 @@ module renfrew_eq_tb;
         errors = errors + 1;
         $display("BENCH FAIL tap centroid did not return towards the centre: %0d from %0d", centroid_balance, initial_balance);
       end
+
+      // The sign engine's taps lean little beyond about 8/64 symbol, so the correction is shown at the small
+      // offsets that the loop leaves: it moves the phase there, the taps follow it past the centre, and
+      // without it they stay late at every read.
+      measure_phase_moved;
+      $display("centroid: the correction moves the sampling phase by %0.2f/64 symbol at most, %0.2f/64 on average",
+               phase_moved_largest, phase_moved_mean);
+      $display("check: late minus early energy below 0 at %0d of %0d reads, above 0 at %0d in the model without the correction",
+               crossed_reads, centroid_reads, free_positive_reads);
+      if (crossed_reads == 0 || free_positive_reads != centroid_reads || phase_moved_largest < 1.0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the tap-centroid correction does not act at the offsets that the loop leaves");
+      end
       check_hist_errors(2);
       if (decisions_on)
         expect_episodes(1);
     end
   endtask
 
-  // CMA is changed in tracking in the order that software must use: CTRL.adapt cleared in the middle of
-  // engine run 1, CMA written in the middle of run 2 and adapt set in the middle of run 3, so run 4 is
-  // the first to compute with the new values. Each write completes about half a run away from every
-  // first read and slot, where its crossing latency cannot change the outcome.
+  // CMA changes in tracking. In modes, CTRL.adapt clears in the middle of engine run 1, CMA is written in
+  // run 2 and adapt is set in run 3, so run 4 is the first to compute with the new values. CMA is then
+  // written back in the middle of run 7, which computes, and run 8 is the first to use the value written.
+  // In resets, hresetn pulses alone in the middle of a computing run, and CMA is back at its reset value
+  // from the next run. Each event reaches the core about half a run from every first read and slot,
+  // where its crossing latency cannot change the outcome.
   localparam integer CLEAR_RUN = 1;
   localparam integer LOADS_AFTER = 4;
-  localparam integer WRITE_MARGIN = 200;
+  localparam integer SECOND_RUN = CLEAR_RUN + 2 + LOADS_AFTER;
+  localparam integer BUS_RESET_RUN = 3;
+  localparam integer WRITE_MARGIN = 100;
   localparam integer WRITE_ADVANCE = 8;
   localparam integer END_MARGIN = 300;
   // r2 of 3,072 moves the ring out to about +-39 per part, and mu_shift 17 halves the step. With this
   // ring a step of 15 or more lets the cross filters grow on the bench's channel until decisions fail.
   localparam [31:0] CHANGED_CMA = 32'h00110C00;
+  // the lanes take the reset marker interval while hresetn is low, so the pulse is placed where every
+  // lane is at most this many blocks past its last marker, well before the reset interval runs out
+  localparam integer MARKER_REACH = 150;
+  localparam integer BUS_RESET_CYCLES = 6;
+  localparam integer RESTORE_DELAY = 60;
 
-  reg [31:0] plain_data [0:MAX_OUTPUTS-1];
-  reg [31:0] held_data [0:MAX_OUTPUTS-1];
-  integer    plain_count;
-  integer    held_count;
+  // model outputs without some of the events, to show what each event changes
+  localparam integer REFERENCES = 3;
+
+  reg [31:0] reference_data [0:REFERENCES*MAX_OUTPUTS-1];
+  integer    reference_count [0:REFERENCES-1];
   integer    engine_runs;
+
+  task keep_reference;
+    input integer slot;
+    integer item;
+    begin
+      reference_count[slot] = model_count;
+      for (item = 0; item < model_count; item = item + 1)
+        reference_data[slot * MAX_OUTPUTS + item] = model_data[item];
+    end
+  endtask
+
+  // model symbols delivered after stream cycle first and up to last
+  integer window_symbols;
+  integer window_differ;
+
+  task compare_reference;
+    input integer slot;
+    input integer first;
+    input integer last;
+    integer item;
+    begin
+      window_symbols = 0;
+      window_differ = 0;
+      for (item = 0; item < model_count; item = item + 1) begin
+        if (model_cycle[item] > first && model_cycle[item] <= last) begin
+          window_symbols = window_symbols + 1;
+          if (item >= reference_count[slot] || reference_data[slot * MAX_OUTPUTS + item] != model_data[item])
+            window_differ = window_differ + 1;
+        end
+      end
+    end
+  endtask
 
   // distance from a stream cycle to the nearest first read or slot of the model's engine runs
   function integer engine_distance;
@@ -2906,110 +3055,260 @@ module renfrew_eq_tb;
     end
   endfunction
 
-  integer cma_new_slot;
-  integer cma_end_cycle;
-  integer cma_loads_before;
-  integer cma_loads_after;
-
-  // after start_run, from the model's run without writes
-  task plan_cma_change;
-    integer item;
-    integer counted;
-    integer plain_differ;
-    integer held_differ;
+  task count_engine_runs;
+    input integer needed;
     begin
-      // the engine keeps its schedule with adapt clear, so the model run without writes places them
       engine_runs = 0;
       while (model.engine_run_start(engine_runs) >= 0)
         engine_runs = engine_runs + 1;
-      if (engine_runs < CLEAR_RUN + 3 + LOADS_AFTER) begin
+      if (engine_runs < needed) begin
         errors = errors + 1;
-        $display("BENCH FAIL the model makes %0d engine runs in the stream, %0d needed", engine_runs, CLEAR_RUN + 3 + LOADS_AFTER);
-      end
-      for (item = 0; item < 3; item = item + 1)
-        config_write_cycle[item] = model.engine_run_start(CLEAR_RUN + item) + ENGINE_CYCLES / 2;
-      cma_new_slot = model.engine_run_start(CLEAR_RUN + 3) + ENGINE_CYCLES;
-      cma_end_cycle = model.engine_run_start(CLEAR_RUN + 2 + LOADS_AFTER) + ENGINE_CYCLES + END_MARGIN;
-      plain_count = model_count;
-      for (item = 0; item < model_count; item = item + 1)
-        plain_data[item] = model_data[item];
-
-      // the same writes with CMA unchanged, then the procedure itself, which the design is compared with
-      config_writes = 3;
-      config_write_ctrl[0] = cfg_ctrl & ~32'd2;
-      config_write_ctrl[1] = cfg_ctrl & ~32'd2;
-      config_write_ctrl[2] = cfg_ctrl;
-      for (item = 0; item < 3; item = item + 1)
-        config_write_cma[item] = cfg_cma;
-      run_model;
-      held_count = model_count;
-      for (item = 0; item < model_count; item = item + 1)
-        held_data[item] = model_data[item];
-      config_write_cma[1] = CHANGED_CMA;
-      config_write_cma[2] = CHANGED_CMA;
-      run_model;
-
-      // the symbols that the new CMA moves
-      counted = 0;
-      plain_differ = 0;
-      held_differ = 0;
-      for (item = 0; item < model_count; item = item + 1) begin
-        if (model_cycle[item] > cma_new_slot && model_cycle[item] < cma_end_cycle) begin
-          counted = counted + 1;
-          if (item >= plain_count || plain_data[item] != model_data[item])
-            plain_differ = plain_differ + 1;
-          if (item >= held_count || held_data[item] != model_data[item])
-            held_differ = held_differ + 1;
-        end
-      end
-      cma_loads_before = model.load_count_at(config_write_cycle[0]);
-      cma_loads_after = model.load_count_at(cma_end_cycle) - model.load_count_at(cma_new_slot);
-      $display("check: %0d of %0d symbols after the first set with the new CMA differ from the model without the writes, %0d from the model with CMA unchanged",
-               plain_differ, counted, held_differ);
-      if (plain_differ == 0 || held_differ == 0) begin
-        errors = errors + 1;
-        $display("BENCH FAIL the CMA change moves no symbol of the model");
+        $display("BENCH FAIL the model makes %0d engine runs in the stream, %0d needed", engine_runs, needed);
       end
     end
   endtask
 
-  // the three writes on the bus, in tracking, and the stream compared through the loads after them
+  task schedule_write;
+    input integer when;
+    input [31:0]  ctrl;
+    input [31:0]  cma;
+    input [31:0]  hist;
+    begin
+      config_write_cycle[config_writes] = when;
+      config_write_ctrl[config_writes] = ctrl;
+      config_write_cma[config_writes] = cma;
+      config_write_hist[config_writes] = hist;
+      config_writes = config_writes + 1;
+    end
+  endtask
+
+  // the first and last stream cycle over which the outputs of each CMA value are compared
+  integer cma_new_slot;
+  integer cma_second_slot;
+  integer cma_end_cycle;
+  integer cma_loads_before;
+
+  // after start_run, from the model's run without writes; the engine keeps its schedule with adapt
+  // clear, so that run places the writes
+  task plan_cma_change;
+    integer item;
+    integer before_differ;
+    begin
+      count_engine_runs(SECOND_RUN + LOADS_AFTER + 1);
+      cma_new_slot = model.engine_run_start(CLEAR_RUN + 3) + ENGINE_CYCLES;
+      cma_second_slot = model.engine_run_start(SECOND_RUN + 1) + ENGINE_CYCLES;
+      cma_end_cycle = model.engine_run_start(SECOND_RUN + LOADS_AFTER) + ENGINE_CYCLES + END_MARGIN;
+      keep_reference(0);
+
+      // the adapt writes alone, then with the new CMA, then with CMA written back in a computing run
+      config_writes = 0;
+      for (item = 0; item < 3; item = item + 1)
+        schedule_write(model.engine_run_start(CLEAR_RUN + item) + ENGINE_CYCLES / 2, (item == 2) ? cfg_ctrl : cfg_ctrl & ~32'd2,
+                       cfg_cma, cfg_hist);
+      run_model;
+      keep_reference(1);
+      config_write_cma[1] = CHANGED_CMA;
+      config_write_cma[2] = CHANGED_CMA;
+      run_model;
+      keep_reference(2);
+      schedule_write(model.engine_run_start(SECOND_RUN) + ENGINE_CYCLES / 2, cfg_ctrl, cfg_cma, cfg_hist);
+      run_model;
+
+      if (model.engine_run_computed(CLEAR_RUN + 2) || !model.engine_run_computed(CLEAR_RUN + 3) ||
+          !model.engine_run_computed(SECOND_RUN)) begin
+        errors = errors + 1;
+        $display("BENCH FAIL engine runs %0d, %0d and %0d compute %0d, %0d and %0d in the model, 0, 1 and 1 expected",
+                 CLEAR_RUN + 2, CLEAR_RUN + 3, SECOND_RUN, model.engine_run_computed(CLEAR_RUN + 2),
+                 model.engine_run_computed(CLEAR_RUN + 3), model.engine_run_computed(SECOND_RUN));
+      end
+
+      compare_reference(0, cma_new_slot, cma_second_slot);
+      $display("check: %0d of %0d symbols from the first set with the new CMA to the write back differ from the model without the writes",
+               window_differ, window_symbols);
+      if (window_differ == 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the CMA change moves no symbol of the model");
+      end
+      compare_reference(1, cma_new_slot, cma_second_slot);
+      $display("check: %0d of %0d differ from the model with CMA unchanged", window_differ, window_symbols);
+      if (window_differ == 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the CMA change moves no symbol of the model with the adapt writes");
+      end
+
+      // the write back reaches the core in a computing run, which keeps the values it started with
+      compare_reference(2, config_write_cycle[3], cma_second_slot);
+      before_differ = window_differ;
+      $display("check: %0d of %0d symbols from the write back to the first set after its run differ from the model without it",
+               window_differ, window_symbols);
+      compare_reference(2, cma_second_slot, cma_end_cycle);
+      $display("check: %0d of %0d symbols from that set on differ from the model without the write back",
+               window_differ, window_symbols);
+      if (before_differ != 0 || window_differ == 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the write back in a computing run does not act from the next run in the model");
+      end
+      cma_loads_before = model.load_count_at(config_write_cycle[0]);
+    end
+  endtask
+
+  // wait for a stream cycle of the model less a lead, polling the status until shortly before it
+  task wait_stream_cycle;
+    input integer when;
+    input integer lead;
+    integer target;
+    begin
+      target = when + release_offset - lead;
+      poll_until(target - 60);
+      while (core_cycle < target)
+        @(posedge clk_core);
+    end
+  endtask
+
+  task check_engine_distance;
+    input integer arrival;
+    input integer planned;
+    input [8*32-1:0] what;
+    integer nearest;
+    begin
+      nearest = engine_distance(arrival);
+      $display("check: %0s at cycle %0d, stream cycle %0d against %0d in the model, %0d cycles from the nearest first read or slot",
+               what, core_cycle, arrival, planned, nearest);
+      if (nearest < WRITE_MARGIN) begin
+        errors = errors + 1;
+        $display("BENCH FAIL %0s within %0d cycles of an engine first read or slot", what, WRITE_MARGIN);
+      end
+    end
+  endtask
+
+  // the four writes on the bus, in tracking, and the stream compared through the loads after them
   task apply_cma_change;
     integer item;
-    integer target;
-    integer arrival;
-    integer nearest;
+    integer loads_first;
+    integer loads_second;
     begin
       while (!release_known)
         @(posedge clk_core);
 
-      for (item = 0; item < 3; item = item + 1) begin
-        target = config_write_cycle[item] + release_offset - WRITE_ADVANCE;
-        poll_until(target - 60);
-        while (core_cycle < target)
-          @(posedge clk_core);
-        if (item == 1)
+      for (item = 0; item < 4; item = item + 1) begin
+        wait_stream_cycle(config_write_cycle[item], WRITE_ADVANCE);
+        if (item == 1 || item == 3)
           write_register(ADDR_CMA, config_write_cma[item]);
         else
           write_register(ADDR_CTRL, config_write_ctrl[item]);
-        arrival = core_cycle - release_offset;
-        nearest = engine_distance(arrival);
-        $display("check: %0s write completed at cycle %0d, stream cycle %0d against %0d in the model, %0d cycles from the nearest first read or slot",
-                 (item == 0) ? "CTRL adapt clear" : (item == 1) ? "CMA" : "CTRL adapt set",
-                 core_cycle, arrival, config_write_cycle[item], nearest);
-        if (nearest < WRITE_MARGIN) begin
-          errors = errors + 1;
-          $display("BENCH FAIL write %0d completed within %0d cycles of an engine first read or slot", item, WRITE_MARGIN);
-        end
+        check_engine_distance(core_cycle - release_offset, config_write_cycle[item],
+                              (item == 0) ? "CTRL adapt clear completed" : (item == 1) ? "CMA write completed" :
+                              (item == 2) ? "CTRL adapt set completed" : "CMA write back completed");
+        if (item == 1)
+          expect_register(ADDR_CMA, CHANGED_CMA, MASK_CMA);
       end
 
       poll_until(cma_end_cycle + release_offset);
-      expect_register(ADDR_CMA, CHANGED_CMA, MASK_CMA);
-      $display("check: %0d loads before adapt cleared, %0d from the first set with the new CMA to stream cycle %0d",
-               cma_loads_before, cma_loads_after, cma_end_cycle);
-      if (cma_loads_after < LOADS_AFTER) begin
+      expect_register(ADDR_CMA, cfg_cma, MASK_CMA);
+      loads_first = model.load_count_at(cma_second_slot) - model.load_count_at(cma_new_slot);
+      loads_second = model.load_count_at(cma_end_cycle) - model.load_count_at(cma_second_slot);
+      $display("check: %0d loads before adapt cleared, %0d with the new CMA, %0d after the write back to stream cycle %0d",
+               cma_loads_before, loads_first, loads_second, cma_end_cycle);
+      if (loads_first < LOADS_AFTER || loads_second < LOADS_AFTER) begin
         errors = errors + 1;
-        $display("BENCH FAIL %0d loads compared after the CMA change, %0d expected", cma_loads_after, LOADS_AFTER);
+        $display("BENCH FAIL %0d and %0d loads compared after the CMA changes, %0d expected", loads_first, loads_second,
+                 LOADS_AFTER);
+      end
+    end
+  endtask
+
+  integer bus_reset_cycle;
+
+  // after start_run: hresetn in the middle of the first engine run from BUS_RESET_RUN on in which every
+  // lane is well before its next marker, with MARKER and HIST written again at once; the other core
+  // fields already hold their reset values
+  task plan_bus_reset;
+    integer run;
+    integer middle;
+    begin
+      if (cfg_nco_step != RESET_NCO_STEP || cfg_loop_gain != RESET_LOOP_GAIN || cfg_dm_r != RESET_DM_R ||
+          cfg_centroid != RESET_CENTROID || cfg_ctrl != RESET_CTRL || cfg_cma == RESET_CMA) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the bus reset needs every core field but CMA and HIST at its reset value");
+      end
+      count_engine_runs(BUS_RESET_RUN + LOADS_AFTER + 8);
+      bus_reset_cycle = -1;
+      for (run = BUS_RESET_RUN; run < BUS_RESET_RUN + 8 && bus_reset_cycle < 0; run = run + 1) begin
+        middle = model.engine_run_start(run) + ENGINE_CYCLES / 2;
+        if (((2 * middle) / 9) % cfg_marker[15:0] <= MARKER_REACH) begin
+          bus_reset_cycle = middle;
+          cma_new_slot = model.engine_run_start(run + 1) + ENGINE_CYCLES;
+          cma_end_cycle = model.engine_run_start(run + LOADS_AFTER) + ENGINE_CYCLES + END_MARGIN;
+        end
+      end
+      if (bus_reset_cycle < 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL no engine run from %0d to %0d leaves the lanes clear of their markers", BUS_RESET_RUN,
+                 BUS_RESET_RUN + 7);
+        bus_reset_cycle = model.engine_run_start(BUS_RESET_RUN) + ENGINE_CYCLES / 2;
+        cma_new_slot = model.engine_run_start(BUS_RESET_RUN + 1) + ENGINE_CYCLES;
+        cma_end_cycle = model.engine_run_start(BUS_RESET_RUN + LOADS_AFTER) + ENGINE_CYCLES + END_MARGIN;
+      end
+      keep_reference(0);
+
+      config_writes = 0;
+      schedule_write(bus_reset_cycle, RESET_CTRL, RESET_CMA, RESET_HIST);
+      schedule_write(bus_reset_cycle + RESTORE_DELAY, RESET_CTRL, RESET_CMA, cfg_hist);
+      run_model;
+
+      compare_reference(0, bus_reset_cycle, cma_new_slot);
+      $display("check: %0d of %0d symbols from the bus reset to the first set after its run differ from the model without it",
+               window_differ, window_symbols);
+      if (window_differ != 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the bus reset acts on the engine run in progress in the model");
+      end
+      compare_reference(0, cma_new_slot, cma_end_cycle);
+      $display("check: %0d of %0d symbols from that set on differ from the model without the bus reset",
+               window_differ, window_symbols);
+      if (window_differ == 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the bus reset moves no symbol of the model");
+      end
+    end
+  endtask
+
+  // hresetn alone in tracking, then MARKER and HIST written again; the core and lanes run on
+  task apply_bus_reset;
+    integer loads;
+    integer released;
+    begin
+      while (!release_known)
+        @(posedge clk_core);
+      wait_stream_cycle(bus_reset_cycle, 1);
+      @(posedge hclk);
+      #0.3;
+      hresetn = 1'b0;
+      check_engine_distance(core_cycle + 1 - release_offset, bus_reset_cycle, "hresetn asserted");
+      if (u_lane0.blocks_since_marker > MARKER_REACH + 50 || u_lane1.blocks_since_marker > MARKER_REACH + 50 ||
+          u_lane2.blocks_since_marker > MARKER_REACH + 50 || u_lane3.blocks_since_marker > MARKER_REACH + 50) begin
+        errors = errors + 1;
+        $display("BENCH FAIL hresetn at %0d, %0d, %0d and %0d blocks after the lanes' markers", u_lane0.blocks_since_marker,
+                 u_lane1.blocks_since_marker, u_lane2.blocks_since_marker, u_lane3.blocks_since_marker);
+      end
+      u_ahb.idle(BUS_RESET_CYCLES);
+      @(posedge hclk);
+      #0.3;
+      hresetn = 1'b1;
+      released = core_cycle;
+      u_ahb.drive_now = 1'b1;
+      write_register(ADDR_MARKER, cfg_marker);
+      write_register(ADDR_HIST, cfg_hist);
+      $display("check: hresetn released at cycle %0d, MARKER and HIST written again by cycle %0d", released, core_cycle);
+      expect_register(ADDR_CTRL, RESET_CTRL, 32'hFFFFFFFF);
+      expect_register(ADDR_CMA, RESET_CMA, 32'hFFFFFFFF);
+
+      poll_until(cma_end_cycle + release_offset);
+      loads = model.load_count_at(cma_end_cycle) - model.load_count_at(cma_new_slot);
+      $display("check: %0d loads with CMA at its reset value to stream cycle %0d", loads, cma_end_cycle);
+      if (loads < LOADS_AFTER) begin
+        errors = errors + 1;
+        $display("BENCH FAIL %0d loads compared after the bus reset, %0d expected", loads, LOADS_AFTER);
       end
     end
   endtask
@@ -3263,7 +3562,9 @@ module renfrew_eq_tb;
       run_cycles = 36000;
     end else if (test_name == "resets") begin
       cfg_marker = 264;
-      cfg_ctrl = 32'h00000001;
+      // adapt stays set with CMA away from its reset value until the bus reset in the first tracking
+      // episode, and clears with force_acq, so that taps written after the core reset stay as written
+      cfg_cma = CHANGED_CMA;
       use_quick_lock;
       run_cycles = 50000;
     end else if (test_name == "registers") begin

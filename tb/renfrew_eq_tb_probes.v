@@ -398,7 +398,7 @@ module renfrew_eq_tb_probes;
   wire         tap_load = renfrew_eq_tb.dut.tap_load;
   wire         y_valid = renfrew_eq_tb.dut.y_valid;
   wire         y_first = renfrew_eq_tb.dut.y_first;
-  wire [87:0]  y_word = {renfrew_eq_tb.dut.y_data, renfrew_eq_tb.dut.y_mid, renfrew_eq_tb.dut.y_ontime};
+  wire [39:0]  y_word = {renfrew_eq_tb.dut.y_data, renfrew_eq_tb.dut.y_signs};
   wire [1:0]   snapshot_write = {renfrew_eq_tb.dut.u_tap_update.u_snapshot_ram1.ce & renfrew_eq_tb.dut.u_tap_update.u_snapshot_ram1.we,
                                  renfrew_eq_tb.dut.u_tap_update.u_snapshot_ram0.ce & renfrew_eq_tb.dut.u_tap_update.u_snapshot_ram0.we};
   wire [15:0]  snapshot_addr = {renfrew_eq_tb.dut.u_tap_update.u_snapshot_ram1.addr, renfrew_eq_tb.dut.u_tap_update.u_snapshot_ram0.addr};
@@ -406,7 +406,7 @@ module renfrew_eq_tb_probes;
 
   // the last outputs, by cycle
   reg         output_valid [0:15];
-  reg [87:0]  output_word [0:15];
+  reg [39:0]  output_word [0:15];
   integer     output_number [0:15];
   integer     output_set [0:15];
   reg         output_first [0:15];
@@ -433,7 +433,7 @@ module renfrew_eq_tb_probes;
   integer word_set;
   reg     word_first;
   reg [7:0]  address;
-  reg [87:0] written;
+  reg [39:0] written;
 
   initial begin
     for (slot = 0; slot < 16; slot = slot + 1)
@@ -446,7 +446,7 @@ module renfrew_eq_tb_probes;
     for (ram = 0; ram < 2; ram = ram + 1) begin
       if (snapshot_write[ram] === 1'b1) begin
         address = snapshot_addr[8*ram +: 8];
-        written = snapshot_wdata[128*ram +: 88];
+        written = snapshot_wdata[128*ram +: 40];
 
         // the output that the word holds, at a lag learnt from the first word that matches one output only
         candidates = 0;
