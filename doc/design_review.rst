@@ -548,8 +548,8 @@ documents, the model and the bench now give, with the RTL unchanged (F4).
        buffers and inverters on a copy is 8 (the butterfly's, 61 loads), and 5 or fewer on the others.
        Run 18's worst setup path at every corner starts at ``butterfly``'s ``y_valid``, not at
        ``align_start``. ``load_now`` still drives the 535 operand selects through a chain 12 deep at
-       run 18's placement, and that path ends the worst setup path (+8.3 ps at SS). It is left as it
-       is.
+       run 18's placement, and that path ends the worst setup path (+8.3 ps at SS). Release 1.1
+       splits it into four kept copies, one a filter, each under 140 loads in the netlist.
      - passed
    * - F3
      - The four-filter engine trial's ``histogram`` run mismatched the model from the fourth load on
@@ -571,7 +571,7 @@ documents, the model and the bench now give, with the RTL unchanged (F4).
      - The specification says when a run reads ``r2`` and ``mu_shift`` and that a run during which
        ``adapt`` clears writes no set. The interface gives the order that changes ``CMA`` in tracking
        (``adapt`` cleared, ``CMA`` written, ``adapt`` set) and states that a write during a run that
-       computes is not covered by the reference model. The model applies configuration writes within
+       computes is not covered by the reference model. Release 1.1 replaces this rule (row U5). The model applies configuration writes within
        a stream and follows the run rule.
      - ``modes`` clears ``adapt`` in its first tracking episode in engine run 1, writes ``CMA`` =
        0x00110C00 in run 2 and sets ``adapt`` in run 3, each write about 520 cycles from any first
@@ -582,12 +582,81 @@ documents, the model and the bench now give, with the RTL unchanged (F4).
        symbol 2,342, just after run 1's slot.
      - passed
 
+Release 1.1 derivative
+======================
+
+The derivative plan (the four-filter sign engine, and the outline derived again from its netlist) was
+reviewed against the requirements and release 1.0.1 (rows U1 to U5). Rows T1 to T5 below are
+carried to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 27 8
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - U1
+     - The west-arm point at about (28 to 31, 105) um read 14.5, 12.1 and 16.5 mV on VDD in runs 23,
+       24 and the four-filter trial. A fix that passed 2.5% alone could still spend the top level's
+       share of release 1.0.1's note (3.6 mV on VDD, 2.5 mV on VSS).
+     - The drop at that point is mostly that of the via stacks that feed a rail segment crowded
+       with clock leaves. The M9 pitch is 7.2 um (was 10.8), so each segment has more stacks.
+       ``make check-ir-share``, in ``make signoff``, holds the drop to 12.1 mV on VDD and 13.2 mV on
+       VSS beside sign-off's 2.5%.
+     - Record 28: on run 25's placement the grid at 7.2 um reads 7.4 and 10.2 mV (west arm 7.1 and
+       8.5, from 12.1 and 13.2). Run 28's own layout reads 10.40 and 10.74 mV, again at clock
+       leaves in the west arm. Run 29 gives the release's figures.
+     - open
+   * - U2
+     - A die goal below the rule's box for the frozen netlist could not be met by a netlist that
+       grows with late RTL changes.
+     - The outline is derived from the netlist of the frozen RTL by ``scripts/outline.py``.
+     - Commit dbfccb0 synthesizes to 16,213.1 um2 of cells and macros, which gives 240.192 x 160.110
+       um (38,457.1 um2), a notch of 84.078 x 72.090 um and 52.84% starting utilization. The
+       floorplan check holds the die to that table.
+     - passed
+   * - U3
+     - The trial's placed slack was measured with a placement region that global placement did not
+       hold.
+     - No placement region.
+     - Run 28's placement on the outline of its own netlist: ``tap_update`` -3.6 ps at SS against
+       the bar of -44 ps, ``func`` -11.2 ps. Run 29's placement: ``tap_update`` -5.1 ps.
+     - passed
+   * - U4
+     - 48 of the snapshot word's 56 sample bits, about 240 registers, are written and never read by
+       the sign engine.
+     - Only the eight sign bits and the output word are carried and written (*Renfrew-EQ
+       specification*, Snapshot word).
+     - An equivalence proof of ``tap_update`` with the RAMs cut out (every engine output equal, the
+       written word the compacted old one) and of ``butterfly``'s sign bits, and the bench's twelve
+       runs. Synthesis is 55 um2 larger than e7aef95's (16,114.1 against 16,059.1 um2 in Yosys), not
+       70 um2 smaller: the 205 registers removed are worth about 60 um2, within the mapper's swing
+       between the two netlists.
+     - passed
+   * - U5
+     - A bus-domain reset alone in tracking returns ``CMA`` to its reset value while ``adapt`` stays
+       set, and no order of writes avoids it, so a run could compute with two values of
+       ``mu_shift``.
+     - The engine takes ``r2`` and ``mu_shift`` at cycle r - 1 and holds them for the run, so a
+       ``CMA`` write or a bus reset acts from the next run. The specification, the interface and
+       the model follow.
+     - ``modes`` writes ``CMA`` back in a computing run and ``resets`` pulses ``hresetn`` alone in
+       tracking with ``CMA`` at 0x00110C00. Both match the model, and 1,108 of 1,113 symbols after
+       the next set differ from the model without the event. ``make cma-held-bad`` (the last pass
+       shifting by ``mu_shift`` as it stands) fails ``modes`` at symbol 2,428.
+     - passed
+
 Release 1.1 plan
 ================
 
 The plan for a tap update at twice its rate was reviewed against the requirements and release
-1.0.1 (rows T1 to T5). Its trials stopped at T2, so release 1.0.1 stands and rows T3 to T5 were not
-reached (*Renfrew-EQ specification*, Tap-update convergence).
+1.0.1 (rows T1 to T5). Its trials stopped at T2, so release 1.0.1 stood and rows T3 to T5 were not
+reached then (*Renfrew-EQ specification*, Tap-update convergence). The ``engine-trial`` targets named
+below were removed with the trials' patches once the four-filter engine entered the RTL, and record
+26 keeps their figures. The rows are carried to the release 1.1 derivative above.
 
 .. list-table::
    :header-rows: 1

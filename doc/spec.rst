@@ -1240,7 +1240,7 @@ The butterfly lies outside the loop.
      - the four filter sums, and s\ :sub:`f` with tag and valid for the histogram detector
    * - polarization sums
      - t+8
-     - y\ :sub:`X` and y\ :sub:`Y`, with the symbol's own z[2n] and z[2n+1] for the snapshot
+     - y\ :sub:`X` and y\ :sub:`Y`, with the sign bits of the symbol's own z[2n] and z[2n+1] for the snapshot
    * - ``output_stage``
      - t+9
      - ``eq_data`` and ``eq_valid``
