@@ -676,7 +676,9 @@ below were removed with the trials' patches once the four-filter engine entered 
        engine they fail (17.0% and 106 misses), as ``test=cma`` does. With ``MODEL_PARAMS`` set to
        a sign engine all 27 checks pass. The trials were also read at the seven offsets with seeds 1
        to 6.
-     - open
+       Release 1.1 (the four-filter sign engine): ``make model-selftest`` passes 27 of 27, and
+       ``make check-convergence`` reads 10.88% on the RTL at 76/128 symbol.
+     - passed
    * - T2
      - Twice the multiply-accumulates would leave the band of 53 +- 0.5% on the frozen outline.
      - Trial synthesis first, each engine with its EVM from the model.
@@ -684,14 +686,16 @@ below were removed with the trials' patches once the four-filter engine entered 
        times the rate 52.30%, below the band (52.50% before the fix of row F3, within the variation
        of synthesis). The whole sample and its top three bits miss 15% at the latest lock (15.7% and
        15.1%). No trial meets both.
-     - open
+       Release 1.1 derives its outline from its own netlist (row U2): 52.84%.
+     - passed
    * - T3
      - The added multiply-accumulates would spill north beside ``output_stage`` and the butterfly.
      - A placement region for the second filter pair beside snapshot RAM 0.
      - Not reached for a release. ``make engine-trial-placed`` on the four-filter trial gives
        ``tap_update`` -8.8 ps of placed slack at SS against -44 ps, and the floorplan check reports
        296 of the region's 396 members outside it, because global placement does not hold the region.
-     - open
+       Release 1.1 has no region (row U3).
+     - passed
    * - T4
      - The added current switches beside snapshot RAM 0, where the top's IR share is built on
        release 1.0.1's drop.
@@ -700,9 +704,10 @@ below were removed with the trials' patches once the four-filter engine entered 
        engine-trial-signoff``) fails the IR drop, 16.5 mV (2.62%) on VDD and 19.8 mV (3.14%) on VSS,
        at release 1.0.1's own worst point in the west arm, where its clock tree placed leaf buffers.
        Beside the snapshot RAMs the drop is lower than release 1.0.1's.
+       Carried as row U1.
      - open
    * - T5
      - A frozen-layout check against a release database cannot run in a clean build.
      - Hold pins and die with the pin-order and floorplan checks.
-     - not reached
+     - Release 1.1: run 29, ``make signoff`` from an empty build folder in a clean clone.
      - open

@@ -3,12 +3,13 @@ Renfrew-EQ integration notes
 
 Renfrew-EQ is delivered as one flat hard block, ``renfrew_eq``, with an L-shaped outline that leaves
 the southwest corner to the SerDes PHY. ``make views`` builds the hand-off views from the final
-database into ``build/flow/views/``. The figures below are those of run 24 (``make signoff`` from an
-empty build folder at commit 2b98c5d) unless another run is named; run 25, the same from an empty
-build folder at commit af84979, which is release 1.0.1, gave the same databases and views (record
-25). Release 1.0.1
-changes no function, outline or pin of release 1.0 (run 23); it was placed and routed again, so its
-layout figures differ (record 24 sets them side by side).
+database into ``build/flow/views/``. The figures below are those of run 29, ``make signoff`` from an
+empty build folder in a clean clone of release 1.1, unless another run is named.
+
+Release 1.1 changes the tap update's engine and derives the outline again from its own netlist. For
+integration that changes the outline and the notch, every pin's position (not its order, edge or
+layer), the LEF, the timing models, the power and the IR share. The PHY's size is not given in the
+block's specification, so whether it fits the smaller notch is for integration to confirm.
 
 Outline
 -------
@@ -20,9 +21,9 @@ Outline
    * - figure
      - value
    * - die, bounding box
-     - 241.002 x 160.650 um (38,717.0 um2)
+     - 240.192 x 160.110 um (38,457.1 um2); release 1.0.1: 241.002 x 160.650 um (38,717.0 um2)
    * - notch at the southwest corner, left to the PHY
-     - 84.348 x 72.360 um, free on every layer
+     - 84.078 x 72.090 um, free on every layer; release 1.0.1: 84.348 x 72.360 um
    * - core margin inside the die
      - 2.16 um
    * - top metal of the block
@@ -70,7 +71,8 @@ Pins and supplies
 -----------------
 
 ``doc/pins.rst`` lists every pin with its edge, layer, position and order along its edge, generated
-from run 23's final DEF (release 1.0), which run 24's final DEF matches. Every input is driven at the boundary by the equivalent of
+from run 29's final DEF (release 1.1). Each pin keeps release 1.0.1's edge, layer and order, and its
+position scales with the edge. Every input is driven at the boundary by the equivalent of
 ``BUFx2_ASAP7_75t_R`` and every output sees 10 fF, as the constraints state.
 
 .. list-table:: Pins by edge
