@@ -65,6 +65,10 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+# the macros' cells are empty in the GDS; their boxes come from the dump, without the names that the viewer
+# would draw for empty cells and cut at the picture's edge
+view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 view.show_layout(layout, False)
 if gds:
     shown = [(name, source, colour, 0) for name, source, colour in metals]
