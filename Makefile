@@ -116,7 +116,7 @@ check-bad: placed
 	ODB=$(EARLY_ODB) OUT=build/checks/bad/snapshot_ram_lifted.odb $(CHECK_OPENROAD) tests/cases/snapshot_ram_lifted.tcl
 	@$(call check_fails,CHECK_ODB=build/checks/bad/snapshot_ram_lifted.odb openroad -no_init -exit flow/check_floorplan.tcl,build/checks/bad/check_floorplan.log,'^snapshot macros flush south .*MISS$$')
 	ODB=$(EARLY_ODB) OUT=build/checks/bad/die_widened.odb $(CHECK_OPENROAD) tests/cases/die_widened.tcl
-	@$(call check_fails,CHECK_ODB=build/checks/bad/die_widened.odb openroad -no_init -exit flow/check_floorplan.tcl,build/checks/bad/check_floorplan_die.log,'^die area. bounding box .*MISS$$')
+	@$(call check_fails,CHECK_ODB=build/checks/bad/die_widened.odb openroad -no_init -exit flow/check_floorplan.tcl,build/checks/bad/check_floorplan_die.log,'^die (um) .*MISS$$')
 
 # the shift constraints' exception on the placed database, and on its two bad inputs
 exceptions: placed
