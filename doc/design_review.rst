@@ -608,7 +608,9 @@ carried to it.
        VSS beside sign-off's 2.5%.
      - Record 28: on run 25's placement the grid at 7.2 um reads 7.4 and 10.2 mV (west arm 7.1 and
        8.5, from 12.1 and 13.2). Run 28's own layout reads 10.40 and 10.74 mV, again at clock
-       leaves in the west arm. Run 29 gives the release's figures.
+       leaves in the west arm. Run 29 (release 1.1) reads 11.2 and 11.8 mV and passes ``make
+       check-ir-share``; its worst VDD point is again at clock cells gathered on one rail of the
+       west arm, so the drop still follows the tree's placement.
      - open
    * - U2
      - A die goal below the rule's box for the frozen netlist could not be met by a netlist that

@@ -101,14 +101,13 @@ position scales with the edge. Every input is driven at the boundary by the equi
      - M9
      - ``VDD`` and ``VSS`` straps
 
-VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um, and the macro grids' M9
-straps, 0.4 um wide at a pitch of 2 um over each macro, 148 straps in all. The top's grid joins them
+VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 7.2 um, and the macro grids' M9
+straps, 0.4 um wide at a pitch of 2 um over each macro, 168 straps in all. The top's grid joins them
 from above. With every one of these pins an ideal source, sign-off read a static drop at SS of
-12.1 mV (1.93%) on VDD and 13.2 mV (2.10%) on VSS in run 24, so the top's grid and bumps may take
-3.6 mV on VDD and 2.5 mV on VSS at the block's pins before the block's 2.5% of 0.63 V is spent.
-Release 1.0 (run 23: 14.5 mV and 13.1 mV) left 1.2 mV and 2.6 mV; the share on VSS is 0.1 mV
-smaller in this release. The M8 straps under the pins lie 8.64 um from release 1.0's, which the top
-does not see. The power with the bench's workload is 131.3 mW at SS, 90.8 mW of it in the macros.
+11.2 mV (1.78%) on VDD and 11.8 mV (1.88%) on VSS in run 29. Release 1.0.1's note gave the top's grid
+and bumps 3.6 mV on VDD and 2.5 mV on VSS at the block's pins, built on its 12.1 and 13.2 mV. That
+share stands, and ``make check-ir-share`` holds the block to 12.1 and 13.2 mV. The power with the
+bench's workload is 129.8 mW at SS, 90.8 mW of it in the macros.
 
 Clocks and crossings
 --------------------
@@ -120,22 +119,22 @@ Clocks and crossings
    * - clock
      - period
      - registers
-     - insertion, SS (run 24)
+     - insertion, SS (run 29)
      - relation
    * - ``clk_core``
      - 0.888889 ns
      - DSP, read sides, AHB links' core ends
-     - 293.9 ps, 53.1 ps skew
+     - 286.9 ps, 42.0 ps skew
      - asynchronous to all others
    * - ``rx_clk0`` to ``rx_clk3``
      - 3.555556 ns
      - one lane's write side each
-     - 141.5, 121.1, 122.8, 147.6 ps
+     - 138.6, 126.1, 123.5, 148.4 ps
      - asynchronous to all others
    * - ``hclk``
      - 2.5 ns
      - AHB slave and register file
-     - 174.3 ps
+     - 200.9 ps
      - asynchronous to all others
    * - ``scan_clk``
      - 10 ns
@@ -343,6 +342,14 @@ final database. ``make views-checks-bad`` shows each check failing on a planted 
        an absolute path (a ``/`` after no name character, leading a folder name and another ``/``):
        none may name one.
 
+On run 29's final database and views (release 1.1), with run 29's sign-off parasitics and report,
+every check passed. The pin table matched the final DEF exactly (433 signal pins, 168 straps), the
+abstract passed with 435 pins and 2,652,542 wire and via shapes on M1 to M7 inside its
+obstructions, each corner's model and early copy matched flat timing with a worst difference of
+0.00 ps, and each mode's SDC, read alone, gave sign-off's worst setup and hold within 0.42 ps
+(``func``: +11.93 and +25.44 ps at SS, +230.51 and +16.56 ps at TT, +341.83 and +10.42 ps at FF).
+No view named a path.
+
 On run 24's final database and views (written at commit f4fa313), with run 24's sign-off parasitics
 and report, every check passed. The pin table matched the final DEF exactly and the placed database
 within 24 nm (433 signal pins, 148 straps). The abstract passed with 435 pins and 2,588,381 wire and
@@ -417,9 +424,9 @@ Gray-bus and deskew figures
 Each elastic buffer's write and read pointers cross as 7-bit Gray counts through two-flop
 synchronizers that sit beside the buffer, so no Gray bus crosses the bend of the L. The specification
 holds each bus to 700 ps of delay and 100 ps of spread across its bits. ``checks/gray_buses.tcl``
-measures them on run 24's final database with sign-off's extracted SS parasitics.
+measures them on run 29's final database with sign-off's extracted SS parasitics.
 
-.. list-table:: Gray buses, run 24, SS (ps)
+.. list-table:: Gray buses, run 29, SS (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -428,55 +435,55 @@ measures them on run 24's final database with sign-off's extracted SS parasitics
      - shortest bit
      - spread
    * - lane 0 write pointer
-     - 85.8
-     - 82.5
-     - 5.7
-   * - lane 1 write pointer
-     - 93.0
-     - 82.8
-     - 9.6
-   * - lane 2 write pointer
-     - 98.0
-     - 81.9
-     - 15.8
-   * - lane 3 write pointer
      - 86.3
-     - 81.6
-     - 9.8
+     - 83.2
+     - 7.2
+   * - lane 1 write pointer
+     - 101.3
+     - 81.0
+     - 28.4
+   * - lane 2 write pointer
+     - 90.3
+     - 81.9
+     - 5.4
+   * - lane 3 write pointer
+     - 86.7
+     - 81.3
+     - 18.4
    * - lane 0 read pointer
-     - 109.2
-     - 88.7
-     - 20.7
+     - 109.3
+     - 88.6
+     - 17.3
    * - lane 1 read pointer
-     - 111.0
-     - 88.0
-     - 23.2
+     - 99.6
+     - 85.9
+     - 7.9
    * - lane 2 read pointer
-     - 106.7
-     - 88.7
-     - 18.0
+     - 109.5
+     - 87.5
+     - 22.1
    * - lane 3 read pointer
-     - 101.6
-     - 86.0
-     - 14.9
+     - 105.6
+     - 87.6
+     - 35.2
 
 Each elastic buffer holds 64 words. The PHY may deliver up to 3 data blocks fewer than 8/9 per lane
 cycle over any interval, and the alignment releases the lanes with a lead of 6 data blocks on the
 latest lane, which covers the 4.5 blocks that it can fall behind. The earliest lane then peaks at 36
 words with 24 blocks of lane-to-lane skew, below the search limit of 48. The bench's
 ``deskew_ahead`` and ``deskew_behind`` runs apply 24 blocks of skew each way (27 lane cycles, 96 ns)
-with idle slots after the markers, and in run 24 the output matched the reference model bit for bit
+with idle slots after the markers, and in run 29 the output matched the reference model bit for bit
 over 9,064 and 3,024 symbols. ``checks/deskew.py`` reads these figures from the bench logs.
 
 Test
 ----
 
 Sixteen scan chains, each within one clock domain, run from ``scan_in[i]`` to ``scan_out[i]``: chains
-0 to 10 on ``clk_core`` (803 or 804 flops each in run 24), 11 to 14 on the lane clocks (311 each)
+0 to 10 on ``clk_core`` (738 or 739 flops each in run 29), 11 to 14 on the lane clocks (311 each)
 and 15 on ``hclk`` (829). In shift mode ``scan_en`` and ``test_mode`` are held high and one clock,
 ``scan_clk``, drives all six clock ports at 100 MHz. Every chain inverts at each stage, since the
 scan flops have only an inverted output. ``checks/scan_shift.py`` shifts a pattern through every
-chain of the database's netlist, and all 16 passed in run 24.
+chain of the database's netlist, and all 16 passed in run 29.
 
 What is open
 ------------
@@ -490,7 +497,12 @@ What is open
   hold buffers, 5 of 91,885 kept wires changed by the router) and run 24's own round (one hold
   buffer, 69 nets routed again, 2 of 92,162 kept wires changed); release 1.0.1's trial of 23 cells
   (1 of 92,130 kept wires changed) passed its own sign-off with the layout frozen.
-- Sign-off's DRC runs on a draw of 85 of the die's 425 windows. 47 draws on release 1.0.1's layout
-  passed and held 374 windows (record 25). Six windows with layout were held by none: two rows of
-  decap cells at the south edge beside the elastic RAMs and four over the snapshot RAMs (the macro
-  grid's straps and stacks), listed by position in record 25; 45 notch windows hold no drawn shape.
+- Sign-off's DRC runs on a draw of the die's windows. Release 1.1's GDS passed the default draw in
+  run 29 (85 of 425 windows); the draws at record 25's seeds were not all run on it (record 29
+  gives how many), so its windows that no draw held are not yet listed. On release 1.0.1's layout
+  47 draws passed and held 374 of 425 windows (record 25).
+- Release 1.1 gained its run 29 ECO round (two buffers on one net); the ECO trial's configuration
+  was not run on release 1.1's database.
+- Release 1.1's static IR drop is within the block's share (11.2 and 11.8 mV against 12.1 and 13.2
+  mV) but its worst point is at clock cells that the tree gathers on one rail of the west arm, so
+  another layout of the block can read a different drop there.

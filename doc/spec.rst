@@ -529,7 +529,10 @@ tree's buffers under the histogram RAMs at the north edge (VSS). Doubling the cu
 more track columns (four cut columns every 5.4 um against two every 3.6 um) and leaves the west arm
 the worst point. Release 1.1 therefore takes 7.2 um with two cuts. Sign-off's limit is 2.5%, and the
 block is also held to 12.1 mV on VDD and 13.2 mV on VSS, the drops on which the integration note of
-release 1.0.1 based the top level's share (``make check-ir-share``, in ``make signoff``).
+release 1.0.1 based the top level's share (``make check-ir-share``, in ``make signoff``). Run 29,
+release 1.1's own layout, reads 11.2 mV on VDD and 11.8 mV on VSS. Its worst VDD point is again at
+clock cells that the tree gathered on one rail of the west arm, 80 of them on the rail at y = 104.49
+um west of x = 90 um.
 
 Word and block formats
 ======================

@@ -1,5 +1,5 @@
 Run 28: grid trials and the first layout of the sign engine on a derived outline
-===============================================================================
+================================================================================
 
 Release 1.1 takes the four-filter sign engine of record 26 into the RTL and derives its outline again
 from its own netlist. Before the RTL was frozen, run 28 took the engine as first promoted (commit

@@ -70,6 +70,16 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 26    84dc7f9  placement   81,395           -8.8      -0.10        not run     not run   no     30,897     r26_engine_trials.rst
 26    84dc7f9  sign-off    90,640           +7.6      0            +9.4        0         0      30,897     r26_engine_trials.rst
 27    034fbf2  sign-off    92,303           +12.8     0            +7.3        0         0      30,897     r27_cma_change.rst
+28    e7aef95  placement   86,012           -11.2     -0.06        not run     not run   no     30,589     r28_release_1_1_rehearsal.rst
+28    e7aef95  clock tree  89,453           -20.4     -0.04        met         not run   no     30,589     r28_release_1_1_rehearsal.rst
+28    e7aef95  global rt   90,737           -18.2     -0.17        met         0         no     30,589     r28_release_1_1_rehearsal.rst
+28    e7aef95  detail rt   90,737           +9.7      0            +10.5       0         0      30,589     r28_release_1_1_rehearsal.rst
+28    e7aef95  sign-off    90,737           +9.1      0            +5.8        0         0      30,589     r28_release_1_1_rehearsal.rst
+29    a2c091f  placement   86,737           -5.1      -0.04        not run     not run   no     30,685     r29_release_1_1.rst
+29    a2c091f  clock tree  90,126           -1.8      -0.002       met         not run   no     30,685     r29_release_1_1.rst
+29    a2c091f  global rt   91,231           -6.9      -0.008       met         0         no     30,685     r29_release_1_1.rst
+29    a2c091f  detail rt   91,231           +12.4     0            +10.4       0         0      30,685     r29_release_1_1.rst
+29    a2c091f  sign-off    91,233           +11.9     0            +10.4       0         0      30,685     r29_release_1_1.rst
 20    cc92d9a  DRC seed 2  92,017           \-        \-           \-          \-        2      30,897     r22_m8_width_patch.rst
 21    977ce5f  ECO trial   92,024           +8.3      0            +8.0        \-        0      30,897     r21_eco_trial_route.rst
 22    c0320a2  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r22_m8_width_patch.rst
@@ -152,3 +162,12 @@ Run 27 is ``make signoff`` at commit 034fbf2 on a copy of run 25's build folder 
 bench's ``modes`` run now changes ``CMA`` in tracking in the order that the interface gives, against
 the model, and the RTL, constraints and flow are release 1.0.1's, so every flow stage was up to date.
 The whole sign-off run passed with every recorded figure equal to run 25's.
+
+Run 28 took release 1.1's engine as first promoted (commit e7aef95) through the whole flow on an
+outline derived from its netlist, with no placement region and the M9 pitch of 7.2 um chosen from
+grid trials on run 25's routed database (record 28). Its sign-off run failed only in the checks that
+read its outdated ``modes`` run and in the record check.
+
+Run 29 is ``make signoff`` from an empty build folder in a clean clone for release 1.1 (record 29).
+The flow stages ran from commit 145ed17 and the sign-off from a2c091f, which changes no input of a
+flow stage. Its sign-off row is the whole sign-off run, which passed and recorded its figures again.
