@@ -96,10 +96,18 @@ run and the mutant is equivalent. This is an argument from the RTL; no proof too
 Release run and DRC draws
 -------------------------
 
-``signoff run signoff/renfrew_eq.toml --release`` on this build: see the README's status, which gives
-its verdict. The DRC draws at record 25's 45 seeds ran on run 29's GDS beside the release work, two
-at a time at ``-j 2`` each; the README gives how many finished before the repository was updated and
-what ``scripts/drc_windows.py`` counted over them.
+``signoff run signoff/renfrew_eq.toml --release`` on this build:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS renfrew_eq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The DRC draws at record 25's seeds ran on run 29's GDS beside the release work, two at a time at
+``-j 2`` each (1,209 to 1,523 s a draw). Seeds 1, 2, 3, 4, 6 and 7 finished and passed (drc 3 of 3
+items). With the default draw they held 270 of the 425 windows (``scripts/drc_windows.py``). The 155
+windows that no draw held are listed by position in ``runs/r29_drc_windows.txt``; 99 of them hold
+1,000 or more drawn shapes. The other 39 seeds did not run.
 
 Not done
 --------
