@@ -191,7 +191,10 @@ models include the insertion delay of each tree.
    * - ``eq_data``, ``eq_valid``
      - 0.40 ns max, 0 min against ``clk_core``
      - 1.25 ns max, 0 min
-   * - AHB inputs and outputs
+   * - AHB inputs
+     - 1.25 ns max, 0 min against ``hclk``
+     - 1.60 ns max, 0.10 ns min
+   * - AHB outputs
      - 1.25 ns max, 0 min against ``hclk``
      - 1.25 ns max, 0 min
    * - ``scan_in``, ``scan_out``

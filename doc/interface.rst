@@ -210,7 +210,7 @@ given while the lane is not locked are checked but not stored.
 A lane takes no block while its logic is in reset. Blocks at the first two rising edges of
 ``rx_clkN`` after ``rx_rst_nN`` rises are ignored, and from the third the lane hunts for lock. While
 ``core_rst_n`` is low the lane keeps its lock and its counters but stores nothing. It stores again
-from the fifth rising edge after the later of ``rx_rst_nN`` and ``core_rst_n`` rises, two edges for
+from the fourth rising edge after the later of ``rx_rst_nN`` and ``core_rst_n`` rises, two edges for
 the reset synchronizer and two more for the read pointer to settle.
 
 Equalized output
@@ -249,9 +249,10 @@ The slave decodes ``haddr[11:2]`` over a 4 KB space. An address phase is taken w
 ``hready`` are high and ``htrans`` is NONSEQ or SEQ. IDLE and BUSY get a zero-wait OKAY and have no
 effect. Only word transfers are supported. A write completes with no wait state and a read with one,
 because ``hrdata`` comes straight from a register that the read loads in its first data-phase cycle.
-The cases below add wait states ahead of that. A read that follows a write to the same register
-returns the written value. Writes to read-only and unmapped addresses are ignored, and reads of
-unmapped addresses return 0, all with OKAY.
+The cases below add wait states ahead of that. ``hrdata`` changes only in the data phase of a read,
+and may take the read's value in any of its wait states. A read that follows a write to the same
+register returns the written value. Writes to read-only and unmapped addresses are ignored, and reads
+of unmapped addresses return 0, all with OKAY.
 
 ``hrdata`` holds the last word read until the next read loads a new one, and it is 0 after the
 slave's reset. ``hreadyout`` and ``hresp`` depend only on ``hclk`` registers, never combinationally on an
@@ -406,7 +407,8 @@ Fields
      - holds the loop in acquisition and prevents lock.
    * - ``NCO_STEP``
      - nominal samples per symbol, 2.0 at 1.125 GBd and 2.25/1.10 = 2.0455 at 1.10 GBd. The loop
-       corrects up to half a sample per symbol around it.
+       corrects up to half a sample per symbol around it. Values from 1.5 to 2.83 (0x18000 to
+       0x2D555) are supported, and outside them the symbols and errors are free.
    * - ``LOOP_GAIN``
      - right shifts of the error for the proportional (kp) and integral (ki) paths, for histogram
        errors (acq) and dispersion-minimization errors (trk).
@@ -440,10 +442,10 @@ Register crossings
 ==================
 
 The register file is in the ``hclk`` domain. Each write to a core configuration register sends the
-whole core configuration to ``clk_core`` through one handshake with held data, so the core sees all
-fields change in the same cycle. ``MARKER`` goes to each lane the same way. A ``TAP`` write sends its
-index and value through a separate handshake, and the core writes that shadow tap in the cycle it
-arrives. The core and the lanes send their status back continuously, each as one snapshot taken in
+whole core configuration to ``clk_core`` through one handshake with held data, so the core takes all
+fields in the same cycle, and each acts from the stage that uses it, within four cycles of the others.
+``MARKER`` goes to each lane the same way. A ``TAP`` write sends its index and value through a
+separate handshake, and the core writes that shadow tap in the cycle it arrives. The core and the lanes send their status back continuously, each as one snapshot taken in
 one cycle, so a read never mixes two snapshots and never tears a counter.
 
 A configuration write reaches the core a few core cycles after the write completes, at a symbol that

@@ -859,8 +859,10 @@ h = S >>> 1 rounded down, and takes one decision:
      - p + S - 2 - ``kick``, with the on-time sample at q0 = p and the mid sample at q1 = p + h
 
 p' is clamped to [0, 8 - 2\ :sup:`-16`]. ``kick`` is 0 in a cycle with no error. A produced decision
-uses w[i-1] to w[i+2] with i from 1 to 5, so both samples lie inside the window. Only a step below
-zero, far outside any working setting, could give another i, and the four samples are then taken as 0.
+uses w[i-1] to w[i+2] with i from 1 to 5, so both samples lie inside the window. i stays within 1 to
+5 while S lies between 1 and 10/3 samples, which holds for ``NCO_STEP`` from 1.5 to 2.83 samples per
+symbol (0x18000 to 0x2D555) whatever ``integ`` holds. Outside that range the symbols and errors are
+free.
 ``drop_count`` counts every drop in an aligned cycle, in both modes, and only a core reset clears it.
 Each decision carries a tag with its mode.
 
@@ -977,9 +979,9 @@ Both are 17-bit unsigned. q1 = min(31, P\ :sub:`1` >> ``HIST.qshift``) and likew
 cycle the registered read data, or the count that a write in flight carries to the same word of the
 same bank, is incremented and written. Counts saturate at 65,535.
 
-A window is L\ :sub:`0` = 2\ :sup:`HIST.log2_window` acquisition symbols, with ``log2_window``
-clamped to 8 to 14 (4,096 symbols at reset). At the end of a window the bank swaps, and the old bank
-is evaluated as
+A window is L\ :sub:`0` = 2\ :sup:`HIST.log2_window` acquisition symbols, with the value in force at
+its first symbol and ``log2_window`` clamped to 8 to 14 (4,096 symbols at reset). At the end of a
+window the bank swaps, and the old bank is evaluated as
 
 .. math::
 
@@ -1056,7 +1058,8 @@ The shadow set loads into the active set with the first tracking symbol in the d
 - the shadow set took the engine's new set, or with ``adapt`` clear the slot passed, with w <= d - 1
 - a snapshot completed while the engine was busy and capture stopped, with s <= d - 1
 
-The loading symbol uses the new set. ``tap_load`` is high in cycle d, the first cycle in which the
+A load due in the slot's own cycle w waits for w + 1 and loads the new set. The loading symbol uses
+the new set. ``tap_load`` is high in cycle d, the first cycle in which the
 active set holds the new set. At every entry to tracking the first tracking symbol loads the shadow
 set whatever the state of the engine and capture.
 
@@ -1547,7 +1550,8 @@ the old alignment reaches the loop filter.
    * - histogram
      - both banks cleared, windows restart
    * - tap-update engine
-     - idle, capture off
+     - a run under way and the capture of tracking outputs still in the pipeline go on as in tracking
+       until ``align_start``, which stops both, and a run stopped there writes no set
    * - active and shadow taps
      - kept
    * - ``eq_valid``
