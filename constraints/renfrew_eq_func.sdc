@@ -82,6 +82,9 @@ set reset_ports [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 h
 set_max_delay 700 -ignore_clock_latency -from $reset_ports
 # hold has no meaning for an input without a clock
 set_false_path -hold -from $reset_ports
+# the bus reset forces hreadyout high at once while it is low, as AMBA 3 AHB-Lite allows, and the master
+# is held by the same reset, so the port's budget does not apply to that path
+set_false_path -from [get_ports hresetn] -to [get_ports hreadyout]
 
 # clock domain crossings
 set async_clocks [list clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk]

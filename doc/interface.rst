@@ -255,8 +255,11 @@ register returns the written value. Writes to read-only and unmapped addresses a
 of unmapped addresses return 0, all with OKAY.
 
 ``hrdata`` holds the last word read until the next read loads a new one, and it is 0 after the
-slave's reset. ``hreadyout`` and ``hresp`` depend only on ``hclk`` registers, never combinationally on an
-input, so ``hready`` may be tied to ``hreadyout``.
+slave's reset. ``hreadyout``, ``hresp``, ``hrdata`` and every register enable change only at ``hclk``
+edges and depend only on ``hclk`` registers, never combinationally on an input, so ``hready`` may be
+tied to ``hreadyout``. The one exception is ``hresetn``, which forces ``hreadyout`` high at once
+while it is low, as AMBA 3 AHB-Lite allows. A reset of the core or of a lane reaches the bus
+outputs from the next ``hclk`` edge.
 
 .. list-table:: Wait states
    :header-rows: 1
@@ -279,7 +282,8 @@ input, so ``hready`` may be tied to ``hreadyout``.
    * - any transfer in the first cycles after ``hresetn`` rises
      - the slave's own reset synchronizer has released it
 
-A handshake's round trip takes three to four cycles of each of its two clocks, so a configuration
+A transfer in flight includes one that the write ahead of it has committed and not yet sent. A
+handshake's round trip takes three to four cycles of each of its two clocks, so a configuration
 write waits at most about 15 ns on the core link and 25 ns on a lane link. A write whose address
 phase is at the first rising edge of ``hclk`` after ``hresetn`` rises completes after one wait
 state, and a read there after two.
@@ -402,7 +406,9 @@ Fields
      - lets the lanes align. Clearing it drops the alignment.
    * - ``CTRL.adapt``
      - lets the tap-update engine compute new taps. With it clear, loads still take place at the
-       engine's cadence and load whatever the bus has written into the shadow set.
+       engine's cadence and load whatever the bus has written into the shadow set. Below about
+       1.063 GBd every snapshot finds the engine idle, and no set loads after the entry to tracking
+       (*Renfrew-EQ specification*, Tap update).
    * - ``CTRL.force_acq``
      - holds the loop in acquisition and prevents lock.
    * - ``NCO_STEP``
@@ -547,12 +553,14 @@ Where requests meet
 Resets and the register port
 ============================
 
-No port accepts a transfer while the logic behind it is in reset. The slave captures an address
-phase from the first ``hclk`` edge after ``hresetn`` rises and inserts wait states until its own
-reset synchronizer releases it, so a transfer in the first cycle after reset completes. While the
-slave is in reset and no transfer is pending, ``hreadyout`` is high. A transfer presented while the
-slave is still in reset waits up to three cycles. If the slave leaves reset within them, the
-transfer is carried out, and otherwise it completes with OKAY and no effect.
+No port accepts a transfer while the logic behind it is in reset. While ``hresetn`` is low,
+``hreadyout`` is high and ``hresp`` low, and a transfer that is pending or presented completes with
+OKAY and no effect. The slave captures the address phases from the first ``hclk`` edge after
+``hresetn`` rises and inserts wait states until its own reset synchronizer releases it, so a
+transfer in the first cycle after reset completes. Wait states for the slave's own reset occur only
+between ``hresetn`` rising and that release. A master drives IDLE while ``hresetn`` is low, as
+AHB-Lite requires. A transfer presented in the cycle in which ``hresetn`` rises waits for the
+release from that moment.
 
 Each reset must stay low for at least four cycles of the slowest clock that it reaches, which is a
 lane clock for all three kinds, so 14.2 ns. The synchronizers of the handshakes have no reset, and a

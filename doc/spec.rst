@@ -693,8 +693,20 @@ the head pointer, so it counts the head word.
 
 While the lanes are not aligned, each lane discards words until a marker is at its head, and then
 holds it. When all four hold markers whose sequences differ, every lane whose sequence is behind the
-newest (compared as a signed 8-bit difference) discards its marker and searches again. A held lane
-whose occupancy reaches 48 also discards its marker, and this takes priority over a release.
+newest (compared as a signed 8-bit difference) discards its marker and searches again. When the
+occupancy of a lane that holds a marker reaches 48, the hold limit, every lane that holds a marker
+discards it in the next cycle, and this takes priority over a release.
+
+A lane in search discards two words in every three core cycles while unread words are seen, so with
+a marker interval of I blocks it moves from a discarded marker to the next in ceil(3I/2) + 1 core
+cycles. A lane receives at most one word per lane cycle, so no lane reaches the hold limit again
+within I + 1 lane cycles (4I + 4 core cycles), which covers two such searches and their decision
+(3I + 5 core cycles). With the skew within the limits of `Depth and release lead`_, every lane's
+next marker has arrived before the earliest lane reaches 48 again. In every round the four lanes
+therefore hold markers together, a lane behind the newest sequence gains one marker, and lanes with
+equal sequences reach the release lead while the earliest is below 48. Within the PHY's limits the
+alignment is found on later markers for every marker interval of 8 or more and any skew of up to 24
+blocks.
 
 The lanes are released when all four heads are markers with the same sequence number, each lane's
 occupancy is at least 7 (its marker and at least six data blocks, the release lead), the word after
@@ -1055,11 +1067,16 @@ run, which in steady tracking starts at w + 1, at most 271 cycles later.
 The shadow set loads into the active set with the first tracking symbol in the delay-line stage
 (t+4) in a cycle d for which both of these hold since the previous load:
 
-- the shadow set took the engine's new set, or with ``adapt`` clear the slot passed, with w <= d - 1
-- a snapshot completed while the engine was busy and capture stopped, with s <= d - 1
+- a snapshot completed while the engine was busy and capture stopped, in a cycle s
+- after it, the shadow set took the engine's new set, or with ``adapt`` clear the slot passed, in a
+  cycle w with s < w <= d - 1
 
-A load due in the slot's own cycle w waits for w + 1 and loads the new set. The loading symbol uses
-the new set. ``tap_load`` is high in cycle d, the first cycle in which the
+The engine takes the waiting snapshot in w + 1, so a load never comes before the last read of the
+RAM in which the next snapshot starts. A load due in the slot's own cycle w waits for w + 1 and
+loads the new set. A snapshot that finds the engine idle raises no load. When every snapshot takes
+271 cycles or more, at symbol rates below about 1.063 GBd or with a loop that drops symbols that
+often, every snapshot finds the engine idle, and no set loads after the entry to tracking until a
+snapshot completes within the engine's run again. The loading symbol uses the new set. ``tap_load`` is high in cycle d, the first cycle in which the
 active set holds the new set. At every entry to tracking the first tracking symbol loads the shadow
 set whatever the state of the engine and capture.
 
@@ -1368,7 +1385,7 @@ meets the requirement in every case that was run.
      - 165
 
 Every one of these runs also brings the EVM below half of its value over the first 256 tracking
-outputs (to 0.30 of it at worst over the sweep), and the model's self-test passes all 27 of its
+outputs (to 0.30 of it at worst over the sweep), and the model's self-test passes all 28 of its
 checks. The RTL figure is that of ``make check-convergence``, one run of the testbench at 76/128
 symbol whose output equals the model's over all 44,836 symbols, with 39.26% over the first 256
 outputs. The EVM does not drift up once the taps have settled. In 250,000-cycle runs (seed 1) it
@@ -1437,11 +1454,11 @@ bench, placement and sign-off of the two sign engines.
      - 12.9 to 13.8
      - 11.2 to 11.9
    * - self-test checks passed
-     - 24 of 27
-     - 25 of 27
-     - 27 of 27
-     - 27 of 27
-     - 27 of 27
+     - 24 of 28
+     - 26 of 28
+     - 28 of 28
+     - 28 of 28
+     - 28 of 28
 
 Only the sign of the sample keeps below 15% in every case. It does not scale the weighted output
 down by the magnitude of the sample, so it gives a larger step per load, and its update, bounded by
@@ -1505,8 +1522,8 @@ the switch. It finishes a run that is under way and then takes a snapshot that w
 set that loads at the next entry can hold a set computed after the switch.
 
 The reference model loads unconditionally only at the first entry to tracking after each
-``align_start``. After a return to acquisition with ``force_acq`` it waits for a shadow write and a
-completed snapshot, as within tracking. The block is compared with the model only up to a
+``align_start``. After a return to acquisition with ``force_acq`` it waits for the conditions of the load
+rule, as within tracking. The block is compared with the model only up to a
 ``force_acq``, and the load at a later entry, as stated under `Tap update`_, is checked only
 against the sent symbols.
 

@@ -918,6 +918,94 @@ module model_selftest_tb #(
     end
   endtask
 
+  // tap loads in open loop, tracking from align_start, at three symbol rates set by the step: one symbol
+  // per cycle, snapshots 2.5 cycles shorter than an engine run, where a slot before the waiting snapshot
+  // would let loads run ahead of the engine, and snapshots as long as a run and its slot, the shortest
+  // that all find the engine idle
+  integer late_loads;
+
+  // loads after the entry that are not made by the first symbol after an engine slot; a symbol is in the
+  // delay-line stage five cycles before it leaves on eq_data
+  task count_late_loads;
+    integer load;
+    integer run;
+    integer slot;
+    integer latest;
+    integer index;
+    integer first;
+    begin
+      late_loads = 0;
+      for (load = 1; load < u_model.loads; load = load + 1) begin
+        latest = -1;
+        for (run = 0; u_model.engine_run_start(run) >= 0; run = run + 1) begin
+          slot = u_model.engine_run_start(run) + ENGINE_SLOT;
+          if (slot < u_model.load_cycle(load))
+            latest = slot;
+        end
+        first = -1;
+        for (index = 0; index < u_model.symbol_count() && first < 0; index = index + 1)
+          if (u_model.symbol_cycle(index) - 5 > latest)
+            first = u_model.symbol_cycle(index) - 5;
+        if (latest < 0 || u_model.load_cycle(load) != first)
+          late_loads = late_loads + 1;
+      end
+    end
+  endtask
+
+  task test_load_rule;
+    integer cycles;
+    integer item;
+    integer cadence;
+    integer overwrites;
+    integer middle_loads;
+    integer slow_loads;
+    integer slow_runs;
+    integer off_slot;
+    begin
+      $display("-- tap loads against the engine");
+      default_config;
+      default_signal;
+      cycles = 6000;
+      apply_config;
+      make_stream(2.0, 0.3, cycles);
+
+      u_model.set_open_loop(1, 3 * 65536, 1);
+      u_model.run(cycles);
+      cadence = u_model.loads >= 3 && u_model.load_cycle(1) - u_model.load_cycle(0) == ENGINE_SLOT + 261;
+      for (item = 2; item < u_model.loads; item = item + 1)
+        if (u_model.load_cycle(item) - u_model.load_cycle(item - 1) != ENGINE_SLOT + 1)
+          cadence = 0;
+      count_late_loads;
+      off_slot = late_loads;
+      overwrites = u_model.consistency_errors;
+      $display("one symbol per cycle: %0d loads, entry at cycle %0d, then at %0d and %0d", u_model.loads,
+               u_model.load_cycle(0), u_model.load_cycle(1), u_model.load_cycle(2));
+
+      cfg_nco = (2 * ENGINE_SLOT - 5) * 256;
+      apply_config;
+      u_model.run(cycles);
+      middle_loads = u_model.loads;
+      count_late_loads;
+      off_slot = off_slot + late_loads;
+      overwrites = overwrites + u_model.consistency_errors;
+      $display("snapshots of %0d.5 cycles: %0d loads, %0d engine runs, %0d loads not just after a slot, %0d captures into the ram under read",
+               ENGINE_SLOT - 3, middle_loads, u_model.engine_jobs, late_loads, u_model.consistency_errors);
+
+      cfg_nco = (ENGINE_SLOT + 1) * 512;
+      apply_config;
+      u_model.run(cycles);
+      slow_loads = u_model.loads;
+      slow_runs = u_model.engine_jobs;
+      overwrites = overwrites + u_model.consistency_errors;
+      $display("snapshots of %0d cycles: %0d loads, %0d engine runs", ENGINE_SLOT + 1, slow_loads, slow_runs);
+      u_model.set_open_loop(0, 0, 0);
+
+      $display("FIGURE load_rule_loads %0d %0d", middle_loads, slow_loads);
+      check(cadence && middle_loads >= 3 && off_slot == 0 && slow_loads == 1 && slow_runs >= 3 && overwrites == 0,
+            "loads just after a slot, one per run at full rate, none when snapshots outlast the engine");
+    end
+  endtask
+
   task run_tests;
     integer step;
     integer steps;
@@ -954,6 +1042,8 @@ module model_selftest_tb #(
         test_centroid_sign;
       if (test_name == "all" || test_name == "centroid")
         test_centroid;
+      if (test_name == "all" || test_name == "load_rule")
+        test_load_rule;
     end
   endtask
   initial begin

@@ -510,8 +510,10 @@ module renfrew_eq_model #(
       symbol_first[number] = 1'b0;
 
       if (symbol_tag[number]) begin
-        // tap load
-        if (!in_tracking_set || (shadow_written && shadow_write_cycle < now && snapshot_done && snapshot_done_cycle < now)) begin
+        // tap load. Only a slot after the waiting snapshot counts, since the engine then reads that snapshot
+        // and the capture that the load starts goes to the ram it has finished with.
+        if (!in_tracking_set || (snapshot_done && shadow_written && shadow_write_cycle > snapshot_done_cycle &&
+                                 shadow_write_cycle < now)) begin
           for (i = 0; i < 4 * TAPS; i = i + 1) begin
             active_re[i] = shadow_re[i];
             active_im[i] = shadow_im[i];

@@ -3,6 +3,7 @@ module ahb_regs #(
 ) (
   input  wire                   hclk,
   input  wire                   hrst_n,
+  input  wire                   hresetn,
   input  wire                   hsel,
   input  wire [11:0]            haddr,
   input  wire [1:0]             htrans,
@@ -144,6 +145,8 @@ module ahb_regs #(
   reg [31:0] read_word;
 
   // links
+  reg        core_link_up_q;
+  reg [3:0]  lane_link_up_q;
   reg        core_config_dirty_q;
   reg [3:0]  lane_config_dirty_q;
   reg        core_status_valid_q;
@@ -204,23 +207,31 @@ module ahb_regs #(
   wire [3:0] lane_decode = 4'b0001 << lane_select;
   wire [3:0] need_lane = {4{read_access && is_status}} | ({4{read_access && is_lane}} & lane_decode);
 
-  wire       link_in_reset = (need_core && !core_link_rst_n_h) || |(need_lane & ~lane_link_rst_n_h);
-  wire       link_settling = read_access && ((need_core && core_link_rst_n_h && !core_status_valid_q) ||
-                                             |(need_lane & lane_link_rst_n_h & ~lane_status_valid_q));
+  // A core or lane reset clears the link synchronizers between hclk edges, so the ready and enable
+  // logic takes the link states from these flops and sees such a reset from the next edge on.
+  always @(posedge hclk) begin
+    core_link_up_q <= core_link_rst_n_h;
+    lane_link_up_q <= lane_link_rst_n_h;
+  end
 
-  // a write beside a pending resend goes ahead, since the flag stays set and sends its value next
-  wire       core_config_busy = core_link_rst_n_h && !core_config_ready;
-  wire       lane_config_busy = |(lane_link_rst_n_h & ~lane_config_ready);
+  wire       link_in_reset = (need_core && !core_link_up_q) || |(need_lane & ~lane_link_up_q);
+  wire       link_settling = read_access && ((need_core && core_link_up_q && !core_status_valid_q) ||
+                                             |(need_lane & lane_link_up_q & ~lane_status_valid_q));
+
+  // a set flag is a transfer already committed, so it counts as busy until its request toggles
+  wire       core_config_busy = core_link_up_q && (core_config_dirty_q || !core_config_ready);
+  wire       lane_config_busy = |(lane_link_up_q & (lane_config_dirty_q | ~lane_config_ready));
   wire       link_busy = write_q && ((is_core_config && core_config_busy) ||
                                      (is_marker && lane_config_busy) ||
                                      (is_tap && !tap_ready));
 
-  // A transfer stalled by a reset waits until reset_wait_q fills, which covers the release
-  // latency of a reset synchronizer. It is then dropped in the slave's own reset, or ends
-  // with ERROR (TAP write) or reads 0 behind a link that is still in reset.
+  // A transfer behind a link in reset waits until reset_wait_q fills, which covers the release
+  // latency of a reset synchronizer, and then ends with ERROR (TAP write) or reads 0.
   wire       wait_over = reset_wait_q[2];
 
-  wire       own_stall   = !hrst_n && pending_q && !wait_over;
+  // A transfer taken between hresetn rising and the slave's release waits for the release. The
+  // raw reset clears the wait at once, so hreadyout is high throughout the bus reset.
+  wire       own_stall   = hresetn && !hrst_n && pending_q && !wait_over;
   wire       error_start = hrst_n && transfer && (misaligned_q || (tap_access && link_in_reset && wait_over));
   wire       stall       = hrst_n && transfer && !misaligned_q &&
                            ((link_in_reset && !wait_over) || link_settling || (!link_in_reset && link_busy));
@@ -235,7 +246,7 @@ module ahb_regs #(
   wire       tap_send       = register_write && is_tap;
 
   assign hreadyout = !(own_stall || stall || error_start || read_first);
-  assign hresp     = error_start || error_q;
+  assign hresp     = hrst_n && (error_start || error_q);
 
   // address phase capture, also while the slave is still in reset
   always @(posedge hclk) begin
@@ -336,9 +347,10 @@ module ahb_regs #(
     end
   end
 
-  // resend flags, set while a link is in reset and after each write behind it
+  // Resend flags, set while a link is in reset and after each write behind it. A link sends only
+  // once its state flop is up, so a write taken in the cycle of its release goes with the first send.
   always @(posedge hclk) begin
-    if (!core_link_rst_n_h) begin
+    if (!core_link_up_q) begin
       core_config_dirty_q <= 1'b1;
     end else if (register_write && is_core_config) begin
       core_config_dirty_q <= 1'b1;
@@ -351,7 +363,7 @@ module ahb_regs #(
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
       always @(posedge hclk) begin
-        if (!lane_link_rst_n_h[lane]) begin
+        if (!lane_link_up_q[lane]) begin
           lane_config_dirty_q[lane] <= 1'b1;
         end else if (register_write && is_marker) begin
           lane_config_dirty_q[lane] <= 1'b1;
@@ -361,7 +373,7 @@ module ahb_regs #(
       end
 
       always @(posedge hclk) begin
-        if (!lane_link_rst_n_h[lane]) begin
+        if (!lane_link_up_q[lane]) begin
           lane_status_valid_q[lane] <= 1'b0;
         end else if (lane_status_update[lane]) begin
           lane_status_valid_q[lane] <= 1'b1;
@@ -371,7 +383,7 @@ module ahb_regs #(
   endgenerate
 
   always @(posedge hclk) begin
-    if (!core_link_rst_n_h) begin
+    if (!core_link_up_q) begin
       core_status_valid_q <= 1'b0;
     end else if (core_status_update) begin
       core_status_valid_q <= 1'b1;
@@ -403,7 +415,7 @@ module ahb_regs #(
   ) u_core_cfg_link (
     .src_clk   (hclk),
     .src_rst_n (core_link_rst_n_h),
-    .src_send  (core_config_dirty_q),
+    .src_send  (core_config_dirty_q && core_link_up_q),
     .src_data  (core_config),
     .src_ready (core_config_ready),
     .dst_clk   (clk_core),
@@ -472,7 +484,7 @@ module ahb_regs #(
   ) u_lane_cfg_link0 (
     .src_clk   (hclk),
     .src_rst_n (lane_link_rst_n_h[0]),
-    .src_send  (lane_config_dirty_q[0]),
+    .src_send  (lane_config_dirty_q[0] && lane_link_up_q[0]),
     .src_data  (marker_interval_q),
     .src_ready (lane_config_ready[0]),
     .dst_clk   (rx_clk[0]),
@@ -487,7 +499,7 @@ module ahb_regs #(
   ) u_lane_cfg_link1 (
     .src_clk   (hclk),
     .src_rst_n (lane_link_rst_n_h[1]),
-    .src_send  (lane_config_dirty_q[1]),
+    .src_send  (lane_config_dirty_q[1] && lane_link_up_q[1]),
     .src_data  (marker_interval_q),
     .src_ready (lane_config_ready[1]),
     .dst_clk   (rx_clk[1]),
@@ -502,7 +514,7 @@ module ahb_regs #(
   ) u_lane_cfg_link2 (
     .src_clk   (hclk),
     .src_rst_n (lane_link_rst_n_h[2]),
-    .src_send  (lane_config_dirty_q[2]),
+    .src_send  (lane_config_dirty_q[2] && lane_link_up_q[2]),
     .src_data  (marker_interval_q),
     .src_ready (lane_config_ready[2]),
     .dst_clk   (rx_clk[2]),
@@ -517,7 +529,7 @@ module ahb_regs #(
   ) u_lane_cfg_link3 (
     .src_clk   (hclk),
     .src_rst_n (lane_link_rst_n_h[3]),
-    .src_send  (lane_config_dirty_q[3]),
+    .src_send  (lane_config_dirty_q[3] && lane_link_up_q[3]),
     .src_data  (marker_interval_q),
     .src_ready (lane_config_ready[3]),
     .dst_clk   (rx_clk[3]),

@@ -71,7 +71,7 @@ module lane_align (
   reg [23:0] raddr_q;
   reg [3:0] ren_q;
   reg [3:0] read_return_q;
-  reg [3:0] hold_expired_q;
+  reg hold_expired_q;
 
   assign ram_ren = ren_q;
   assign ram_raddr0 = raddr_q[5:0];
@@ -127,6 +127,7 @@ module lane_align (
   wire [3:0] keep_data;
   wire [3:0] keep_control;
   wire [3:0] keep_marker;
+  wire [3:0] hold_reached;
   wire [95:0] sequence_options;
   wire [11:0] pop_choice;
   wire [11:0] keep_choice;
@@ -149,7 +150,7 @@ module lane_align (
   wire decide = search_q & (&lane_decide_q);
   wire release_ready = decide & equal_q & (&lane_release_q);
   wire start_alignment = release_ready & enable & hist_ready;
-  wire [3:0] discard = head_other_q | (head_marker_q & hold_expired_q) | ({4{decide}} & behind_q);
+  wire [3:0] discard = head_other_q | (head_marker_q & {4{hold_expired_q}}) | ({4{decide}} & behind_q);
 
   // pops; a release pops every lane
   assign base_pop = active_q & ({4{take}} | ({4{~aligned}} & discard));
@@ -238,9 +239,8 @@ module lane_align (
       wire lead_ready = ~clear & (head_occupancy >= RELEASE_LEAD);
       wire hold_limit = ~clear & (head_occupancy >= HOLD_LIMIT);
 
-      always @(posedge clk) begin
-        hold_expired_q[lane] <= hold_limit & ~pop[lane];
-      end
+      // a marker that stays at the head at the hold limit
+      assign hold_reached[lane] = hold_limit & ~pop[lane] & keep_marker[lane];
 
       // queue words
       wire tail_next = read_return ? ~tail_index_q[lane] : tail_index_q[lane];
@@ -363,6 +363,12 @@ module lane_align (
       end
     end
   endgenerate
+
+  // a marker held at the hold limit on any lane discards the markers held on all lanes in the next
+  // cycle, so that the lanes search in step and hold their next markers together
+  always @(posedge clk) begin
+    hold_expired_q <= |hold_reached;
+  end
 
   // search compare of the heads
   always @(posedge clk) begin

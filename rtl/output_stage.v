@@ -14,9 +14,9 @@ module output_stage (
             eq_valid <= in_valid;
     end
 
-    // data registers carry no reset, which keeps the reset tree off the output path
+    // data registers carry no reset and hold the last valid symbol through a core reset
     always @(posedge clk) begin
-        if (in_valid)
+        if (rst_n && in_valid)
             eq_data <= in_data;
     end
 

@@ -611,6 +611,7 @@ module renfrew_eq #(
     ) u_ahb_regs (
         .hclk              (hclk),
         .hrst_n            (hrst_n_sync),
+        .hresetn           (hresetn),
         .hsel              (hsel),
         .haddr             (haddr),
         .htrans            (htrans),

@@ -218,12 +218,14 @@ module tap_update #(
         end
     end
 
+    // a busy completion voids an earlier slot, because the next capture starts in the RAM that the running
+    // engine reads until its own slot
     always @(posedge clk) begin
         if (!rst_n || in_start)
             written <= 1'b0;
         else if (engine_slot)
             written <= 1'b1;
-        else if (tap_load && !slot_previous)
+        else if (complete_busy || (tap_load && !slot_previous))
             written <= 1'b0;
     end
 
@@ -237,7 +239,7 @@ module tap_update #(
     end
 
     // a load in the slot itself would still find the old shadow set
-    assign load_request = written & ~engine_slot & ~tap_load & (snapshot_done | complete_busy);
+    assign load_request = written & ~engine_slot & ~tap_load & snapshot_done;
 
     // snapshot ports, capture first
     wire read_due;

@@ -727,6 +727,98 @@ module renfrew_eq_tb;
     end
   end
 
+  // eq_data holds in every cycle with eq_valid low, from the first symbol after the first core reset
+  reg        eq_data_known = 1'b0;
+  reg [31:0] eq_data_last;
+  integer    eq_hold_faults = 0;
+
+  always @(negedge clk_core) begin
+    if (core_reset_edges == 3 && eq_valid === 1'b1) begin
+      eq_data_known = 1'b1;
+      eq_data_last = eq_data;
+    end else if (eq_data_known && eq_data !== eq_data_last) begin
+      errors = errors + 1;
+      if (eq_hold_faults < 4)
+        $display("BENCH FAIL eq_data changed from %h to %h with eq_valid low at cycle %0d (core_rst_n %b)",
+                 eq_data_last, eq_data, core_cycle, core_rst_n);
+      eq_hold_faults = eq_hold_faults + 1;
+      eq_data_last = eq_data;
+    end
+  end
+
+  // Bus outputs move only at rising hclk edges, or at once when hresetn asserts, from the first edge in
+  // the bus reset on. A change caused by an edge or by hresetn comes in a later delta cycle of the same
+  // time step, so this process sees the cause already changed, whatever the order of its wake-ups.
+  realtime hclk_rise_time = -1.0;
+  realtime hresetn_fall_time = -1.0;
+  reg      hclk_seen = 1'b0;
+  reg      hresetn_seen = 1'b0;
+  reg      hreadyout_seen = 1'b1;
+  reg      hresp_seen = 1'b0;
+  reg [31:0] hrdata_seen = 32'd0;
+  reg      bus_outputs_judged = 1'b0;
+  integer  bus_output_faults = 0;
+
+  initial begin
+    forever begin
+      @(hreadyout or hresp or hrdata or hresetn or hclk);
+      if (hclk !== hclk_seen) begin
+        if (hclk === 1'b1) begin
+          hclk_rise_time = $realtime;
+          if (hresetn === 1'b0)
+            bus_outputs_judged = 1'b1;
+        end
+        hclk_seen = hclk;
+      end
+      if (hresetn !== hresetn_seen) begin
+        if (hresetn === 1'b0)
+          hresetn_fall_time = $realtime;
+        hresetn_seen = hresetn;
+      end
+      if (hreadyout !== hreadyout_seen || hresp !== hresp_seen || hrdata !== hrdata_seen) begin
+        if (bus_outputs_judged && $realtime != hclk_rise_time && $realtime != hresetn_fall_time) begin
+          errors = errors + 1;
+          if (bus_output_faults < 4)
+            $display("BENCH FAIL hreadyout %b, hresp %b, hrdata %h changed %0.3f ns after a rising hclk edge, at %0.3f ns",
+                     hreadyout, hresp, hrdata, $realtime - hclk_rise_time, $realtime);
+          bus_output_faults = bus_output_faults + 1;
+        end
+        hreadyout_seen = hreadyout;
+        hresp_seen = hresp;
+        hrdata_seen = hrdata;
+      end
+    end
+  end
+
+  // an edge with hresetn low since the middle of the cycle before ends no wait state and no ERROR cycle
+  reg     hresetn_mid = 1'b1;
+  integer bus_reset_middles = 0;
+  integer bus_reset_faults = 0;
+
+  always @(negedge hclk) begin
+    hresetn_mid = hresetn;
+    if (hresetn === 1'b0 && bus_reset_middles < 2)
+      bus_reset_middles = bus_reset_middles + 1;
+  end
+
+  always @(posedge hclk) begin
+    if (bus_reset_middles == 2 && hresetn_mid === 1'b0 && hresetn === 1'b0 &&
+        (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      errors = errors + 1;
+      if (bus_reset_faults < 4)
+        $display("BENCH FAIL hreadyout %b and hresp %b at an hclk edge in the bus reset, at %0.3f ns", hreadyout, hresp,
+                 $realtime);
+      bus_reset_faults = bus_reset_faults + 1;
+    end
+  end
+
+  // a data phase open after an hclk edge, from the bus signals; hready is hreadyout
+  reg bus_data_phase = 1'b0;
+
+  always @(posedge hclk)
+    if (hreadyout === 1'b1)
+      bus_data_phase <= hsel && htrans[1];
+
   task compare_with_model;
     begin
       if (core_cycle < compare_until) begin
@@ -2376,6 +2468,343 @@ module renfrew_eq_tb;
     end
   endtask
 
+  // a lane, core or bus reset dropped at a set point of the transfer in progress
+  localparam integer DROP_IN_LAST_CYCLE = 1;
+  localparam integer DROP_IN_WAIT = 2;
+  localparam integer DROP_AFTER_EDGE = 3;
+  localparam integer DROP_CORE = -1;
+  localparam integer DROP_BUS = -2;
+
+  integer drop_kind = 0;
+  integer drop_target;
+  integer drop_edge;
+  integer drop_waits_seen;
+  realtime drop_time;
+
+  task start_reset_drop;
+    input integer kind;
+    input integer target;
+    input integer edge_count;
+    begin
+      drop_target = target;
+      drop_edge = edge_count;
+      drop_waits_seen = 0;
+      drop_kind = kind;
+    end
+  endtask
+
+  task drop_reset;
+    begin
+      drop_time = $realtime;
+      if (drop_target == DROP_BUS)
+        hresetn = 1'b0;
+      else if (drop_target == DROP_CORE)
+        core_rst_n = 1'b0;
+      else
+        rx_rst_n[drop_target] = 1'b0;
+    end
+  endtask
+
+  initial begin
+    forever begin
+      wait (drop_kind != 0);
+      @(posedge hclk);
+      if (drop_kind == DROP_IN_LAST_CYCLE) begin
+        #0.05;
+        while (!(bus_data_phase && hreadyout === 1'b1)) begin
+          @(posedge hclk);
+          #0.05;
+        end
+        #(hclk_ns / 2.0 - 0.05);
+        drop_reset;
+      end else if (drop_kind == DROP_IN_WAIT) begin
+        #1.0;
+        while (u_ahb.request === 1'b1 && drop_waits_seen < drop_edge) begin
+          if (bus_data_phase && hreadyout === 1'b0)
+            drop_waits_seen = drop_waits_seen + 1;
+          if (drop_waits_seen == drop_edge) begin
+            drop_reset;
+          end else begin
+            @(posedge hclk);
+            #1.0;
+          end
+        end
+      end else begin
+        #(0.4 * hclk_ns);
+        drop_reset;
+      end
+      drop_kind = 0;
+    end
+  end
+
+  // transfers while hresetn is low complete at once with OKAY and no effect: one waiting for its link,
+  // ones presented in the reset, and one taken at the first edge after hresetn rises and cut off by
+  // hresetn falling again before the slave's release
+  task transfers_in_bus_reset;
+    integer errors_before;
+    begin
+      errors_before = errors;
+      u_ahb.idle(40);
+      expect_no_wait_write(ADDR_MARKER, 32'h00000120, "lane links idle before the bus reset");
+      start_reset_drop(DROP_IN_WAIT, DROP_BUS, 1);
+      write_register(ADDR_MARKER, 32'h00000130);
+      wait (drop_kind == 0);
+      if (drop_waits_seen != 1 || u_ahb.last_resp || u_ahb.last_waits != 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL MARKER write waiting for its links, hresetn low from 1.0 ns after the edge that began the wait: %0s after %0d wait states",
+                 u_ahb.last_resp ? "ERROR" : "OKAY", u_ahb.last_waits);
+      end
+      if (hresetn !== 1'b0) begin
+        @(posedge hclk);
+        #0.3;
+        hresetn = 1'b0;
+      end
+      u_ahb.idle(8);
+      ahb_transfer(1'b1, ADDR_CENTROID, 32'h0000005A, 3'b010, 1'b1);
+      if (u_ahb.last_resp || u_ahb.last_waits != 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL write presented in the bus reset: %0s after %0d wait states",
+                 u_ahb.last_resp ? "ERROR" : "OKAY", u_ahb.last_waits);
+      end
+      ahb_transfer(1'b0, ADDR_ID, 32'd0, 3'b010, 1'b1);
+      if (u_ahb.last_resp || u_ahb.last_waits != 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL read presented in the bus reset: %0s after %0d wait states",
+                 u_ahb.last_resp ? "ERROR" : "OKAY", u_ahb.last_waits);
+      end
+
+      u_ahb.idle(8);
+      #0.1;
+      hresetn = 1'b1;
+      u_ahb.drive_now = 1'b1;
+      start_reset_drop(DROP_AFTER_EDGE, DROP_BUS, 0);
+      ahb_transfer(1'b1, ADDR_CENTROID, 32'h0000006B, 3'b010, 1'b1);
+      wait (drop_kind == 0);
+      if (u_ahb.last_resp || u_ahb.last_waits != 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL write taken as hresetn rose, with hresetn low again before the next edge: %0s after %0d wait states",
+                 u_ahb.last_resp ? "ERROR" : "OKAY", u_ahb.last_waits);
+      end
+      u_ahb.idle(8);
+      @(posedge hclk);
+      #0.3;
+      hresetn = 1'b1;
+      u_ahb.idle(2);
+      expect_register(ADDR_CENTROID, RESET_CENTROID, 32'hFFFFFFFF);
+      expect_register(ADDR_MARKER, RESET_MARKER, 32'hFFFFFFFF);
+      if (errors == errors_before)
+        $display("check: transfers in the bus reset and in a release cut short completed at once");
+    end
+  endtask
+
+  // a link reset half an hclk cycle into the last data-phase cycle of a read behind that link; lane -1
+  // is the core reset
+  task link_reset_in_read;
+    input [11:0]  address;
+    input integer lane;
+    reg   [31:0]  data;
+    reg   [8*16-1:0] name;
+    integer       faults;
+    begin
+      if (lane < 0)
+        name = "core_rst_n";
+      else
+        $sformat(name, "rx_rst_n%0d", lane);
+      u_ahb.idle(2);
+      faults = bus_output_faults;
+      start_reset_drop(DROP_IN_LAST_CYCLE, lane, 0);
+      read_register(address, data);
+      wait (drop_kind == 0);
+      if (bus_output_faults != faults) begin
+        errors = errors + 1;
+        $display("BENCH FAIL %0s falling half an hclk cycle into the last cycle of a read of %h moved the bus outputs, at %0.3f ns",
+                 name, address, drop_time);
+      end else begin
+        $display("check: %0s falling in the last cycle of a read of %h, %0d wait states", name, address,
+                 u_ahb.last_waits);
+      end
+      u_ahb.idle(8);
+      if (lane < 0) begin
+        @(posedge clk_core);
+        #0.1;
+        core_rst_n = 1'b1;
+      end else begin
+        release_lane(lane);
+      end
+      u_ahb.idle(12);
+    end
+  endtask
+
+  // two DM_R writes, the second waiting for the first one's transfer; the core reset falls 1.0 ns
+  // after an edge of that wait
+  task core_reset_in_write_wait;
+    input integer    idle_cycles;
+    input integer    wait_edge;
+    input [31:0]     first;
+    input [31:0]     second;
+    integer          faults;
+    begin
+      u_ahb.idle(40);
+      expect_no_wait_write(ADDR_DM_R, first, "core link idle before a core reset in a write's wait");
+      u_ahb.idle(idle_cycles);
+      faults = bus_output_faults;
+      start_reset_drop(DROP_IN_WAIT, DROP_CORE, wait_edge);
+      write_register(ADDR_DM_R, second);
+      wait (drop_kind == 0);
+      if (drop_waits_seen != wait_edge) begin
+        errors = errors + 1;
+        $display("BENCH FAIL DM_R write behind another waited %0d edges, the core reset was meant for wait edge %0d",
+                 drop_waits_seen, wait_edge);
+      end
+      if (bus_output_faults != faults) begin
+        errors = errors + 1;
+        $display("BENCH FAIL core reset 1.0 ns after wait edge %0d of a DM_R write moved the bus outputs, at %0.3f ns",
+                 wait_edge, drop_time);
+      end else begin
+        $display("check: core reset 1.0 ns after wait edge %0d of a DM_R write, %0d wait states", wait_edge,
+                 u_ahb.last_waits);
+      end
+      u_ahb.idle(8);
+      @(posedge clk_core);
+      #0.1;
+      core_rst_n = 1'b1;
+      u_ahb.idle(16);
+      expect_register(ADDR_DM_R, second, 32'hFFFFFFFF);
+    end
+  endtask
+
+  // Configuration writes in successive address phases. The first finds its link idle. Each later one
+  // waits for the transfer of the write ahead of it, whose acknowledge alone takes two hclk edges, and
+  // for no other, so within the link's bound. The idle gaps put the lane clocks at other phases.
+  localparam integer BEHIND_LEAST_WAITS = 2;
+  localparam integer CORE_MOST_WAITS = 6;
+  localparam integer LANE_MOST_WAITS = 10;
+
+  task successive_config_writes;
+    input [11:0]  address;
+    input [31:0]  mask;
+    input [31:0]  base;
+    input integer most_waits;
+    input integer bursts;
+    integer burst;
+    integer item;
+    integer length;
+    integer waits;
+    integer worst;
+    integer least;
+    integer writes;
+    integer idle_waited;
+    integer too_short;
+    integer too_long;
+    integer refused;
+    begin
+      worst = 0;
+      least = 1000;
+      writes = 0;
+      idle_waited = 0;
+      too_short = 0;
+      too_long = 0;
+      refused = 0;
+      for (burst = 0; burst < bursts; burst = burst + 1) begin
+        u_ahb.idle(12 + random_below(40));
+        length = 2 + random_below(4);
+        for (item = 0; item < length; item = item + 1) begin
+          u_ahb.burst_address[item] = address;
+          u_ahb.burst_data[item] = (base + 8 * burst + item) & mask;
+        end
+        u_ahb.burst_length = length;
+        u_ahb.burst_request = 1'b1;
+        wait (u_ahb.burst_request === 1'b0);
+        for (item = 0; item < length; item = item + 1) begin
+          waits = u_ahb.burst_waits[item];
+          writes = writes + 1;
+          if (item > 0 && waits > worst)
+            worst = waits;
+          if (item > 0 && waits < least)
+            least = waits;
+          if (u_ahb.burst_resp[item]) begin
+            if (refused == 0)
+              $display("BENCH FAIL write %0d of %0d to %h in successive address phases got ERROR", item + 1, length, address);
+            refused = refused + 1;
+          end else if (item == 0 && waits != 0) begin
+            if (idle_waited == 0)
+              $display("BENCH FAIL write 1 of %0d to %h in successive address phases waited %0d wait states with its link idle",
+                       length, address, waits);
+            idle_waited = idle_waited + 1;
+          end else if (item > 0 && waits < BEHIND_LEAST_WAITS) begin
+            if (too_short == 0)
+              $display("BENCH FAIL write %0d of %0d to %h in successive address phases completed after %0d wait states, before the transfer of the write ahead of it, in a burst ending at %0.3f ns",
+                       item + 1, length, address, waits, $realtime);
+            too_short = too_short + 1;
+          end else if (item > 0 && waits > most_waits) begin
+            if (too_long == 0)
+              $display("BENCH FAIL write %0d of %0d to %h in successive address phases waited %0d wait states, beyond the link's %0d, in a burst ending at %0.3f ns",
+                       item + 1, length, address, waits, most_waits, $realtime);
+            too_long = too_long + 1;
+          end
+        end
+        expect_register(address, u_ahb.burst_data[length - 1], 32'hFFFFFFFF);
+      end
+      if (refused + idle_waited + too_short + too_long > 0)
+        errors = errors + 1;
+      $display("check: %0d writes to %h in %0d bursts, those behind another waited %0d to %0d wait states; %0d too early, %0d too long, %0d waited on an idle link, %0d ERROR",
+               writes, address, bursts, least, worst, too_short, too_long, idle_waited, refused);
+    end
+  endtask
+
+  task link_checks;
+    integer which;
+    begin
+      for (which = 0; which < 4; which = which + 1)
+        link_reset_in_read(ADDR_LANE_STATUS + 16 * which, which);
+      link_reset_in_read(ADDR_STATUS, random_below(4));
+      link_reset_in_read(ADDR_DROPS, -1);
+      link_reset_in_read(ADDR_HIST_ERROR, -1);
+      link_reset_in_read(tap_address(random_below(4), random_below(TAPS)), -1);
+      successive_config_writes(ADDR_MARKER, MASK_MARKER, 32'h00000101, LANE_MOST_WAITS, 12);
+      successive_config_writes(ADDR_DM_R, MASK_DM_R, 32'h00000401, CORE_MOST_WAITS, 12);
+      core_reset_in_write_wait(1, 1, 32'h00003BFF, 32'h00000555);
+      core_reset_in_write_wait(0, 2, 32'h00002AAA, 32'h00001555);
+    end
+  endtask
+
+  // a core reset at a point inside a clk_core cycle in tracking keeps the last symbol on eq_data
+  task core_reset_in_tracking;
+    real       offset;
+    integer    item;
+    reg [31:0] symbol;
+    reg        valid;
+    reg        held;
+    begin
+      offset = period_ns * (1 + random_below(7)) / 8.0;
+      @(posedge clk_core);
+      #(offset);
+      valid = eq_valid;
+      symbol = eq_data;
+      steady = 1'b0;
+      core_rst_n = 1'b0;
+      held = 1'b1;
+      for (item = 0; item < 40; item = item + 1) begin
+        @(negedge clk_core);
+        if (eq_data !== symbol)
+          held = 1'b0;
+      end
+      release_core;
+      for (item = 0; item < 60; item = item + 1) begin
+        @(negedge clk_core);
+        if (eq_data !== symbol || eq_valid !== 1'b0)
+          held = 1'b0;
+      end
+      if (!valid || !held) begin
+        errors = errors + 1;
+        $display("BENCH FAIL core reset %0.3f ns into a cycle %0s: eq_data %h, last symbol %h", offset,
+                 valid ? "in tracking" : "expected in tracking", eq_data, symbol);
+      end else begin
+        $display("check: core reset %0.3f ns into a cycle in tracking, eq_data held at %h", offset, symbol);
+      end
+    end
+  endtask
+
   task test_registers;
     integer which;
     integer item;
@@ -2483,6 +2912,10 @@ module renfrew_eq_tb;
       write_register(ADDR_MARKER, 32'h00000107);
       expect_no_wait_write(ADDR_CENTROID, 32'h00000008, "core link idle after a MARKER write");
 
+      // the bus reset, link resets against transfers, and writes in successive address phases
+      transfers_in_bus_reset;
+      link_checks;
+
       // traffic, then shadow tap writes against the loads
       program_registers;
       start_traffic;
@@ -2552,6 +2985,7 @@ module renfrew_eq_tb;
       wait_losses(1, 3000);
       recover(16000, 600);
       expect_episodes(3);
+      core_reset_in_tracking;
     end
   endtask
 
@@ -2685,6 +3119,140 @@ module renfrew_eq_tb;
     end
   endtask
 
+  // random samples on every lane from the next block that no lane has sent, for at least the given
+  // number of samples beyond it, from a generator of their own
+  reg [31:0] stimulus_state;
+  integer    stimulus_first;
+
+  task random_stimulus;
+    input integer samples;
+    integer which;
+    integer sample;
+    begin
+      stimulus_first = 0;
+      for (which = 0; which < 4; which = which + 1)
+        if (data_blocks_sent(which) > stimulus_first)
+          stimulus_first = data_blocks_sent(which);
+      stimulus_first = stimulus_first + 4;
+      if (9 * stimulus_first + samples > sample_count)
+        sample_count = 9 * stimulus_first + samples;
+      if (sample_count > MAX_SAMPLES)
+        sample_count = MAX_SAMPLES;
+      for (sample = 9 * stimulus_first; sample < sample_count; sample = sample + 1)
+        for (which = 0; which < 4; which = which + 1) begin
+          stimulus_state = next_random(stimulus_state);
+          put_stream(which, sample, stimulus_state[6:0]);
+        end
+      u_lane0.block_limit = sample_count / 9;
+      u_lane1.block_limit = sample_count / 9;
+      u_lane2.block_limit = sample_count / 9;
+      u_lane3.block_limit = sample_count / 9;
+    end
+  endtask
+
+  // Random samples with the reset gains and windows of 256 symbols: the loop locks at once and then
+  // skips often, so some snapshots outlast an engine run and find it idle, and a later load has to wait
+  // for the slot after the snapshot that waits for the engine. The outputs are compared with the model
+  // for SKIP_CYCLES stream cycles.
+  localparam [31:0] SKIP_HIST = 32'h24000708;
+  localparam integer SKIP_CYCLES = 12000;
+
+  integer waiting_loads;
+  integer waiting_load;
+
+  // loads after the entry with two or more engine slots since the load before, each of which waited past
+  // a slot for the one after its snapshot
+  task find_waiting_loads;
+    integer load;
+    integer run;
+    integer slot;
+    integer slots;
+    begin
+      waiting_loads = 0;
+      waiting_load = -1;
+      for (load = 1; load < model.loads; load = load + 1) begin
+        slots = 0;
+        for (run = 0; model.engine_run_start(run) >= 0; run = run + 1) begin
+          slot = model.engine_run_start(run) + ENGINE_CYCLES;
+          if (slot > model.load_cycle(load - 1) && slot < model.load_cycle(load))
+            slots = slots + 1;
+        end
+        if (slots >= 2) begin
+          if (waiting_loads == 0)
+            waiting_load = model.load_cycle(load);
+          waiting_loads = waiting_loads + 1;
+        end
+      end
+    end
+  endtask
+
+  task test_skipping_loads;
+    integer marker;
+    reg     middle;
+    begin
+      close_comparison("random samples");
+      check_model_complete;
+      steady = 1'b0;
+      @(posedge clk_core);
+      #0.1;
+      core_rst_n = 1'b0;
+      cfg_loop_gain = RESET_LOOP_GAIN;
+      cfg_cma = RESET_CMA;
+      cfg_hist = SKIP_HIST;
+      write_register(ADDR_LOOP_GAIN, cfg_loop_gain);
+      write_register(ADDR_CMA, cfg_cma);
+      write_register(ADDR_HIST, cfg_hist);
+      stimulus_state = 32'h6A09E667 ^ (seed * 32'h01000193);
+      random_stimulus(18 * cfg_marker[15:0] + 2 * SKIP_CYCLES + 4000);
+
+      // released in the middle of an interval, as in the histogram phase
+      u_ahb.idle(20);
+      middle = 1'b0;
+      while (!middle) begin
+        @(posedge rx_clk0);
+        middle = (u_lane0.blocks_since_marker >= 64 && u_lane1.blocks_since_marker >= 64 &&
+                  u_lane2.blocks_since_marker >= 64 && u_lane3.blocks_since_marker >= 64 &&
+                  u_lane0.blocks_since_marker <= 160 && u_lane1.blocks_since_marker <= 160 &&
+                  u_lane2.blocks_since_marker <= 160 && u_lane3.blocks_since_marker <= 160);
+      end
+      marker = u_lane0.markers_sent;
+      release_core;
+      stream_start = 9 * (preamble_blocks + marker * cfg_marker[15:0]);
+      if (stream_start < 9 * stimulus_first) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the release marker %0d comes before the random samples", marker);
+      end
+      model_span = SKIP_CYCLES;
+      run_model;
+      find_waiting_loads;
+      $display("random samples from marker %0d, core reset ends at cycle %0d; the model skips %0d cycles and makes %0d engine runs and %0d loads, %0d of them after two slots or more, the first at stream cycle %0d",
+               marker, core_cycle, model.skips, model.engine_starts, model.loads, waiting_loads, waiting_load);
+      if (waiting_loads == 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL no load in the model waits for the slot after its snapshot");
+      end
+
+      compare_until = 32'h7FFFFFFF;
+      compared = 0;
+      compare_mismatches = 0;
+      release_known = 1'b0;
+      hist_seen_count = 1;
+      hist_seen[0] = 32'd0;
+      wait_status(0, 1, 6000, "aligned on random samples");
+      steady = 1'b1;
+      wait_status(1, 1, model_tracking_cycle + 1000, "tracking on random samples");
+      poll_until(core_cycle + 20);
+      if (!release_known) begin
+        errors = errors + 1;
+        $display("BENCH FAIL no symbol delivered by cycle %0d in tracking on random samples", core_cycle);
+      end else begin
+        poll_until(release_offset + SKIP_CYCLES - 20);
+      end
+      close_comparison("random samples compared");
+      check_hist_errors(2);
+    end
+  endtask
+
   task test_modes;
     integer outputs_then;
     begin
@@ -2750,6 +3318,222 @@ module renfrew_eq_tb;
       wait_status(0, 1, 1000, "realigned after the enable drop");
       steady = 1'b1;
       poll_until(core_cycle + 3 * 9 * cfg_marker[15:0] / 2);
+    end
+  endtask
+
+  // Deskew search after CTRL.enable has stayed clear while the lanes lock. Each case holds the four lanes
+  // in reset, starts them again with the skews given in block slots and a new marker interval, sets
+  // CTRL.enable 600 to 1,500 cycles after all four have locked, and expects the alignment within the
+  // time that a buffer takes to fill to the hold limit (48 words at 8 blocks in 36 cycles) and four
+  // marker periods (9 cycles for every 2 blocks of the interval) beyond.
+  localparam integer HOLD_FILL = 216;
+  localparam integer SEARCH_PERIODS = 4;
+
+  integer search_skew [0:3];
+  integer lane_delay [0:3];
+  reg     lane_delay_known = 1'b0;
+
+  function integer lane_markers;
+    input integer which;
+    begin
+      case (which)
+        0: lane_markers = u_lane0.markers_sent;
+        1: lane_markers = u_lane1.markers_sent;
+        2: lane_markers = u_lane2.markers_sent;
+        default: lane_markers = u_lane3.markers_sent;
+      endcase
+    end
+  endfunction
+
+  function integer lane_block_cycle;
+    input integer which;
+    input integer block;
+    begin
+      case (which)
+        0: lane_block_cycle = u_lane0.block_cycle[block];
+        1: lane_block_cycle = u_lane1.block_cycle[block];
+        2: lane_block_cycle = u_lane2.block_cycle[block];
+        default: lane_block_cycle = u_lane3.block_cycle[block];
+      endcase
+    end
+  endfunction
+
+  // intervals down to 8 leave no slot for the idles after each marker
+  task restart_lane;
+    input integer which;
+    input integer marker;
+    input integer slots;
+    input integer interval;
+    begin
+      case (which)
+        0: begin
+          u_lane0.restart_marker = marker;
+          u_lane0.restart_slots = slots;
+          u_lane0.restart_interval = interval;
+          u_lane0.idle_after_marker = 0;
+        end
+        1: begin
+          u_lane1.restart_marker = marker;
+          u_lane1.restart_slots = slots;
+          u_lane1.restart_interval = interval;
+          u_lane1.idle_after_marker = 0;
+        end
+        2: begin
+          u_lane2.restart_marker = marker;
+          u_lane2.restart_slots = slots;
+          u_lane2.restart_interval = interval;
+          u_lane2.idle_after_marker = 0;
+        end
+        default: begin
+          u_lane3.restart_marker = marker;
+          u_lane3.restart_slots = slots;
+          u_lane3.restart_interval = interval;
+          u_lane3.idle_after_marker = 0;
+        end
+      endcase
+    end
+  endtask
+
+  task search_after_enable;
+    input integer interval;
+    integer which;
+    integer marker;
+    integer latest;
+    integer started;
+    integer locked;
+    integer hold;
+    integer block;
+    integer earliest;
+    integer limit;
+    reg [31:0] data;
+    begin
+      if (!lane_delay_known) begin
+        lane_delay[0] = u_lane0.start_delay;
+        lane_delay[1] = u_lane1.start_delay;
+        lane_delay[2] = u_lane2.start_delay;
+        lane_delay[3] = u_lane3.start_delay;
+        lane_delay_known = 1'b1;
+      end
+      steady = 1'b0;
+      write_register(ADDR_CTRL, cfg_ctrl & ~32'd1);
+      for (which = 0; which < 4; which = which + 1)
+        assert_lane_reset(which);
+
+      // every lane pauses before the same marker, which no lane has chosen yet
+      marker = 0;
+      latest = 0;
+      for (which = 0; which < 4; which = which + 1) begin
+        if (lane_markers(which) > marker)
+          marker = lane_markers(which);
+        if (lane_delay[which] > latest)
+          latest = lane_delay[which];
+      end
+      marker = marker + 1;
+      for (which = 0; which < 4; which = which + 1) begin
+        restart_lane(which, marker, latest + search_skew[which] - lane_delay[which], interval);
+        lane_delay[which] = latest + search_skew[which];
+      end
+      cfg_marker = interval;
+      write_register(ADDR_MARKER, cfg_marker);
+      while (lane_markers(0) <= marker || lane_markers(1) <= marker || lane_markers(2) <= marker ||
+             lane_markers(3) <= marker)
+        @(posedge clk_core);
+      for (which = 0; which < 4; which = which + 1)
+        release_lane(which);
+
+      started = core_cycle;
+      read_register(ADDR_STATUS, data);
+      while (data[7:4] != 4'hF && core_cycle < started + 1000)
+        read_register(ADDR_STATUS, data);
+      locked = core_cycle;
+      if (data[7:4] != 4'hF) begin
+        errors = errors + 1;
+        $display("BENCH FAIL block lock not seen on every lane within 1000 cycles (STATUS %h at cycle %0d)", data, core_cycle);
+      end
+      hold = 600 + random_below(901);
+      poll_until(locked + hold);
+      for (which = 0; which < 4; which = which + 1)
+        expect_lane_counters(which, 0, 0);
+
+      // skew of one block as sent, with the phy's pattern in it
+      block = data_blocks_sent(0);
+      for (which = 1; which < 4; which = which + 1)
+        if (data_blocks_sent(which) < block)
+          block = data_blocks_sent(which);
+      earliest = 1000000;
+      for (which = 0; which < 4; which = which + 1)
+        if (lane_block_cycle(which, block - 1) < earliest)
+          earliest = lane_block_cycle(which, block - 1);
+      $display("deskew search: interval %0d, skews %0d %0d %0d %0d slots, block %0d sent %0d %0d %0d %0d cycles after the earliest lane",
+               interval, search_skew[0], search_skew[1], search_skew[2], search_skew[3], block - 1,
+               lane_block_cycle(0, block - 1) - earliest, lane_block_cycle(1, block - 1) - earliest,
+               lane_block_cycle(2, block - 1) - earliest, lane_block_cycle(3, block - 1) - earliest);
+
+      write_register(ADDR_CTRL, cfg_ctrl);
+      started = core_cycle;
+      $display("deskew search: CTRL.enable set at cycle %0d, %0d cycles after all four lanes locked", started, started - locked);
+      limit = HOLD_FILL + SEARCH_PERIODS * 9 * interval / 2;
+      wait_status(0, 1, limit, "aligned after the search");
+      read_register(ADDR_STATUS, data);
+      if (data[0]) begin
+        $display("check: aligned %0d cycles after CTRL.enable was set", core_cycle - started);
+
+        // the alignment then holds
+        loss_expected = data[15:8];
+        steady = 1'b1;
+        poll_until(core_cycle + 9 * 4 * (interval + 1) / 2);
+      end
+    end
+  endtask
+
+  task set_search_skews;
+    input integer skew0;
+    input integer skew1;
+    input integer skew2;
+    input integer skew3;
+    begin
+      search_skew[0] = skew0;
+      search_skew[1] = skew1;
+      search_skew[2] = skew2;
+      search_skew[3] = skew3;
+    end
+  endtask
+
+  // the skews of 24, 2, 6 and 0 slots in each rotation over the lanes at an interval of 16, then other
+  // intervals and skews; a case that fails ends the run
+  task test_deskew_search;
+    integer rotation;
+    begin
+      close_comparison("deskew search");
+      decisions_on = 1'b0;
+      stimulus_state = 32'hBB67AE85 ^ (seed * 32'h01000193);
+      random_stimulus(2 * 20000);
+      for (rotation = 0; rotation < 4 && errors == 0; rotation = rotation + 1) begin
+        search_skew[rotation] = 24;
+        search_skew[(rotation + 1) % 4] = 2;
+        search_skew[(rotation + 2) % 4] = 6;
+        search_skew[(rotation + 3) % 4] = 0;
+        search_after_enable(16);
+      end
+      if (test_name == "deskew_ahead") begin
+        if (errors == 0) begin
+          set_search_skews(13, 5, 5, 1);
+          search_after_enable(12);
+        end
+        if (errors == 0) begin
+          set_search_skews(0, 24, 9, 17);
+          search_after_enable(8);
+        end
+      end else begin
+        if (errors == 0) begin
+          set_search_skews(24, 13, 0, 7);
+          search_after_enable(12);
+        end
+        if (errors == 0) begin
+          set_search_skews(24, 0, 11, 3);
+          search_after_enable(32);
+        end
+      end
     end
   endtask
 
@@ -3451,6 +4235,7 @@ module renfrew_eq_tb;
   initial begin
     wait (test_select == 5);
     test_histogram;
+    test_skipping_loads;
     test_done = 1'b1;
   end
 
@@ -3475,6 +4260,8 @@ module renfrew_eq_tb;
   initial begin
     wait (test_select == 9);
     test_steady;
+    if (test_name == "deskew_ahead" || test_name == "deskew_behind")
+      test_deskew_search;
     test_done = 1'b1;
   end
 

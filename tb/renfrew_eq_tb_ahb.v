@@ -184,6 +184,41 @@ module renfrew_eq_tb_ahb (
     end
   endtask
 
+  // writes in successive address phases; each address phase is held while the write ahead of it waits
+  localparam integer MAX_BURST = 8;
+
+  integer    burst_length = 0;
+  reg [11:0] burst_address [0:MAX_BURST-1];
+  reg [31:0] burst_data [0:MAX_BURST-1];
+  integer    burst_waits [0:MAX_BURST-1];
+  reg        burst_resp [0:MAX_BURST-1];
+  reg        burst_request = 1'b0;
+
+  task write_burst;
+    integer    item;
+    reg [31:0] unused;
+    begin
+      drive_address(1'b1, burst_address[0], WORD, 1'b1);
+      finish_address;
+      for (item = 0; item < burst_length; item = item + 1) begin
+        if (item + 1 < burst_length)
+          drive_address(1'b1, burst_address[item + 1], WORD, 1'b1);
+        else
+          drive_idle;
+        hwdata = burst_data[item];
+        finish_data(unused, burst_resp[item], burst_waits[item]);
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      wait (burst_request === 1'b1);
+      write_burst;
+      burst_request = 1'b0;
+    end
+  end
+
   task idle;
     input integer cycles;
     integer count;

@@ -37,6 +37,12 @@ module renfrew_eq_tb_lane #(
   // the lane has caught up
   integer    marker_stall [0:MAX_MARKERS-1];
   integer    block_cycle [0:MAX_BLOCKS-1];
+  // a new start of the lane, while it is held in reset: restart_slots empty slots before marker
+  // restart_marker, outside the phy limits, so that the lane's delay grows by that many slots for good,
+  // and restart_interval data blocks between the markers from that marker on
+  integer    restart_marker;
+  integer    restart_slots;
+  integer    restart_interval;
 
   // progress seen by the top
   integer slots;
@@ -56,6 +62,8 @@ module renfrew_eq_tb_lane #(
   reg     next_kind_stall;
   reg     next_kind_data;
   reg     next_kind_marker;
+  reg     next_kind_pause;
+  integer pause_slots;
 
   integer shortfall_worst;
   integer index;
@@ -98,6 +106,11 @@ module renfrew_eq_tb_lane #(
     stall_slots = 0;
     excused = 0;
     next_kind_stall = 1'b0;
+    next_kind_pause = 1'b0;
+    pause_slots = 0;
+    restart_marker = -1;
+    restart_slots = 0;
+    restart_interval = 0;
     shortfall_worst = 0;
     rx_valid = 1'b0;
     rx_data = 66'd0;
@@ -179,7 +192,11 @@ module renfrew_eq_tb_lane #(
       next_kind_marker = 1'b0;
       next_kind_data = 1'b0;
       next_kind_stall = 1'b0;
-      if (marker_due && stall_slots < marker_stall[markers_sent]) begin
+      next_kind_pause = 1'b0;
+      if (marker_due && markers_sent == restart_marker && pause_slots < restart_slots) begin
+        next_kind_pause = 1'b1;
+        pause_slots = pause_slots + 1;
+      end else if (marker_due && stall_slots < marker_stall[markers_sent]) begin
         next_kind_stall = 1'b1;
         stall_slots = stall_slots + 1;
       end else if (marker_due) begin
@@ -203,9 +220,9 @@ module renfrew_eq_tb_lane #(
           end
         end
       end
-      if (!next_kind_data && !next_kind_marker && !next_kind_stall && burst_left > 0)
+      if (!next_kind_data && !next_kind_marker && !next_kind_stall && !next_kind_pause && burst_left > 0)
         burst_left = burst_left - 1;
-      if (!next_kind_data && !next_kind_marker && !next_kind_stall && forced_idles > 0)
+      if (!next_kind_data && !next_kind_marker && !next_kind_stall && !next_kind_pause && forced_idles > 0)
         forced_idles = forced_idles - 1;
       if (next_kind_data || next_kind_marker)
         forced_idles = (next_kind_marker && idle_after_marker != 0) ? 3 : forced_idles;
@@ -258,7 +275,15 @@ module renfrew_eq_tb_lane #(
       if (halt) begin
         rx_valid = 1'b0;
         next_is_data = 1'b0;
+      end else if (next_kind_pause) begin
+        rx_valid = 1'b0;
+        choose_next;
       end else if (next_kind_marker) begin
+        if (markers_sent == restart_marker) begin
+          pause_slots = 0;
+          if (restart_interval > 0)
+            marker_interval = restart_interval;
+        end
         if (marker_fault[markers_sent] == 2'd1) begin
           // a lost marker leaves an empty slot in its place
           rx_valid = 1'b0;

@@ -184,6 +184,16 @@ module renfrew_eq_tb_probes;
   wire [3:0]   hist_update;
   wire [3:0]   hist_dirty;
 
+  // an alignment drop clears both banks, and a sweep under way then starts again from word 0
+  reg          align_valid_last = 1'b0;
+  integer      since_drop = 1000;
+  integer      hist_restarts = 0;
+
+  always @(posedge clk_core) begin
+    since_drop = (align_valid_last === 1'b1 && align_valid !== 1'b1) ? 0 : since_drop + 1;
+    align_valid_last <= align_valid;
+  end
+
   // counts read by each macro's evaluation sweep, complete once word 127 is in
   integer      swept_total [0:3];
   reg [3:0]    swept_done = 4'd0;
@@ -244,6 +254,8 @@ module renfrew_eq_tb_probes;
             fail("R3", $sformatf("histogram macro %0d sweep writes %h to word %0d", macro, data, waddr));
           if (sweep_next < 0 && waddr != 7'd0)
             fail("R3", $sformatf("histogram macro %0d sweep starts at word %0d", macro, waddr));
+          else if (sweep_next >= 0 && waddr == 7'd0 && since_drop <= 8)
+            hist_restarts = hist_restarts + 1;
           else if (sweep_next >= 0 && {25'd0, waddr} != sweep_next)
             fail("R3", $sformatf("histogram macro %0d sweep writes word %0d, word %0d is next", macro, waddr, sweep_next));
           if (waddr == 7'd0)
@@ -596,8 +608,8 @@ module renfrew_eq_tb_probes;
   end
 
   final begin
-    $display("probes: %0d buffer writes and %0d reads in order and covered, %0d Gray pointer steps, %0d histogram updates and %0d sweeps with one writer, %0d core resets with an open window",
-             buffer_writes, buffer_reads, gray_edges, hist_updates, hist_sweeps, reset_windows);
+    $display("probes: %0d buffer writes and %0d reads in order and covered, %0d Gray pointer steps, %0d histogram updates and %0d sweeps with one writer (%0d started again at an alignment drop), %0d core resets with an open window",
+             buffer_writes, buffer_reads, gray_edges, hist_updates, hist_sweeps, hist_restarts, reset_windows);
     $display("probes: %0d tap loads, %0d snapshots each of one tap set (word lag %0d), %0d phase-select decisions equal to the model",
              tap_loads, snapshots, snapshot_lag, decisions_checked - decision_mismatches);
     $display("probes: %0d histogram banks evaluated with at most %0d counts, largest |e_hist| %0d, longest window %0d",
