@@ -4,6 +4,23 @@ source [file dirname [info script]]/unit_report.tcl
 
 load_stage 3_3_scan_stitch.odb
 set_routing_layers -signal M2-M7 -clock M2-M7
+
+# whole-sample index registers beside the NCO logic that drives them
+# The placer pulls each copy towards the converters that it selects for, but the path into it is the
+# NCO's longest and the path out has over 250 ps to spare (run 30 at global route), so each register
+# takes its driver's place, and the detailed placement at the end of this stage legalizes it.
+set block [ord::get_db_block]
+set index_moved 0
+foreach inst [$block getInsts] {
+  if {![string match {u_interpolator.select_int[01]_q*} [$inst getName]]} continue
+  foreach term [[[$inst findITerm D] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      $inst setLocation {*}[[$term getInst] getLocation]
+      incr index_moved
+    }
+  }
+}
+puts "whole-sample index registers moved: $index_moved"
 estimate_parasitics -placement
 
 # electrical rules, then setup at the slow corner with ideal clocks
@@ -19,7 +36,6 @@ stage_report 3_4_repair_design
 # scan flops
 # repair_timing may not size them (SDF* stays in the dont-use list, and sizing them there made each
 # repair step about thirty times slower), so a failing flop with more than six loads takes SDFHx3 here
-set block [ord::get_db_block]
 set db [ord::get_db]
 set flops_sized 0
 foreach inst [$block getInsts] {

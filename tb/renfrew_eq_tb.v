@@ -1888,11 +1888,12 @@ module renfrew_eq_tb;
         // the same fault on a marker that its phy holds back past the shortfall limit, so that it reaches
         // the heads after the block ahead of it was taken. It must still drop the alignment twice, since no
         // word is consumed in the first drop. The gap before the next block is needed is shorter than a
-        // lane cycle, so stalls of 10 to 13 slots are tried on each of the late lanes 0, 3 and 1, each
-        // with its own clock phase.
+        // lane cycle, so stalls of 4 to 7 slots are tried on each of the late lanes 0, 3 and 1, each with
+        // its own clock phase. With the lead of these lanes the shortest stalls bring the marker in before
+        // the take, the longest after the next block is needed, and those between land in the gap.
         for (attempt = 0; attempt < LATE_MARKERS && errors == 0; attempt = attempt + 1) begin
           which = (attempt % 3 == 0) ? 0 : (attempt % 3 == 1) ? 3 : 1;
-          stall = 10 + attempt / 3;
+          stall = 4 + attempt / 3;
           sequence_fault(which, stall);
           steady = 1'b0;
           $display("lane %0d holds its next marker back by %0d slots", which, stall);
@@ -3326,12 +3327,20 @@ module renfrew_eq_tb;
   // CTRL.enable 600 to 1,500 cycles after all four have locked, and expects the alignment within the
   // time that a buffer takes to fill to the hold limit (48 words at 8 blocks in 36 cycles) and four
   // marker periods (9 cycles for every 2 blocks of the interval) beyond.
+  //
+  // In the case with a late lane, that lane stays in reset until CTRL.enable is set, while the others
+  // hold markers several intervals old with the data behind them. The late lane's first marker is then
+  // ahead of theirs, and they catch up one marker per decision, each time with the release lead and the
+  // word after the marker queued. A release on any of these rounds would leave the lanes a whole number
+  // of intervals apart. The time allowed grows by the late lane's block lock (16 blocks).
   localparam integer HOLD_FILL = 216;
+  localparam integer LATE_LOCK = 72;
   localparam integer SEARCH_PERIODS = 4;
 
   integer search_skew [0:3];
   integer lane_delay [0:3];
   reg     lane_delay_known = 1'b0;
+  integer search_late_lane = -1;
 
   function integer lane_markers;
     input integer which;
@@ -3405,6 +3414,7 @@ module renfrew_eq_tb;
     integer block;
     integer earliest;
     integer limit;
+    reg [3:0] late_mask;
     reg [31:0] data;
     begin
       if (!lane_delay_known) begin
@@ -3439,21 +3449,24 @@ module renfrew_eq_tb;
              lane_markers(3) <= marker)
         @(posedge clk_core);
       for (which = 0; which < 4; which = which + 1)
-        release_lane(which);
+        if (which != search_late_lane)
+          release_lane(which);
 
       started = core_cycle;
+      late_mask = (search_late_lane >= 0) ? 4'b0001 << search_late_lane : 4'b0000;
       read_register(ADDR_STATUS, data);
-      while (data[7:4] != 4'hF && core_cycle < started + 1000)
+      while ((data[7:4] | late_mask) != 4'hF && core_cycle < started + 1000)
         read_register(ADDR_STATUS, data);
       locked = core_cycle;
-      if (data[7:4] != 4'hF) begin
+      if ((data[7:4] | late_mask) != 4'hF) begin
         errors = errors + 1;
         $display("BENCH FAIL block lock not seen on every lane within 1000 cycles (STATUS %h at cycle %0d)", data, core_cycle);
       end
       hold = 600 + random_below(901);
       poll_until(locked + hold);
       for (which = 0; which < 4; which = which + 1)
-        expect_lane_counters(which, 0, 0);
+        if (which != search_late_lane)
+          expect_lane_counters(which, 0, 0);
 
       // skew of one block as sent, with the phy's pattern in it
       block = data_blocks_sent(0);
@@ -3473,6 +3486,14 @@ module renfrew_eq_tb;
       started = core_cycle;
       $display("deskew search: CTRL.enable set at cycle %0d, %0d cycles after all four lanes locked", started, started - locked);
       limit = HOLD_FILL + SEARCH_PERIODS * 9 * interval / 2;
+
+      // late lane, whose first marker is several ahead of those held on the others
+      if (search_late_lane >= 0) begin
+        release_lane(search_late_lane);
+        started = core_cycle;
+        $display("deskew search: lane %0d leaves reset at cycle %0d", search_late_lane, started);
+        limit = limit + LATE_LOCK;
+      end
       wait_status(0, 1, limit, "aligned after the search");
       read_register(ADDR_STATUS, data);
       if (data[0]) begin
@@ -3483,6 +3504,8 @@ module renfrew_eq_tb;
         steady = 1'b1;
         poll_until(core_cycle + 9 * 4 * (interval + 1) / 2);
       end
+      if (search_late_lane >= 0)
+        expect_lane_counters(search_late_lane, 0, 0);
     end
   endtask
 
@@ -3500,7 +3523,8 @@ module renfrew_eq_tb;
   endtask
 
   // the skews of 24, 2, 6 and 0 slots in each rotation over the lanes at an interval of 16, then other
-  // intervals and skews; a case that fails ends the run
+  // intervals and skews, and in deskew_ahead a late lane 1 at an odd interval; a case that fails ends
+  // the run
   task test_deskew_search;
     integer rotation;
     begin
@@ -3523,6 +3547,12 @@ module renfrew_eq_tb;
         if (errors == 0) begin
           set_search_skews(0, 24, 9, 17);
           search_after_enable(8);
+        end
+        if (errors == 0) begin
+          set_search_skews(2, 0, 5, 1);
+          search_late_lane = 1;
+          search_after_enable(15);
+          search_late_lane = -1;
         end
       end else begin
         if (errors == 0) begin
