@@ -227,11 +227,18 @@ proc miss {text} {
 }
 
 # ports, directions and clocks of the Liberty cell
+# The bus reset drives hreadyout through logic, a path that the constraints set false and the flat
+# analysis therefore leaves out; the model must carry it as its one combinational arc from hresetn.
 set related {}
+set reset_arc 0
 foreach arc_set [$model timing_arc_sets] {
   if {[$arc_set from] eq "NULL"} continue
   set from [[$arc_set from] name]
   set to [[$arc_set to] name]
+  if {$from eq "hresetn" && $to eq "hreadyout" && [$arc_set role] eq "combinational"} {
+    set reset_arc 1
+    continue
+  }
   dict set related [expr {$from in [dict values $clock_ports] ? $to : $from}] $from 1
 }
 set model_ports 0
@@ -260,6 +267,10 @@ dict for {port direction} $directions {
   if {[lsort [dict keys $have]] ne [lsort [dict keys $want]]} {
     miss "$port: related to [lsort [dict keys $have]] in the model, timed against [lsort [dict keys $want]] flat"
   }
+}
+
+if {!$reset_arc} {
+  miss "hreadyout: no combinational arc from hresetn in the model"
 }
 
 # figures against the flat analysis: 2% of the flat figure or 5 ps, whichever is larger

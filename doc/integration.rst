@@ -4,12 +4,17 @@ Renfrew-EQ integration notes
 Renfrew-EQ is delivered as one flat hard block, ``renfrew_eq``, with an L-shaped outline that leaves
 the southwest corner to the SerDes PHY. ``make views`` builds the hand-off views from the final
 database into ``build/flow/views/``. The figures below are those of run 29, ``make signoff`` from an
-empty build folder in a clean clone of release 1.1, unless another run is named.
+empty build folder in a clean clone of release 1.1, unless another run is named. Release 1.1.1's
+views come from run 31, whose figures are in ``runs/r31_release_1_1_1.rst``.
 
 Release 1.1 changes the tap update's engine and derives the outline again from its own netlist. For
 integration that changes the outline and the notch, every pin's position (not its order, edge or
 layer), the LEF, the timing models, the power and the IR share. The PHY's size is not given in the
 block's specification, so whether it fits the smaller notch is for integration to confirm.
+
+Release 1.1.1 mends faults of release 1.1's RTL and keeps its outline, notch, pins and grid. For
+integration it adds the path from ``hresetn`` to ``hreadyout`` (`What the timing models leave out`_)
+and new timing models, LEF and netlist from run 31's layout.
 
 Outline
 -------
@@ -168,8 +173,8 @@ each domain that it reaches. A reset of one domain alone does the following at t
      - lane N's status clears. The alignment of all lanes drops, so ``eq_valid`` falls.
      - ``MARKER`` is resent to lane N, and the DSP restarts in acquisition at the next alignment
    * - ``hresetn``
-     - the AHB slave is idle and the registers take their reset values. The core and lanes keep
-       running.
+     - ``hreadyout`` is high and ``hresp`` low at once, and a transfer completes with OKAY and no
+       effect. The registers take their reset values, and the core and lanes keep running.
      - every link resends the configuration, so the core and lanes run on the reset values
 
 Port budgets
@@ -286,6 +291,10 @@ The following are not in the models, and the top times them as described.
   slower than ``BUFx2_ASAP7_75t_R`` times the block's inputs on the netlist and parasitics instead.
 - The shift mode. The models hold ``scan_en`` and ``test_mode`` low. Shift is timed at the top on
   ``renfrew_eq.v`` and ``renfrew_eq.spef`` with ``renfrew_eq_shift.sdc``.
+- The timing of the path from ``hresetn`` to ``hreadyout``. A falling ``hresetn`` drives
+  ``hreadyout`` high through logic alone, as AMBA 3 AHB-Lite allows during reset. The constraints
+  set that path false, and each model carries it as a combinational arc, so a top that ties
+  ``hready`` to ``hreadyout`` holds its masters in the same reset rather than time it.
 - The bounds of the crossings and the resets. The 700 ps bounds between the block's clocks lie inside
   the block, are met at its sign-off and have no arc in the models. The block's SDC bounds each reset
   input by 700 ps with ``-ignore_clock_latency``, and the block's sign-off checks that bound, but a

@@ -80,6 +80,14 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 29    a2c091f  global rt   91,231           -6.9      -0.008       met         0         no     30,685     r29_release_1_1.rst
 29    a2c091f  detail rt   91,231           +12.4     0            +10.4       0         0      30,685     r29_release_1_1.rst
 29    a2c091f  sign-off    91,233           +11.9     0            +10.4       0         0      30,685     r29_release_1_1.rst
+30    fdfa44a  placement   \-               -51.8     -0.24        not run     not run   no     30,685     r30_fault_fixes_first_route.rst
+30    fdfa44a  clock tree  89,489           -72.6     -0.26        met         not run   no     30,685     r30_fault_fixes_first_route.rst
+30    fdfa44a  global rt   \-               -73.7     -0.26        met         0         no     30,685     r30_fault_fixes_first_route.rst
+31    5f1d12e  placement   86,062           -7.2      -0.07        not run     not run   no     30,685     r31_release_1_1_1.rst
+31    5f1d12e  clock tree  89,497           -6.4      -0.01        met         not run   no     30,685     r31_release_1_1_1.rst
+31    5f1d12e  global rt   90,821           -10.0     -0.03        met         0         no     30,685     r31_release_1_1_1.rst
+31    5f1d12e  detail rt   90,821           +9.4      0            +4.9        0         0      30,685     r31_release_1_1_1.rst
+31    5f1d12e  sign-off    90,824           +9.4      0            +5.0        0         0      30,685     r31_release_1_1_1.rst
 20    cc92d9a  DRC seed 2  92,017           \-        \-           \-          \-        2      30,897     r22_m8_width_patch.rst
 21    977ce5f  ECO trial   92,024           +8.3      0            +8.0        \-        0      30,897     r21_eco_trial_route.rst
 22    c0320a2  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r22_m8_width_patch.rst
@@ -171,3 +179,9 @@ read its outdated ``modes`` run and in the record check.
 Run 29 is ``make signoff`` from an empty build folder in a clean clone for release 1.1 (record 29).
 The flow stages ran from commit 145ed17 and the sign-off from a2c091f, which changes no input of a
 flow stage. Its sign-off row is the whole sign-off run, which passed and recorded its figures again.
+
+Run 30 took the mended RTL of release 1.1's faults through the flow and was stopped in detailed
+routing at -73.7 ps (record 30); its placed and routed cell counts were not kept. Run 31 is run 30's
+build from the repair stage on, with the whole-sample index registers placed on their drivers, and
+``make signoff`` at 5f1d12e (record 31). Its sign-off row is the whole sign-off run, which passed and
+recorded its figures again.
