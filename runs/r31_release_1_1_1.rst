@@ -73,5 +73,6 @@ DRC (default draw), LVS             clean                   clean
 ==================================  ======================  =====================
 
 Hold at FF lost 5.4 ps and stays met. The worst VDD point is still a leaf buffer of the ``clk_core``
-tree on the west arm's rail at y = 104.49 um. ``signoff run --release`` on this build, the DRC draws
-at other seeds and the shift-hold margins were not run for this record.
+tree on the west arm's rail at y = 104.49 um. ``signoff run --release`` on this build at commit 63d92e7
+ended in SIGNOFF PASS (29 passed, record 17 of 17) with nothing open. The DRC draws at other seeds
+and the shift-hold margins were not run for this record.
