@@ -694,19 +694,34 @@ the head pointer, so it counts the head word.
 While the lanes are not aligned, each lane discards words until a marker is at its head, and then
 holds it. When all four hold markers whose sequences differ, every lane whose sequence is behind the
 newest (compared as a signed 8-bit difference) discards its marker and searches again. When the
-occupancy of a lane that holds a marker reaches 48, the hold limit, every lane that holds a marker
-discards it in the next cycle, and this takes priority over a release.
+occupancy of a lane that holds a marker reaches 48, the hold limit, that marker is discarded in the
+next cycle, together with every marker held in the same cycle whose sequence is not ahead of it. A
+marker whose sequence is ahead stays, as does a marker that reaches its head only in the discard
+cycle. The discard takes priority over a release.
 
 A lane in search discards two words in every three core cycles while unread words are seen, so with
 a marker interval of I blocks it moves from a discarded marker to the next in ceil(3I/2) + 1 core
-cycles. A lane receives at most one word per lane cycle, so no lane reaches the hold limit again
-within I + 1 lane cycles (4I + 4 core cycles), which covers two such searches and their decision
-(3I + 5 core cycles). With the skew within the limits of `Depth and release lead`_, every lane's
-next marker has arrived before the earliest lane reaches 48 again. In every round the four lanes
-therefore hold markers together, a lane behind the newest sequence gains one marker, and lanes with
-equal sequences reach the release lead while the earliest is below 48. Within the PHY's limits the
-alignment is found on later markers for every marker interval of 8 or more and any skew of up to 24
-blocks.
+cycles, and a decision follows two cycles after the last lane holds its marker. A lane receives at
+most one word per lane cycle, so a lane that reaches the hold limit received its marker at least 47
+lane cycles (188 core cycles) before. With the skew and shortfall of `Depth and release lead`_, the
+same marker reaches every other lane at most 28 lane cycles after it reaches the earliest, so every
+lane has received it by then. Two guarantees follow.
+
+- Lanes that hold markers of one sequence at the hold limit are discarded together. No lane reaches
+  the limit again within I + 1 lane cycles (4I + 4 core cycles), which covers two searches and their
+  decision (3I + 5 core cycles), so they hold their next markers together, a lane behind the newest
+  sequence gains one marker in every round, and lanes with equal sequences reach the release lead
+  while the earliest is below 48.
+- A lane that searches at its write pointer, such as a lane that restarts after its reset, finds
+  its markers as they arrive. Every lane has received a marker that reaches the hold limit, so the
+  marker that such a lane finds at that time is ahead of it and stays. The other lanes receive that
+  marker at most 28 lane cycles after it, or have received it already, and a lane behind gains one
+  marker in every decision, so the lanes hold it together and reach the release lead as in
+  `Depth and release lead`_. From the lane's relock the alignment is found within 216 + 18I core
+  cycles, the time to fill a buffer to the hold limit and four marker periods.
+
+Within the PHY's limits the alignment is found on later markers for every marker interval of 8 or
+more and any skew of up to 24 blocks.
 
 The lanes are released when all four heads are markers with the same sequence number, each lane's
 occupancy is at least 7 (its marker and at least six data blocks, the release lead), the word after

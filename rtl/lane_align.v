@@ -71,7 +71,6 @@ module lane_align (
   reg [23:0] raddr_q;
   reg [3:0] ren_q;
   reg [3:0] read_return_q;
-  reg hold_expired_q;
 
   assign ram_ren = ren_q;
   assign ram_raddr0 = raddr_q[5:0];
@@ -95,6 +94,7 @@ module lane_align (
   reg [3:0] head_marker_q;
   reg [3:0] head_other_q;
   reg [31:0] head_sequence_q;
+  reg [3:0] held_q;
 
   // alignment state
   reg [7:0] first_q;
@@ -104,6 +104,8 @@ module lane_align (
   reg [3:0] gear_odd_q;
   reg equal_q;
   reg [3:0] behind_q;
+  reg [3:0] limit_q;
+  reg [11:0] not_ahead_q;
   reg [223:0] store_q;
 
   // decisions, registered from the next state of the heads
@@ -150,7 +152,8 @@ module lane_align (
   wire decide = search_q & (&lane_decide_q);
   wire release_ready = decide & equal_q & (&lane_release_q);
   wire start_alignment = release_ready & enable & hist_ready;
-  wire [3:0] discard = head_other_q | (head_marker_q & {4{hold_expired_q}}) | ({4{decide}} & behind_q);
+  wire [3:0] hold_expired;
+  wire [3:0] discard = head_other_q | hold_expired | ({4{decide}} & behind_q);
 
   // pops; a release pops every lane
   assign base_pop = active_q & ({4{take}} | ({4{~aligned}} & discard));
@@ -239,8 +242,8 @@ module lane_align (
       wire lead_ready = ~clear & (head_occupancy >= RELEASE_LEAD);
       wire hold_limit = ~clear & (head_occupancy >= HOLD_LIMIT);
 
-      // a marker that stays at the head at the hold limit
-      assign hold_reached[lane] = hold_limit & ~pop[lane] & keep_marker[lane];
+      // a marker held at the hold limit
+      assign hold_reached[lane] = hold_limit & head_marker_q[lane] & ~pop[lane];
 
       // queue words
       wire tail_next = read_return ? ~tail_index_q[lane] : tail_index_q[lane];
@@ -303,6 +306,7 @@ module lane_align (
       assign keep_marker[lane] = keep_control[lane] & ~keep_fields[8];
 
       always @(posedge clk) begin
+        held_q[lane] <= head_marker_q[lane] & ~pop[lane];
         if (pop[lane]) begin
           head_valid_q[lane] <= pop_valid[lane];
           next_valid_q[lane] <= ~clear & next_valid & read_return;
@@ -364,11 +368,21 @@ module lane_align (
     end
   endgenerate
 
-  // a marker held at the hold limit on any lane discards the markers held on all lanes in the next
-  // cycle, so that the lanes search in step and hold their next markers together
+  // a marker held at the hold limit discards, in the next cycle, every marker held with it whose
+  // sequence is not ahead of its own, and those lanes search on in step. A newer marker stays for the
+  // next decision, as does a marker that reaches its head only in the discard cycle.
   always @(posedge clk) begin
-    hold_expired_q <= |hold_reached;
+    limit_q <= hold_reached;
+    not_ahead_q[2:0] <= {~ahead(sequence0, sequence3), ~ahead(sequence0, sequence2), ~ahead(sequence0, sequence1)};
+    not_ahead_q[5:3] <= {~ahead(sequence1, sequence3), ~ahead(sequence1, sequence2), ~ahead(sequence1, sequence0)};
+    not_ahead_q[8:6] <= {~ahead(sequence2, sequence3), ~ahead(sequence2, sequence1), ~ahead(sequence2, sequence0)};
+    not_ahead_q[11:9] <= {~ahead(sequence3, sequence2), ~ahead(sequence3, sequence1), ~ahead(sequence3, sequence0)};
   end
+
+  assign hold_expired[0] = held_q[0] & (limit_q[0] | (|(limit_q[3:1] & not_ahead_q[2:0])));
+  assign hold_expired[1] = held_q[1] & (limit_q[1] | (|({limit_q[3:2], limit_q[0]} & not_ahead_q[5:3])));
+  assign hold_expired[2] = held_q[2] & (limit_q[2] | (|({limit_q[3], limit_q[1:0]} & not_ahead_q[8:6])));
+  assign hold_expired[3] = held_q[3] & (limit_q[3] | (|(limit_q[2:0] & not_ahead_q[11:9])));
 
   // search compare of the heads
   always @(posedge clk) begin

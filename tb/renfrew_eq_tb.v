@@ -3567,6 +3567,216 @@ module renfrew_eq_tb;
     end
   endtask
 
+  // Lane 0 reset alone while the other lanes search, on markers 9 blocks apart with skews of 6, 0, 3
+  // and 4 slots. Every lane restarts in the same phase of the phy's pattern of 8 blocks in 9 slots, with
+  // no hold-back, so lane 1 reaches the hold limit once per marker period at a fixed phase to the markers
+  // that lane 0 finds at its write pointer after its relock. With lane 0's clock one core cycle behind
+  // lane 1's phase its marker reaches its head in the cycle of the hold-limit discard, which the probes
+  // count. Each further reset moves lane 0's clock one more core cycle, so that the four cover a slot.
+  localparam integer RESTART_INTERVAL = 9;
+  localparam integer RESTART_STEPS = 4;
+  localparam integer RESTART_HOLD = 1000;
+  localparam integer RESTART_LEAD = 2;
+  localparam integer RELOCK_LIMIT = 1000;
+  localparam real    RESTART_PULSE_NS = 120.0;
+  localparam real    RESTART_PULSE_STEP_NS = 80.0;
+
+  // read by the probes
+  reg restart_window = 1'b0;
+
+  // a restarted lane's pattern from its pause on: no hold-back, no shortfall, and the restart marker
+  // after the given number of further empty slots
+  task restart_pattern;
+    input integer which;
+    input integer slots;
+    begin
+      case (which)
+        0: begin
+          u_lane0.idle_burst_rate = 0;
+          u_lane0.burst_left = 0;
+          u_lane0.forced_idles = 0;
+          u_lane0.credit = 0;
+          u_lane0.restart_slots = u_lane0.pause_slots + slots;
+        end
+        1: begin
+          u_lane1.idle_burst_rate = 0;
+          u_lane1.burst_left = 0;
+          u_lane1.forced_idles = 0;
+          u_lane1.credit = 0;
+          u_lane1.restart_slots = u_lane1.pause_slots + slots;
+        end
+        2: begin
+          u_lane2.idle_burst_rate = 0;
+          u_lane2.burst_left = 0;
+          u_lane2.forced_idles = 0;
+          u_lane2.credit = 0;
+          u_lane2.restart_slots = u_lane2.pause_slots + slots;
+        end
+        default: begin
+          u_lane3.idle_burst_rate = 0;
+          u_lane3.burst_left = 0;
+          u_lane3.forced_idles = 0;
+          u_lane3.credit = 0;
+          u_lane3.restart_slots = u_lane3.pause_slots + slots;
+        end
+      endcase
+    end
+  endtask
+
+  // a new phase for lane 0's clock, set just after its rising edge so that no half period is cut short
+  task set_lane0_clock;
+    input integer phase;
+    input real    fine;
+    begin
+      @(posedge rx_clk0);
+      #1.1;
+      u_lane0.clock_phase = phase;
+      u_lane0.clock_fine_ns = fine;
+    end
+  endtask
+
+  task test_lane_restart;
+    integer which;
+    integer marker;
+    integer block;
+    integer step;
+    integer started;
+    integer losses;
+    integer relocked;
+    integer limit;
+    integer bound;
+    reg     unlocked;
+    real    pulse_start;
+    real    pulse_ns;
+    reg [31:0] data;
+    begin
+      // all four lanes held in reset, and paused before the same marker until the last of them gets there
+      steady = 1'b0;
+      for (which = 0; which < 4; which = which + 1)
+        assert_lane_reset(which);
+      set_lane0_clock(u_lane1.clock_phase, u_lane1.clock_fine_ns);
+      marker = 0;
+      for (which = 0; which < 4; which = which + 1)
+        if (lane_markers(which) > marker)
+          marker = lane_markers(which);
+      marker = marker + 1;
+      set_search_skews(6, 0, 3, 4);
+      for (which = 0; which < 4; which = which + 1)
+        restart_lane(which, marker, RESTART_HOLD, RESTART_INTERVAL);
+      cfg_marker = RESTART_INTERVAL;
+      write_register(ADDR_MARKER, cfg_marker);
+      // the ahb reset before has left HIST at its reset value, whose long windows would slow each relock
+      write_register(ADDR_HIST, cfg_hist);
+      wait_losses(loss_expected + 1, 3000);
+
+      // the pauses end together, each lane its skew later
+      wait (u_lane0.pause_slots > 0 && u_lane1.pause_slots > 0 && u_lane2.pause_slots > 0 && u_lane3.pause_slots > 0);
+      @(posedge rx_clk1);
+      #0.5;
+      for (which = 0; which < 4; which = which + 1)
+        restart_pattern(which, RESTART_LEAD + search_skew[which]);
+      set_lane0_clock((u_lane0.clock_phase + 2) % 8, u_lane0.clock_fine_ns);
+      while (lane_markers(0) <= marker || lane_markers(1) <= marker || lane_markers(2) <= marker ||
+             lane_markers(3) <= marker)
+        @(posedge clk_core);
+      for (which = 0; which < 4; which = which + 1)
+        release_lane(which);
+      recover(12000, 600);
+
+      // skew as sent
+      block = data_blocks_sent(0);
+      for (which = 1; which < 4; which = which + 1)
+        if (data_blocks_sent(which) < block)
+          block = data_blocks_sent(which);
+      $display("lane restart: interval %0d, block %0d sent %0d %0d %0d %0d cycles after lane 1", RESTART_INTERVAL, block - 1,
+               lane_block_cycle(0, block - 1) - lane_block_cycle(1, block - 1), 0,
+               lane_block_cycle(2, block - 1) - lane_block_cycle(1, block - 1),
+               lane_block_cycle(3, block - 1) - lane_block_cycle(1, block - 1));
+      if (lane_block_cycle(0, block - 1) - lane_block_cycle(1, block - 1) != 4 * search_skew[0] + 1) begin
+        errors = errors + 1;
+        $display("BENCH FAIL lane 0 sends %0d cycles after lane 1, %0d slots and one cycle set",
+                 lane_block_cycle(0, block - 1) - lane_block_cycle(1, block - 1), search_skew[0]);
+      end
+
+      bound = HOLD_FILL + SEARCH_PERIODS * 9 * RESTART_INTERVAL / 2;
+      restart_window = 1'b1;
+      for (step = 0; step < RESTART_STEPS && errors == 0; step = step + 1) begin
+        if (step > 0)
+          recover(12000, 600);
+
+        // all four lanes locked without errors, aligned and tracking
+        for (which = 0; which < 4; which = which + 1)
+          expect_lane_counters(which, 0, 0);
+        read_register(ADDR_STATUS, data);
+        losses = data[15:8];
+        if (data[7:0] != 8'hF3) begin
+          errors = errors + 1;
+          $display("BENCH FAIL STATUS %h at cycle %0d before the reset of lane 0, all lanes locked, aligned and tracking expected",
+                   data, core_cycle);
+        end
+
+        // reset pulse, after which lane 0's clock is one core cycle later than before
+        steady = 1'b0;
+        assert_lane_reset(0);
+        pulse_start = $realtime;
+        started = core_cycle;
+        if (step > 0)
+          set_lane0_clock((u_lane0.clock_phase + 2) % 8, u_lane0.clock_fine_ns);
+        $display("lane 0 reset from cycle %0d, its clock %0d core cycles behind lane 1's phase", started, step + 1);
+        u_ahb.idle(2);
+        expect_register(ADDR_STATUS, 32'd0, 32'h00000010);
+        pulse_ns = RESTART_PULSE_NS + RESTART_PULSE_STEP_NS * step;
+        if ($realtime - pulse_start < pulse_ns)
+          #(pulse_ns - ($realtime - pulse_start));
+        release_lane(0);
+        pulse_ns = $realtime - pulse_start;
+        $display("lane 0 reset ends at cycle %0d, after %0d ps", core_cycle, $rtoi(pulse_ns * 1000.0));
+        if (pulse_ns < 15.0 || pulse_ns > 400.0) begin
+          errors = errors + 1;
+          $display("BENCH FAIL reset pulse of lane 0 outside 15 to 400 ns");
+        end
+
+        // relock, then the alignment within the bound, with lanes 1 to 3 locked at every read
+        relocked = -1;
+        unlocked = 1'b0;
+        limit = core_cycle + RELOCK_LIMIT;
+        read_register(ADDR_STATUS, data);
+        while (!(relocked >= 0 && data[0]) && core_cycle < limit) begin
+          if (data[7:5] != 3'b111)
+            unlocked = 1'b1;
+          if (relocked < 0 && data[4]) begin
+            relocked = core_cycle;
+            limit = relocked + bound;
+            $display("status: lane 0 locked again at cycle %0d (STATUS %h)", core_cycle, data);
+          end
+          read_register(ADDR_STATUS, data);
+        end
+        if (unlocked || data[7:5] != 3'b111) begin
+          errors = errors + 1;
+          $display("BENCH FAIL lanes 1 to 3 lost block lock after the reset of lane 0");
+        end
+        if (relocked < 0) begin
+          errors = errors + 1;
+          $display("BENCH FAIL lane 0 not locked again within %0d cycles (STATUS %h at cycle %0d)", RELOCK_LIMIT, data, core_cycle);
+        end else if (!data[0]) begin
+          errors = errors + 1;
+          $display("BENCH FAIL not aligned within %0d cycles of the relock of lane 0 (STATUS %h at cycle %0d)", bound, data, core_cycle);
+        end else begin
+          $display("check: aligned at cycle %0d, %0d cycles after lane 0 locked again (%0d allowed)",
+                   core_cycle, core_cycle - relocked, bound);
+        end
+        if (data[15:8] != losses + 1) begin
+          errors = errors + 1;
+          $display("BENCH FAIL %0d alignment losses after the reset of lane 0, %0d expected", data[15:8], losses + 1);
+        end
+        loss_expected = losses + 1;
+        for (which = 0; which < 4; which = which + 1)
+          expect_lane_counters(which, 0, 0);
+      end
+      restart_window = 1'b0;
+    end
+  endtask
+
   // spread of the output magnitudes, which grows with the timing error
   function real output_spread;
     input integer first;
@@ -4253,6 +4463,7 @@ module renfrew_eq_tb;
   initial begin
     wait (test_select == 3);
     test_resets;
+    test_lane_restart;
     test_done = 1'b1;
   end
 

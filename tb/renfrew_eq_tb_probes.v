@@ -607,6 +607,29 @@ module renfrew_eq_tb_probes;
     end
   end
 
+  // a restarted lane 0 whose marker reaches its head in a cycle in which the hold-limit discard of the
+  // other lanes' markers is due, counted while the bench's lane restart runs
+  wire [3:0] hold_reached = renfrew_eq_tb.dut.u_lane_align.hold_reached;
+  wire [3:0] head_marker = renfrew_eq_tb.dut.u_lane_align.head_marker_q;
+  wire       restart_window = renfrew_eq_tb.restart_window;
+
+  reg     hold_due = 1'b0;
+  reg     head_marker_last = 1'b0;
+  reg     restart_seen = 1'b0;
+  integer restart_coincidences = 0;
+
+  always @(posedge clk_core) begin
+    if (restart_window === 1'b1) begin
+      restart_seen = 1'b1;
+      if (hold_due && head_marker[0] === 1'b1 && !head_marker_last) begin
+        restart_coincidences = restart_coincidences + 1;
+        $display("probe: marker at the head of lane 0 at cycle %0d, with the hold-limit discard due", cycle);
+      end
+    end
+    hold_due = |hold_reached[3:1] === 1'b1;
+    head_marker_last = head_marker[0] === 1'b1;
+  end
+
   final begin
     $display("probes: %0d buffer writes and %0d reads in order and covered, %0d Gray pointer steps, %0d histogram updates and %0d sweeps with one writer (%0d started again at an alignment drop), %0d core resets with an open window",
              buffer_writes, buffer_reads, gray_edges, hist_updates, hist_sweeps, hist_restarts, reset_windows);
@@ -614,6 +637,10 @@ module renfrew_eq_tb_probes;
              tap_loads, snapshots, snapshot_lag, decisions_checked - decision_mismatches);
     $display("probes: %0d histogram banks evaluated with at most %0d counts, largest |e_hist| %0d, longest window %0d",
              banks_evaluated, largest_bank, largest_error, window_limit);
+    if (restart_seen && restart_coincidences == 0)
+      fail("lane restart", "no marker of lane 0 reached its head with the hold-limit discard due");
+    else if (restart_seen)
+      $display("probes: lane 0's marker reached its head with the hold-limit discard due in %0d cycles", restart_coincidences);
   end
 
 endmodule
