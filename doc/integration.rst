@@ -4,8 +4,8 @@ Renfrew-EQ integration notes
 Renfrew-EQ is delivered as one flat hard block, ``renfrew_eq``, with an L-shaped outline that leaves
 the southwest corner to the SerDes PHY. ``make views`` builds the hand-off views from the final
 database into ``build/flow/views/``. The figures below are those of run 29, ``make signoff`` from an
-empty build folder in a clean clone of release 1.1, unless another run is named. Release 1.1.1's
-views come from run 31, whose figures are in ``runs/r31_release_1_1_1.rst``.
+empty build folder in a clean clone of release 1.1, unless another run is named. Release 1.1.2's
+views come from run 32, whose figures are in ``runs/r32_release_1_1_2.rst``.
 
 Release 1.1 changes the tap update's engine and derives the outline again from its own netlist. For
 integration that changes the outline and the notch, every pin's position (not its order, edge or
@@ -15,6 +15,12 @@ block's specification, so whether it fits the smaller notch is for integration t
 Release 1.1.1 mends faults of release 1.1's RTL and keeps its outline, notch, pins and grid. For
 integration it adds the path from ``hresetn`` to ``hreadyout`` (`What the timing models leave out`_)
 and new timing models, LEF and netlist from run 31's layout.
+
+Release 1.1.2 mends the deskew search and keeps release 1.1.1's outline, notch, pins, grid,
+constraints and port behaviour. After a lane's reset the alignment returns within 216 + 18I core
+cycles of that lane's relock (*Renfrew-EQ specification*, Search and release). Its timing models,
+LEF, netlist and SPEF come from run 32's layout, with 130.0 mW at SS with the workload and a static
+IR drop of 11.7 mV on VDD and 11.9 mV on VSS, within the block's share.
 
 Outline
 -------

@@ -88,6 +88,11 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 31    5f1d12e  global rt   90,821           -10.0     -0.03        met         0         no     30,685     r31_release_1_1_1.rst
 31    5f1d12e  detail rt   90,821           +9.4      0            +4.9        0         0      30,685     r31_release_1_1_1.rst
 31    5f1d12e  sign-off    90,824           +9.4      0            +5.0        0         0      30,685     r31_release_1_1_1.rst
+32    73aa6e9  placement   86,174           -4.3      -0.03        not run     not run   no     30,685     r32_release_1_1_2.rst
+32    73aa6e9  clock tree  89,553           -19.4     -0.03        met         not run   no     30,685     r32_release_1_1_2.rst
+32    73aa6e9  global rt   90,712           -5.0      -0.01        met         0         no     30,685     r32_release_1_1_2.rst
+32    73aa6e9  detail rt   90,712           +13.6     0            +4.7        0         0      30,685     r32_release_1_1_2.rst
+32    73aa6e9  sign-off    90,718           +13.7     0            +6.2        0         0      30,685     r32_release_1_1_2.rst
 20    cc92d9a  DRC seed 2  92,017           \-        \-           \-          \-        2      30,897     r22_m8_width_patch.rst
 21    977ce5f  ECO trial   92,024           +8.3      0            +8.0        \-        0      30,897     r21_eco_trial_route.rst
 22    c0320a2  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r22_m8_width_patch.rst
@@ -184,4 +189,8 @@ Run 30 took the mended RTL of release 1.1's faults through the flow and was stop
 routing at -73.7 ps (record 30); its placed and routed cell counts were not kept. Run 31 is run 30's
 build from the repair stage on, with the whole-sample index registers placed on their drivers, and
 ``make signoff`` at 5f1d12e (record 31). Its sign-off row is the whole sign-off run, which passed and
+recorded its figures again.
+
+Run 32 is ``make signoff`` from an empty build folder at commit 73aa6e9, which mends the deskew
+search's hold-limit discard (record 32). Its sign-off row is the whole sign-off run, which passed and
 recorded its figures again.
