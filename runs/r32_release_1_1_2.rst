@@ -97,3 +97,7 @@ The worst VDD point is again a leaf buffer of the ``clk_core`` tree on the west 
 y = 104.49 um, now 0.4 mV inside the block's share of 12.1 mV. Removal in ``shift`` at FF lost 7.5
 ps and stays met. Only sign-off's default DRC draw ran on this GDS. The DRC draws at other seeds, the
 shift-hold margins and the ECO trial were not run for this record.
+
+``signoff run signoff/renfrew_eq.toml --release`` on this build at commit 930c793, which adds this
+record and changes no flow input, ended in SIGNOFF PASS (29 passed, record 17 of 17) with nothing
+open, in 25.5 minutes.
