@@ -57,7 +57,7 @@ cma-held-bad:
 sweep:
 	scripts/sweep_offsets.sh -j 8 build/sweep
 
-# the reference model's own checks, 28 of them, most of the time going to the constant-modulus check at all
+# the reference model's own checks, 29 of them, most of the time going to the constant-modulus check at all
 # 128 timing offsets of the sweep; MODEL_PARAMS builds the model with another engine, e.g.
 # -GENGINE_SLOT=1040 -GREGRESSOR_BITS=7 for release 1.0.1's, which fails the three constant-modulus checks and
 # the load-rule check, which needs snapshot rates that the NCO cannot reach with that slot

@@ -141,8 +141,9 @@ missing.
        jitter cause a skip, and the throughput figure fell below 1,125. A position running out at the
        other end was undefined.
      - serious
-     - At lock the NCO re-centres its whole-sample offset to leave one input sample of margin at both
-       ends. A position out at the old end loses one symbol, produces the next one in the same cycle
+     - At lock the NCO re-centres its position by whole symbols into [2.5, 4.5), which leaves room for
+       the tracking loop's pull after lock (*Renfrew-EQ specification*, Acquisition to tracking). A
+       position out at the old end loses one symbol, produces the next one in the same cycle
        so that the position recovers at once, and counts the loss in ``DROPS``.
      - ``workload`` at 1.125 GBd, no skip or drop, ``DROPS`` at 0, at one timing offset.
        ``scripts/sweep_offsets.sh`` runs the same workload at each of the 128 timing positions of a
@@ -672,8 +673,8 @@ below were removed with the trials' patches once the four-filter engine entered 
    * - T1
      - The self-test's seeds lock early (3 windows at 0.3 symbol). A lock after 11 windows, which the
        specification allows for, leaves an engine at twice the rate about 85 loads by 90,000 cycles.
-     - The rate is judged at the latest lock of the 128-position sweep. Seven offsets lock after 11
-       windows, and the self-test runs at 76/128 symbol, the worst of them, and at all 128.
+     - The rate is judged at the latest lock of the 128-position sweep at seed 1. Seven offsets lock
+       after 11 windows there, and the self-test runs at 76/128 symbol, one of them, and at all 128.
      - ``make model-selftest``: ``test=cma_slowest`` and ``test=cma_sweep``. On release 1.0.1's
        engine they fail (17.0% and 106 misses), as ``test=cma`` does. With ``MODEL_PARAMS`` set to
        a sign engine all 27 checks pass. The trials were also read at the seven offsets with seeds 1

@@ -305,8 +305,9 @@ Registers
 
 Reserved bits read 0 and ignore writes. The reset values of ``LOOP_GAIN``, ``DM_R``, ``CMA``,
 ``HIST`` and ``CENTROID`` are tuned on the reference model for ``TAPS`` = 3 and a QPSK signal with a
-roll-off of 0.3 and symbols of 22 LSB per part. With them the loop locks within 11 windows of 4,096
-symbols, the constant-modulus ring sits at +-32 per part, and the centroid bias is bounded to +-256.
+roll-off of 0.3 and symbols of 22 LSB per part. With them the loop locks within 13 windows of 4,096
+symbols on the reference model (*Renfrew-EQ specification*, Acquisition to tracking), the
+constant-modulus ring sits at +-32 per part, and the centroid bias is bounded to +-256.
 
 .. list-table::
    :header-rows: 1

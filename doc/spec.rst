@@ -893,11 +893,11 @@ free.
 ``drop_count`` counts every drop in an aligned cycle, in both modes, and only a core reset clears it.
 Each decision carries a tag with its mode.
 
-In the update in which the mode changes from acquisition to tracking, the clamped p' is re-centred.
-If floor(p') <= 1 it gains 2, and if floor(p') >= 4 it loses 2. For any p' below 6 this leaves
-floor(p') at 2 or 3, with at least one input sample of margin at both ends of the window, so a locked
-loop at 1.125 GBd neither skips nor drops. The first tracking decision is already made from the
-re-centred position, so the output neither repeats nor omits a symbol at lock.
+In the update in which the mode changes from acquisition to tracking, the clamped p' is re-centred
+by a whole number of symbols into [2.5, 4.5). With v = p' mod 2, the re-centred position is 2 + v
+when v >= 0.5 and 4 + v when v < 0.5. This holds for every p' from 0 to 8. The first tracking
+decision is already made from the re-centred position, so the output neither repeats nor omits a
+symbol at lock. `Acquisition to tracking`_ shows that the tracking loop then stays inside the window.
 
 Dispersion-minimization detector
 --------------------------------
@@ -1357,17 +1357,21 @@ Timing Phase Recovery Scheme for Digital Equalization of Chromatic Dispersion an
 Dispersion* shows that each timing phase gives the equalizer a different ISI channel (section
 Timing phase and ISI channel) and that the best phase moves with PMD (section Introduction), so
 the taps must converge again after the loop moves the phase, not only once. Neither document gives
-a figure. The latest lock seen on the model, after 11 windows in cycle 45,206, leaves about 44,800
-cycles (40 us) of tracking within the 90,000 cycles.
+a figure. The latest lock seen on the model, after 13 windows in cycle 53,398 (seed 109 at 77/128
+symbol), leaves about 36,600 cycles (33 us) of tracking within the 90,000 cycles.
 
 The timing offset sets the cycle in which the timing locks, and with it the number of loads before
-cycle 90,000. Over the 128 offsets of the sweep (seed 1) the timing locks after 2 to 11 windows.
-Seven offsets, 71/128 to 77/128 symbol, lock latest, after 11 windows in cycle 45,206, and
-``test=cma_slowest`` runs at 76/128 symbol (0.59375). Seeds 1 to 6 change the data and the noise.
+cycle 90,000. Over the 128 offsets of the sweep at seed 1 the timing locks after 2 to 11 windows.
+Seven offsets, 71/128 to 77/128 symbol, lock latest at that seed, after 11 windows in cycle 45,206,
+and ``test=cma_slowest`` runs at one of them, 76/128 symbol (0.59375). Over seeds 1 to 24 the latest
+lock comes after 12 windows in cycle 49,302, at 78/128 symbol (19 of the 24 seeds) and 79/128 symbol
+(5 seeds). Seeds 1 to 6 change the data and the noise.
 With every one of them the lock comes after 3 windows (cycle 12,438) at 0.3 symbol and after 11
 windows at 73/128 to 77/128 symbol, while 71/128 symbol locks after 10 windows with seeds 2 to 6 and
-72/128 symbol after 10 and 4 windows with seeds 3 and 6. The latest lock is therefore read at all
-seven offsets with seeds 1 to 6 (42 runs, 35 of which lock after 11 windows).
+72/128 symbol after 10 and 4 windows with seeds 3 and 6. The seven offsets that lock latest at seed 1
+are read with seeds 1 to 6 (42 runs, 35 of which lock after 11 windows), and 78/128 and 79/128 symbol
+with seeds 1 to 24 (48 runs, 24 of which lock after 12 windows), as is the one lock after 13 windows
+seen over seeds 1 to 200.
 
 The engine of release 1.1 (`Tap update`_) takes the input sample by its sign and works on all four
 filters in every cycle, so in tracking a new set loads every 271 cycles (`Tap-update cadence`_). It
@@ -1389,6 +1393,12 @@ meets the requirement in every case that was run.
    * - model, 71/128 to 77/128 symbol, seeds 1 to 6 (42 runs)
      - 11.59 at worst (74/128 symbol, seed 1)
      - 165, and 180 or 271 in the 7 runs that lock earlier
+   * - model, 78/128 and 79/128 symbol, seeds 1 to 24 (48 runs)
+     - 12.04 at worst (79/128 symbol, seed 8)
+     - 150, and 165 or 301 in the 24 runs that lock earlier
+   * - model, 77/128 symbol, seed 109 (13 windows)
+     - 11.77
+     - 135
    * - model, the 128 offsets of the sweep, seed 1
      - 11.59 at worst, no offset missing
      - 165 to 301
@@ -1400,7 +1410,7 @@ meets the requirement in every case that was run.
      - 165
 
 Every one of these runs also brings the EVM below half of its value over the first 256 tracking
-outputs (to 0.30 of it at worst over the sweep), and the model's self-test passes all 28 of its
+outputs (to 0.30 of it at worst over the sweep), and the model's self-test passes all 29 of its
 checks. The RTL figure is that of ``make check-convergence``, one run of the testbench at 76/128
 symbol whose output equals the model's over all 44,836 symbols, with 39.26% over the first 256
 outputs. The EVM does not drift up once the taps have settled. In 250,000-cycle runs (seed 1) it
@@ -1515,16 +1525,45 @@ when M(c+1) is tracking and M(c) was acquisition, that is at the edge at which M
 first tracking decision, made from N(c+1), already uses the re-centred position. The first tracking
 symbol loads the active taps from the shadow set, and its output starts a snapshot. With the reset
 values the earliest lock is at the end of the second window, about 8,350 cycles (7.4 us) after the
-first acquisition symbol. On the reference model every timing offset tried locks within 11 windows
-(about 45,000 cycles, 40 us).
+first acquisition symbol. On the reference model the loop locks within 13 windows (cycle 53,398,
+47 us) at every one of the 128 timing offsets of the sweep with seeds 1 to 200. One of those 25,600
+runs (seed 109 at 77/128 symbol) needs 13 windows, and with seeds 1 to 64 the latest lock comes
+after 12 windows (cycle 49,302).
 
 With ``TAPS`` = 3 the histogram's stable point lies about 19/64 symbol later than the
 dispersion-minimization optimum, because the prefilter taps (+1, +1, -1) have a group delay of
-0.3 sample at half the symbol rate. After lock the tracking loop pulls the phase back by about
-0.6 sample, with about 9/64 symbol of margin to its unstable point. At 1.10 GBd with 200 ppm of
-offset the phase moves about 54/64 symbol per window, so e\ :sub:`hist` averages out and the loop
-locks after two windows without having found the frequency. The tracking loop then pulls the
-frequency in, and the delivered rate equals the input rate.
+0.3 sample at half the symbol rate. After lock the tracking loop moves the position to the nearest
+optimum. From a settled lock it pulls the phase back by about 0.6 sample, with about 9/64 symbol of
+margin to its unstable point.
+
+At 1.10 GBd with 200 ppm of offset the phase moves about 54/64 symbol per window, so
+e\ :sub:`hist` averages out and the loop locks after two windows without having found the frequency.
+The tracking loop then pulls the frequency in, and the delivered rate equals the input rate.
+
+A tracking decision neither drops nor skips while 1 <= p and p + h < 6. At 1.125 GBd h is close to
+one sample, so the window allows 1 <= p < 5. The re-centred range [2.5, 4.5) lies
+half a sample above the middle of that window, because the tracking loop's pull after lock is mostly
+downward. The lock test reads the mean of e\ :sub:`hist` over a window, so it can pass
+while the acquisition loop is still moving, for example after 3 or 4 windows at 70/128 to 73/128
+symbol with some draws of the data. The position then lies up to about 0.4 sample past the stable
+point, and the tracking loop pulls it down by up to about 1.0 sample and overshoots by up to about
+0.5 sample more. A re-centred position of at least 2.5 leaves 1.5 samples for that fall. The tracking
+loop pulls the position up only after a lock at the end of the second window near the histogram's
+unstable point, which happens when the start position of 3.0 lies near it. The position has then
+moved little (2.8 to 3.3 samples), the re-centre leaves it in place, and the rise of up to about 1.3
+samples ends below 4.5. Once the acquisition loop has left the unstable point it does not return to
+it at 1.125 GBd, so a later lock comes near the stable point. From there the loop rises by no more than
+its jitter, which leaves a position re-centred just below 4.5 inside the window.
+
+This argument rests on the reference model and is not a proof. At the reset values on the
+convergence channel (``test=cma``) over seeds 1 to 200 at the 128 timing offsets of the sweep (25,600
+runs), the largest fall after lock was 1.26 samples and the largest rise 1.26 samples. Every rise of
+more than 0.2 sample followed a lock after two windows at 2.9 to 3.2 samples, and from a re-centred
+position of 4 or more the largest rise was 0.16 sample. The tracking position stayed between 1.71
+and 4.53 samples, with no drop and no skip. At 70/128 to 73/128
+symbol with seeds 25 to 400 (1,504 runs), where the early locks cluster, 84 runs locked after 4
+windows. Their largest fall was 1.31 samples, the lowest tracking position 2.83 samples, and no run
+dropped or skipped.
 
 Tracking to acquisition
 -----------------------

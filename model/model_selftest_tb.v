@@ -12,7 +12,7 @@ module model_selftest_tb #(
   localparam MAX_SYMBOLS = MAX_CYCLES + 100;
   localparam TWO_PI = 6.283185307179586;
 
-  // latest timing lock of the sweep, in 1/128 symbol
+  // a position of the latest timing lock of the sweep at seed 1, in 1/128 symbol
   localparam CMA_SLOWEST_POSITION = 76;
 
   renfrew_eq_model #(.TAPS(TAPS), .MAX_CYCLES(MAX_CYCLES), .ENGINE_SLOT(ENGINE_SLOT), .REGRESSOR_BITS(REGRESSOR_BITS))
@@ -760,6 +760,79 @@ module model_selftest_tb #(
     end
   endtask
 
+  // Locks after four windows while the acquisition loop still moves, near 4.2 samples, after which the
+  // tracking loop pulls the position down by about 1.2 samples. Each row is a seed and a range of timing
+  // positions in 1/128 symbol. The draw depends on the stream's length, so every run takes the full
+  // 90,000 cycles of the cma set-up.
+  localparam integer EARLY_LOCK_ROWS = 5;
+  localparam integer EARLY_LOCK_WINDOWS = 4;
+
+  function [47:0] early_lock_row(input integer row);
+    begin
+      case (row)
+        0: early_lock_row = {16'd48, 16'd72, 16'd72};
+        1: early_lock_row = {16'd108, 16'd71, 16'd72};
+        2: early_lock_row = {16'd161, 16'd70, 16'd72};
+        3: early_lock_row = {16'd205, 16'd73, 16'd73};
+        default: early_lock_row = {16'd304, 16'd70, 16'd73};
+      endcase
+    end
+  endfunction
+
+  task test_early_lock;
+    integer row;
+    integer position;
+    integer run_seed;
+    integer runs;
+    integer early;
+    integer faults;
+    integer index;
+    integer recentred;
+    integer lowest;
+    integer lowest_all;
+    begin
+      $display("-- early lock on a dispersive channel");
+      run_seed = seed;
+      runs = 0;
+      early = 0;
+      faults = 0;
+      lowest_all = 8 * 65536;
+      for (row = 0; row < EARLY_LOCK_ROWS; row = row + 1)
+        for (position = (early_lock_row(row) >> 16) & 16'hffff; position <= (early_lock_row(row) & 16'hffff);
+             position = position + 1) begin
+          seed = early_lock_row(row) >> 32;
+          default_config;
+          default_signal;
+          set_channel(1);
+          // the bad input runs each case 8/128 symbol later, where none locks after four windows
+          closed_loop(2.0, (position + (bad ? 8 : 0)) / 128.0, 90000);
+          runs = runs + 1;
+          recentred = -1;
+          lowest = 8 * 65536;
+          if (u_model.lock_cycle >= 0) begin
+            recentred = u_model.position_trace[u_model.lock_cycle];
+            for (index = u_model.lock_cycle; index < 90000; index = index + 1)
+              if (u_model.position_trace[index] < lowest)
+                lowest = u_model.position_trace[index];
+          end
+          if (lock_windows == EARLY_LOCK_WINDOWS && u_model.lock_cycle >= 0)
+            early = early + 1;
+          if (u_model.drop_count() != 0 || u_model.tracking_skips != 0)
+            faults = faults + 1;
+          if (lowest < lowest_all)
+            lowest_all = lowest;
+          $display("seed %0d, position %0d: lock after %0d windows at cycle %0d, re-centred to %f, lowest %f samples, drops %0d, tracking skips %0d",
+                   seed, position, lock_windows, u_model.lock_cycle, recentred / 65536.0, lowest / 65536.0,
+                   u_model.drop_count(), u_model.tracking_skips);
+        end
+      seed = run_seed;
+      $display("FIGURE early_lock_runs %0d after %0d windows %0d with a drop or skip %0d", runs, EARLY_LOCK_WINDOWS, early,
+               faults);
+      $display("FIGURE early_lock_lowest_position %f", lowest_all / 65536.0);
+      check(early == runs && faults == 0, "locks after four windows at every early-lock case, then neither drops nor skips");
+    end
+  endtask
+
   // every timing position of the sweep, k/128 symbol
   task test_cma_sweep;
     integer position;
@@ -1036,6 +1109,8 @@ module model_selftest_tb #(
       end
       if (test_name == "all" || test_name == "cma_slowest")
         test_cma(CMA_SLOWEST_POSITION / 128.0);
+      if (test_name == "all" || test_name == "early_lock")
+        test_early_lock;
       if (test_name == "all" || test_name == "cma_sweep")
         test_cma_sweep;
       if (test_name == "all" || test_name == "centroid_sign")

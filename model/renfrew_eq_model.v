@@ -87,6 +87,7 @@ module renfrew_eq_model #(
   reg     mode_previous;
   integer drops;
   integer skips;
+  integer tracking_skips;
   integer lock_cycle;
 
   // histogram
@@ -435,6 +436,7 @@ module renfrew_eq_model #(
       mode = open_loop ? open_loop_mode : 1'b0;
       mode_previous = mode;
       skips = 0;
+      tracking_skips = 0;
       lock_cycle = -1;
       for (i = 0; i < 4; i = i + 1)
         previous_mid[i] = 0;
@@ -840,6 +842,8 @@ module renfrew_eq_model #(
       end else if (((p + half) >>> 16) > 5) begin
         next = p - 2 * ONE - kick;
         skips = skips + 1;
+        if (mode)
+          tracking_skips = tracking_skips + 1;
       end else begin
         produce = 1;
         next = p + step - 2 * ONE - kick;
@@ -968,12 +972,13 @@ module renfrew_eq_model #(
         end
         nco_stage(cycle);
         loop_filter_stage(cycle);
-        // the update that switches to tracking re-centres N, so the first tracking decision uses it
+        // the update that switches to tracking moves N by whole symbols into [2.5, 4.5), so the first
+        // tracking decision uses it
         if (mode && !mode_previous && !open_loop) begin
-          if ((p >>> 16) <= 1)
-            p = p + 2 * ONE;
-          else if ((p >>> 16) >= 4)
-            p = p - 2 * ONE;
+          if (p % (2 * ONE) >= ONE / 2)
+            p = 2 * ONE + p % (2 * ONE);
+          else
+            p = 4 * ONE + p % (2 * ONE);
         end
         bias_previous = bias;
       end

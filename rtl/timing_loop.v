@@ -213,7 +213,8 @@ module timing_loop #(
     // first tracking decision already uses the centred position
     wire recentre = lock_now && !mode_q;
 
-    // the clamp and the re-centre act on the integer bits together, from the candidate's flags
+    // the re-centre keeps the clamped position modulo one symbol and puts it in [2.5, 4.5), which
+    // leaves room below for the tracking loop's pull towards the earlier DM optimum
     function [18:0] settle;
         input [23:0] moved;
         input        centre;
@@ -226,10 +227,8 @@ module timing_loop #(
             whole = below ? 3'd0 : above ? 3'd7 : moved[18:16];
             settle[15:0] = below ? 16'h0000 : above ? 16'hffff : moved[15:0];
             settle[16] = whole[0];
-            if (centre && whole[2:1] == 2'b00)
-                settle[18:17] = 2'b01;
-            else if (centre && whole[2])
-                settle[18:17] = whole[2:1] - 2'b01;
+            if (centre)
+                settle[18:17] = settle[16:15] == 2'b00 ? 2'b10 : 2'b01;
             else
                 settle[18:17] = whole[2:1];
         end

@@ -18,8 +18,8 @@ cd "$root" || exit 2
 
 # 64 phases per sample and two samples per symbol
 positions=128
-# stimulus for 63,000 cycles covers the slowest lock that the reference model shows (11 windows of
-# 4,096 symbols) and 8,000 cycles of tracking after it
+# stimulus for 63,000 cycles covers the slowest lock of the reference model's sweep at seed 1
+# (11 windows of 4,096 symbols) and 8,000 cycles of tracking after it
 run_args="+test=workload +period_ns=0.888889 +cycles=63000 +lock_cycles=52000 +track_cycles=8000"
 
 # bench with the internal probes as a second top level

@@ -530,7 +530,11 @@ module renfrew_eq_tb;
     end
   endfunction
 
-  // samples at 2.25 GS/s of the filtered dual-polarization stream
+  // samples at 2.25 GS/s of the filtered dual-polarization stream, from sample stream_origin on, whose noise
+  // follows stream_seed
+  integer stream_origin = 0;
+  integer stream_seed;
+
   task generate_stream;
     integer sample;
     integer symbol;
@@ -558,8 +562,8 @@ module renfrew_eq_tb;
     begin
       amplitude = 22.0;
       peak = 0;
-      noise_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
-      symbol_count = $rtoi(sample_count / samples_per_symbol) + 2 * SYMBOL_OFFSET;
+      noise_state = 32'h2545F491 ^ (stream_seed * 32'h9E3779B9);
+      symbol_count = $rtoi((sample_count - stream_origin) / samples_per_symbol) + 2 * SYMBOL_OFFSET;
       if (symbol_count > MAX_SYMBOLS)
         symbol_count = MAX_SYMBOLS;
       for (symbol = 0; symbol < symbol_count; symbol = symbol + 1) begin
@@ -572,7 +576,7 @@ module renfrew_eq_tb;
       rotation_sin = $sin(rotation);
       carrier_cos = $cos(carrier);
       carrier_sin = $sin(carrier);
-      for (sample = 0; sample < sample_count; sample = sample + 1) begin
+      for (sample = stream_origin; sample < sample_count; sample = sample + 1) begin
         if (pattern == 1) begin
           // a tone at half the symbol rate, period four samples
           for (component = 0; component < 4; component = component + 1)
@@ -581,7 +585,7 @@ module renfrew_eq_tb;
           offset = timing_offset;
           if (phase_step_sample >= 0 && sample >= phase_step_sample)
             offset = offset + phase_step;
-          position = sample / samples_per_symbol - offset + SYMBOL_OFFSET;
+          position = (sample - stream_origin) / samples_per_symbol - offset + SYMBOL_OFFSET;
           first = $rtoi(position) - PULSE_SPAN - 1;
           last = $rtoi(position) + PULSE_SPAN + 2;
           if (first < 0)
@@ -1739,6 +1743,7 @@ module renfrew_eq_tb;
         test_name = "workload";
       if (!$value$plusargs("seed=%d", seed))
         seed = 1;
+      stream_seed = seed;
       // clock phases and patterns differ from run to run
       random_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
       for (index = 0; index < 8; index = index + 1)
@@ -3151,6 +3156,29 @@ module renfrew_eq_tb;
     end
   endtask
 
+  // release the core reset in the middle of a marker interval, so that the stream starts at lane 0's next
+  // marker
+  task release_between_markers;
+    reg middle;
+    begin
+      middle = 1'b0;
+      while (!middle) begin
+        @(posedge rx_clk0);
+        middle = (u_lane0.blocks_since_marker >= 64 && u_lane1.blocks_since_marker >= 64 &&
+                  u_lane2.blocks_since_marker >= 64 && u_lane3.blocks_since_marker >= 64 &&
+                  u_lane0.blocks_since_marker <= 160 && u_lane1.blocks_since_marker <= 160 &&
+                  u_lane2.blocks_since_marker <= 160 && u_lane3.blocks_since_marker <= 160);
+      end
+      release_marker = u_lane0.markers_sent;
+      release_core;
+      stream_start = 9 * (preamble_blocks + release_marker * cfg_marker[15:0]);
+      if (stream_start < 9 * stimulus_first) begin
+        errors = errors + 1;
+        $display("BENCH FAIL the release marker %0d comes before the new samples", release_marker);
+      end
+    end
+  endtask
+
   // Random samples with the reset gains and windows of 256 symbols: the loop locks at once and then
   // skips often, so some snapshots outlast an engine run and find it idle, and a later load has to wait
   // for the slot after the snapshot that waits for the engine. The outputs are compared with the model
@@ -3188,8 +3216,6 @@ module renfrew_eq_tb;
   endtask
 
   task test_skipping_loads;
-    integer marker;
-    reg     middle;
     begin
       close_comparison("random samples");
       check_model_complete;
@@ -3208,26 +3234,12 @@ module renfrew_eq_tb;
 
       // released in the middle of an interval, as in the histogram phase
       u_ahb.idle(20);
-      middle = 1'b0;
-      while (!middle) begin
-        @(posedge rx_clk0);
-        middle = (u_lane0.blocks_since_marker >= 64 && u_lane1.blocks_since_marker >= 64 &&
-                  u_lane2.blocks_since_marker >= 64 && u_lane3.blocks_since_marker >= 64 &&
-                  u_lane0.blocks_since_marker <= 160 && u_lane1.blocks_since_marker <= 160 &&
-                  u_lane2.blocks_since_marker <= 160 && u_lane3.blocks_since_marker <= 160);
-      end
-      marker = u_lane0.markers_sent;
-      release_core;
-      stream_start = 9 * (preamble_blocks + marker * cfg_marker[15:0]);
-      if (stream_start < 9 * stimulus_first) begin
-        errors = errors + 1;
-        $display("BENCH FAIL the release marker %0d comes before the random samples", marker);
-      end
+      release_between_markers;
       model_span = SKIP_CYCLES;
       run_model;
       find_waiting_loads;
       $display("random samples from marker %0d, core reset ends at cycle %0d; the model skips %0d cycles and makes %0d engine runs and %0d loads, %0d of them after two slots or more, the first at stream cycle %0d",
-               marker, core_cycle, model.skips, model.engine_starts, model.loads, waiting_loads, waiting_load);
+               release_marker, core_cycle, model.skips, model.engine_starts, model.loads, waiting_loads, waiting_load);
       if (waiting_loads == 0) begin
         errors = errors + 1;
         $display("BENCH FAIL no load in the model waits for the slot after its snapshot");
@@ -3847,6 +3859,114 @@ module renfrew_eq_tb;
     end
   endtask
 
+  // The convergence run's set-up at a timing position and draw at which the loop locks after four windows
+  // near 4.2 samples, with the acquisition loop still moving, and the tracking loop then pulls the position
+  // down by more than one sample. The case follows the phase step from a core reset, and its draw is its
+  // own, so +seed does not move it.
+  localparam integer EARLY_LOCK_SEED = 82;
+  localparam integer EARLY_LOCK_POSITION = 72;
+  localparam integer EARLY_LOCK_WINDOWS = 4;
+  localparam integer EARLY_LOCK_CYCLES = 20000;
+  localparam integer EARLY_LOCK_TRACKING = 3000;
+  localparam integer ONE_SAMPLE = 65536;
+
+  task test_early_lock;
+    integer first_output;
+    integer item;
+    integer gaps;
+    integer recentred;
+    integer lowest;
+    reg [31:0] drops;
+    begin
+      close_comparison("early lock");
+      check_model_complete;
+      steady = 1'b0;
+      @(posedge clk_core);
+      #0.1;
+      core_rst_n = 1'b0;
+
+      // convergence settings at the reset values, with the identity taps that the core reset restores
+      cfg_ctrl = RESET_CTRL;
+      cfg_nco_step = RESET_NCO_STEP;
+      cfg_loop_gain = RESET_LOOP_GAIN;
+      cfg_dm_r = RESET_DM_R;
+      cfg_cma = RESET_CMA;
+      cfg_hist = RESET_HIST;
+      cfg_centroid = RESET_CENTROID;
+      program_registers;
+      identity_taps;
+      convergence_channel = 1'b1;
+      decisions_on = 1'b0;
+      phase_step_sample = -1;
+      timing_offset = EARLY_LOCK_POSITION / 128.0;
+      stimulus_state = 32'h6A09E667 ^ (seed * 32'h01000193);
+      random_stimulus(27 * cfg_marker[15:0]);
+
+      u_ahb.idle(20);
+      release_between_markers;
+      stream_origin = stream_start;
+      stream_seed = EARLY_LOCK_SEED;
+      random_state = 32'h9E3779B9 ^ (EARLY_LOCK_SEED * 32'h01000193);
+      sample_count = stream_start + 2 * EARLY_LOCK_CYCLES + 4000;
+      generate_stream;
+      u_lane0.block_limit = sample_count / 9;
+      u_lane1.block_limit = sample_count / 9;
+      u_lane2.block_limit = sample_count / 9;
+      u_lane3.block_limit = sample_count / 9;
+      run_model;
+
+      // the case: a lock after four windows, re-centred at 4 samples or more, and a pull that would have
+      // taken a position two samples lower below 1
+      recentred = -1;
+      lowest = 8 * ONE_SAMPLE;
+      if (model.lock_cycle >= 0) begin
+        recentred = model.position_trace[model.lock_cycle];
+        for (item = model.lock_cycle; item < model_cycles; item = item + 1)
+          if (model.position_trace[item] < lowest)
+            lowest = model.position_trace[item];
+      end
+      $display("early lock: the model locks after %0d windows at stream cycle %0d, re-centred to %0.4f samples, lowest %0.4f after it",
+               model.hist_error_count(), model.lock_cycle, recentred * 1.0 / ONE_SAMPLE, lowest * 1.0 / ONE_SAMPLE);
+      if (model.hist_error_count() != EARLY_LOCK_WINDOWS || recentred < 4 * ONE_SAMPLE || lowest >= 3 * ONE_SAMPLE) begin
+        errors = errors + 1;
+        $display("BENCH FAIL early lock: the model's position does not fall more than %0.4f samples below its re-centred position after a lock after %0d windows",
+                 (recentred - 3 * ONE_SAMPLE) * 1.0 / ONE_SAMPLE, EARLY_LOCK_WINDOWS);
+      end
+
+      compare_until = 32'h7FFFFFFF;
+      compared = 0;
+      compare_mismatches = 0;
+      release_known = 1'b0;
+      hist_seen_count = 1;
+      hist_seen[0] = 32'd0;
+      first_output = output_count;
+      wait_status(0, 1, 6000, "aligned on the convergence channel");
+      steady = 1'b1;
+      wait_status(1, 1, model_tracking_cycle + 1000, "tracking after an early lock");
+      poll_until(core_cycle + 20);
+      if (!release_known) begin
+        errors = errors + 1;
+        $display("BENCH FAIL no symbol delivered by cycle %0d after an early lock", core_cycle);
+      end else begin
+        poll_until(release_offset + model.lock_cycle + EARLY_LOCK_TRACKING);
+      end
+      check_hist_errors(2);
+
+      // every tracking cycle delivers a symbol, and none is dropped
+      gaps = 0;
+      for (item = first_output + 1; item < output_count && item < MAX_OUTPUTS; item = item + 1)
+        if (output_cycle[item] != output_cycle[item - 1] + 1)
+          gaps = gaps + 1;
+      read_register(ADDR_DROPS, drops);
+      $display("early lock: %0d outputs, %0d gaps in eq_valid, DROPS %0d", output_count - first_output, gaps, drops[15:0]);
+      if (gaps != 0) begin
+        errors = errors + 1;
+        $display("BENCH FAIL early lock: eq_valid low in %0d gaps of the tracking episode", gaps);
+      end
+      expect_register(ADDR_DROPS, 32'd0, 32'h0000FFFF);
+    end
+  endtask
+
   function integer tap_energy;
     input [15:0] tap;
     begin
@@ -4396,7 +4516,9 @@ module renfrew_eq_tb;
   localparam integer EVM_FIRST = 256;
   localparam integer EVM_LAST = 8192;
   localparam real    EVM_LIMIT = 0.15;
-  // the latest lock in the reference model's sweep of this channel over 128 timing positions
+  // One of the seven positions that lock latest (11 windows, cycle 45,206) in the reference model's sweep
+  // of this channel over 128 timing positions at seed 1. Other draws lock later: over seeds 1 to 24 the
+  // latest lock comes after 12 windows (cycle 49,302), at 78/128 and 79/128 symbol.
   localparam integer SLOWEST_POSITION = 76;
 
   task test_convergence;
@@ -4489,6 +4611,7 @@ module renfrew_eq_tb;
   initial begin
     wait (test_select == 7);
     test_phase_step;
+    test_early_lock;
     test_done = 1'b1;
   end
 
@@ -4676,6 +4799,8 @@ module renfrew_eq_tb;
     $display("test %0s, seed %0d, %0.6f samples per symbol, timing offset %0.3f symbol, core period %0.6f ns",
              test_name, seed, samples_per_symbol, timing_offset, period_ns);
     watchdog_ns = (run_cycles + 20000) * period_ns;
+    if (test_name == "phase_step")
+      watchdog_ns = watchdog_ns + (EARLY_LOCK_CYCLES + 4000) * period_ns;
 
     if (test_name == "workload")
       test_select = 1;
