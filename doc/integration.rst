@@ -4,8 +4,8 @@ Renfrew-EQ integration notes
 Renfrew-EQ is delivered as one flat hard block, ``renfrew_eq``, with an L-shaped outline that leaves
 the southwest corner to the SerDes PHY. ``make views`` builds the hand-off views from the final
 database into ``build/flow/views/``. The figures below are those of run 29, ``make signoff`` from an
-empty build folder in a clean clone of release 1.1, unless another run is named. Release 1.1.2's
-views come from run 32, whose figures are in ``runs/r32_release_1_1_2.rst``.
+empty build folder in a clean clone of release 1.1, unless another run is named. Release 1.1.3's
+views come from run 33, whose figures are in ``runs/r33_release_1_1_3.rst``.
 
 Release 1.1 changes the tap update's engine and derives the outline again from its own netlist. For
 integration that changes the outline and the notch, every pin's position (not its order, edge or
@@ -21,6 +21,13 @@ constraints and port behaviour. After a lane's reset the alignment returns withi
 cycles of that lane's relock (*Renfrew-EQ specification*, Search and release). Its timing models,
 LEF, netlist and SPEF come from run 32's layout, with 130.0 mW at SS with the workload and a static
 IR drop of 11.7 mV on VDD and 11.9 mV on VSS, within the block's share.
+
+Release 1.1.3 mends the re-centre of the timing loop at lock and keeps release 1.1.2's outline,
+notch, pins, grid, constraints and port behaviour. A locked loop at 1.125 GBd no longer drops a
+symbol after a lock that comes while the acquisition loop is still moving, so ``DROPS`` stays at 0
+there (*Renfrew-EQ specification*, Acquisition to tracking). Its timing models, LEF, netlist and SPEF
+come from run 33's layout, with 129.8 mW at SS with the workload and a static IR drop of 11.0 mV on
+VDD and 11.8 mV on VSS, within the block's share.
 
 Outline
 -------

@@ -1555,9 +1555,10 @@ samples ends below 4.5. Once the acquisition loop has left the unstable point it
 it at 1.125 GBd, so a later lock comes near the stable point. From there the loop rises by no more than
 its jitter, which leaves a position re-centred just below 4.5 inside the window.
 
-This argument rests on the reference model and is not a proof. At the reset values on the
-convergence channel (``test=cma``) over seeds 1 to 200 at the 128 timing offsets of the sweep (25,600
-runs), the largest fall after lock was 1.26 samples and the largest rise 1.26 samples. Every rise of
+This argument rests on the reference model and is not a proof. ``scripts/model_scan.sh`` runs the
+model's ``test=cma`` (the convergence channel at the reset values) over a range of seeds and timing
+offsets and fails on a drop or skip in tracking. Over seeds 1 to 200 at the 128 timing offsets of the
+sweep (25,600 runs), the largest fall after lock was 1.26 samples and the largest rise 1.26 samples. Every rise of
 more than 0.2 sample followed a lock after two windows at 2.9 to 3.2 samples, and from a re-centred
 position of 4 or more the largest rise was 0.16 sample. The tracking position stayed between 1.71
 and 4.53 samples, with no drop and no skip. At 70/128 to 73/128

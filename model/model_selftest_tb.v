@@ -742,12 +742,34 @@ module model_selftest_tb #(
     end
   endtask
 
+  // position range over the tracking episode, for the re-centre's margins
+  task report_tracking_range;
+    integer cycle;
+    integer lowest;
+    integer highest;
+    begin
+      lowest = 8 * 65536;
+      highest = -1;
+      if (u_model.lock_cycle >= 0)
+        for (cycle = u_model.lock_cycle; cycle < cma_cycles; cycle = cycle + 1) begin
+          if (u_model.position_trace[cycle] < lowest)
+            lowest = u_model.position_trace[cycle];
+          if (u_model.position_trace[cycle] > highest)
+            highest = u_model.position_trace[cycle];
+        end
+      $display("tracking: entry %f, position %f to %f samples, drops %0d, tracking skips %0d",
+               u_model.lock_cycle >= 0 ? u_model.position_trace[u_model.lock_cycle] / 65536.0 : -1.0,
+               lowest / 65536.0, highest / 65536.0, u_model.drop_count(), u_model.tracking_skips);
+    end
+  endtask
+
   task test_cma(input real offset);
     begin
       $display("-- cma on a dispersive channel, timing offset %f", offset);
       cma_run(offset);
       $display("lock after %0d windows at cycle %0d, loads %0d, engine runs %0d, snapshot errors %0d", lock_windows,
                u_model.lock_cycle, u_model.loads, u_model.engine_jobs, u_model.consistency_errors);
+      report_tracking_range;
       for (k = 0; k < 4 * TAPS; k = k + 1)
         $display("tap %0d %0d: %0d %0d", k / TAPS, k % TAPS, u_model.active_re[k], u_model.active_im[k]);
       $display("FIGURE cma_cost_first_256 %f", cost_start);

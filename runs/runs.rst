@@ -93,6 +93,11 @@ run   commit   stage       cells placed     WNS (ps)  TNS (ns)     hold (ps)   o
 32    73aa6e9  global rt   90,712           -5.0      -0.01        met         0         no     30,685     r32_release_1_1_2.rst
 32    73aa6e9  detail rt   90,712           +13.6     0            +4.7        0         0      30,685     r32_release_1_1_2.rst
 32    73aa6e9  sign-off    90,718           +13.7     0            +6.2        0         0      30,685     r32_release_1_1_2.rst
+33    79ce626  placement   85,964           -3.9      -0.03        not run     not run   no     30,685     r33_release_1_1_3.rst
+33    79ce626  clock tree  89,344           -12.1     -0.02        met         not run   no     30,685     r33_release_1_1_3.rst
+33    79ce626  global rt   90,564           -5.7      -0.01        met         0         no     30,685     r33_release_1_1_3.rst
+33    79ce626  detail rt   90,564           +11.7     0            +6.6        0         0      30,685     r33_release_1_1_3.rst
+33    79ce626  sign-off    90,567           +11.4     0            +6.6        0         0      30,685     r33_release_1_1_3.rst
 20    cc92d9a  DRC seed 2  92,017           \-        \-           \-          \-        2      30,897     r22_m8_width_patch.rst
 21    977ce5f  ECO trial   92,024           +8.3      0            +8.0        \-        0      30,897     r21_eco_trial_route.rst
 22    c0320a2  sign-off    92,017           +8.3      0            +7.4        0         0      30,897     r22_m8_width_patch.rst
@@ -194,3 +199,7 @@ recorded its figures again.
 Run 32 is ``make signoff`` from an empty build folder at commit 73aa6e9, which mends the deskew
 search's hold-limit discard (record 32). Its sign-off row is the whole sign-off run, which passed and
 recorded its figures again.
+
+Run 33 is ``make signoff`` from an empty build folder at commit 79ce626, which mends the re-centre at
+lock (record 33). Its sign-off row is the whole sign-off run, which passed and recorded its figures
+again.

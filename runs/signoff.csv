@@ -1,19 +1,19 @@
 name,figure,value
 renfrew_eq,bench_cycles,30097
 renfrew_eq,bench_symbol_rate_mbd,1125
-renfrew_eq,cell_area_um2,12701.6
+renfrew_eq,cell_area_um2,12683.4
 renfrew_eq,core_area_um2,36746.5
 renfrew_eq,die_area_um2,38457.1
 renfrew_eq,excepted_endpoints,2164
 renfrew_eq,exceptions,10
-renfrew_eq,hold_slack_ns,0.006187
+renfrew_eq,hold_slack_ns,0.006616
 renfrew_eq,max_delays_ns,0.7
 renfrew_eq,period_ns,0.888889
-renfrew_eq,power_mw,129.972
-renfrew_eq,setup_slack_ns,0.013652
-renfrew_eq,synth_cells,88747
+renfrew_eq,power_mw,129.8
+renfrew_eq,setup_slack_ns,0.011371
+renfrew_eq,synth_cells,88558
 renfrew_eq,timed_endpoints,43097
-renfrew_eq,wire_length_um,431219
+renfrew_eq,wire_length_um,432881
 renfrew_eq_eco_trial,bench_cycles,30097
 renfrew_eq_eco_trial,bench_symbol_rate_mbd,1125
 renfrew_eq_eco_trial,cell_area_um2,13009.1
