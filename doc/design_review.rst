@@ -145,7 +145,10 @@ missing.
        the tracking loop's pull after lock (*Renfrew-EQ specification*, Acquisition to tracking). A
        position out at the old end loses one symbol, produces the next one in the same cycle
        so that the position recovers at once, and counts the loss in ``DROPS``.
-     - ``workload`` at 1.125 GBd, no skip or drop, ``DROPS`` at 0, at one timing offset.
+     - ``workload`` at 1.125 GBd, no skip or drop, ``DROPS`` at 0, at one timing offset. The
+       ``phase_step`` run goes on to a lock after four windows at 72/128 symbol, whose tracking loop
+       falls by more than one sample, with no gap and ``DROPS`` at 0; the self-test's ``early_lock``
+       runs eleven such cases and ``scripts/model_scan.sh`` the model over seeds and offsets.
        ``scripts/sweep_offsets.sh`` runs the same workload at each of the 128 timing positions of a
        symbol. Every position locks after 2 to 10 windows, delivers 1,125.000 MBd over the 8,100
        symbols after lock with ``DROPS`` at 0, matches the model bit for bit and passes the probes.

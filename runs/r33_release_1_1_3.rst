@@ -136,3 +136,7 @@ model in the tree (seeds 1 to 200 at the 128 offsets, and seeds 25 to 400 at 70/
 ``-p 70-73``), and equal the scratch copy's. ``scripts/model_scan.sh -m
 tests/cases/model_recentre_floor.sed``, which puts the former rule back, fails at seed 48 and 72/128
 symbol with one drop.
+
+``signoff run signoff/renfrew_eq.toml --release`` on this build at commit a215a73, which adds this
+record and changes no flow input, ended in SIGNOFF PASS (29 passed, record 17 of 17) with nothing
+open, in 25.2 minutes.
